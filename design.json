@@ -1,0 +1,68 @@
+{
+  "top": "zojila_sf",
+  "files": [
+    "rtl/zsf_clock_gate.sv",
+    "rtl/zsf_sync.sv",
+    "rtl/zsf_reset_sync.sv",
+    "rtl/zsf_sram_256x32.sv",
+    "rtl/zsf_sram_256x16.sv",
+    "rtl/zsf_way.sv",
+    "rtl/zsf_victim.sv",
+    "rtl/zsf_tracker.sv",
+    "rtl/zsf_result.sv",
+    "rtl/zsf_bank.sv",
+    "rtl/zsf_snoop_out.sv",
+    "rtl/zsf_ingress.sv",
+    "rtl/zsf_frame.sv",
+    "rtl/zsf_regs.sv",
+    "rtl/zsf_ring_node.sv",
+    "rtl/zojila_sf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "tb/zsf_ref_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/zojila_sf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

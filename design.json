@@ -43,7 +43,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "zsf_tb",
+    "files": [
+      "tb/zsf_ref_model.sv",
+      "tb/zsf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=two_cores",
+      "+test=victims",
+      "+test=review_cases",
+      "+test=lanes",
+      "+test=ecc",
+      "+test=ring",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=random +seed=1"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/zsf_ref_model.sv",
   "macros": [

@@ -1,0 +1,981 @@
+// Runs of zsf_tb, included inside the module
+
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) tick();
+  endtask
+
+  // Waits until the next request offered is accepted at the given edge
+  task automatic until_edge(int accept_edge);
+    while (int'(edge_count) < accept_edge - 1)
+      tick();
+  endtask
+
+  function automatic int next_phase_edge(int base, int phase, int earliest);
+    int edge_index;
+    edge_index = earliest;
+    while ((edge_index - base) % 32 != phase)
+      edge_index++;
+    return edge_index;
+  endfunction
+
+  function automatic void cache_traffic(int percent);
+    for (int c = 0; c < 4; c++) begin
+      generator[c] = GEN_CACHE;
+      rate_percent[c] = percent;
+    end
+  endfunction
+
+  function automatic void fill_sets(int core, int set_low, int set_high);
+    for (int b = 0; b < 2; b++)
+      for (int s = set_low; s <= set_high; s++)
+        for (int w = 0; w < 6; w++)
+          send(core, OP_READ_UNIQUE, line_in(b, s));
+  endfunction
+
+  // 1. Sustained workload: lookups per cycle over whole frames
+
+  task automatic test_workload();
+    real figure;
+    int start;
+    pool_build(2048, 0, 255);
+    cache_capacity = 64;
+    inflight_limit = 24;
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 1;
+      ack_delay_max[c] = 4;
+    end
+    cache_traffic(100);
+    ticks(320);
+    reset_statistics();
+    start = edge_count;
+    ticks(32 * 24);
+    figure = real'(lookups_done) / real'(int'(edge_count) - start);
+    $display("INFO lookups by core: %0d %0d %0d %0d, releases %0d", beats_per_core[0], beats_per_core[1], beats_per_core[2],
+             beats_per_core[3], releases_done);
+    $display("FIGURE lookups_per_cycle %0.4f", figure);
+    drain();
+  endtask
+
+  // 2. Idle latency at every slot phase, plain and with a release due
+
+  task automatic test_latency();
+    int base;
+    int worst;
+    int edge_index;
+    int count_six;
+    int release_first_six;
+    int histogram[10];
+    bit [26:0] line;
+
+    worst = 0;
+    count_six = 0;
+    release_first_six = 0;
+    for (int i = 0; i < 10; i++)
+      histogram[i] = 0;
+    base = edge_count;
+
+    // lone requests
+    for (int phase = 0; phase < 32; phase++) begin
+      wait_idle();
+      edge_index = next_phase_edge(base, phase, edge_count + 2);
+      until_edge(edge_index);
+      send(phase % 4, phase % 3 == 0 ? OP_READ_SHARED : OP_LOOKUP_ONLY, fresh_line(phase % 2, 0, 255));
+      wait_idle();
+      if (last_latency[phase % 4] > worst)
+        worst = last_latency[phase % 4];
+      histogram[last_latency[phase % 4] < 9 ? last_latency[phase % 4] : 9]++;
+    end
+
+    // a lone request against a release that becomes due near its issue
+    fill_set(0, 9, 0);
+    wait_idle();
+    for (int offset = -3; offset <= 1; offset++) begin
+      for (int phase = 0; phase < 32; phase++) begin
+        int serial_release;
+        int serial_request;
+        for (int c = 0; c < 4; c++)
+          ack_hold[c] = 1;
+        send(2, OP_READ_UNIQUE, line_in(0, 9));
+        begin
+          int waited;
+          waited = 0;
+          while (waited < 200 && !(victims[0].size() == 1 && ack_queue[0].size() + ack_queue[1].size() + ack_queue[2].size() + ack_queue[3].size() == $countones(victims[0][0].owed))) begin
+            tick();
+            waited++;
+          end
+          if (victims[0].size() != 1)
+            fail("latency: allocating miss into a full set gave no victim");
+        end
+        for (int c = 0; c < 4; c++)
+          ack_hold[c] = 0;
+        edge_index = next_phase_edge(base, phase, edge_count + 6);
+        for (int c = 0; c < 4; c++)
+          if (ack_queue[c].size() > 0)
+            release_acks(c, edge_index + offset);
+        until_edge(edge_index);
+        line = fresh_line(0, 100, 255);
+        send(1, OP_LOOKUP_ONLY, line);
+        release_serial[0] = -1;
+        core_serial[1] = -1;
+        wait_idle();
+        serial_release = release_serial[0];
+        serial_request = core_serial[1];
+        if (last_latency[1] > worst)
+          worst = last_latency[1];
+        histogram[last_latency[1] < 9 ? last_latency[1] : 9]++;
+        if (last_latency[1] == 6) begin
+          count_six++;
+          if (serial_release >= 0 && serial_release <= serial_request)
+            release_first_six++;
+        end
+      end
+    end
+
+    $display("INFO latency histogram 4:%0d 5:%0d 6:%0d 7:%0d 8:%0d 9+:%0d; six with the release first: %0d of %0d",
+             histogram[4], histogram[5], histogram[6], histogram[7], histogram[8], histogram[9], release_first_six, count_six);
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    if (worst > 6)
+      fail($sformatf("idle latency %0d cycles exceeds the specification's 6", worst));
+    if (release_first_six == 0)
+      fail("no back-invalidate slot gave a due release priority over a lone request");
+    drain();
+  endtask
+
+  // 3. Two cores, one request a cycle each, alternating banks
+
+  task automatic test_two_cores();
+    int start;
+    real rate;
+    inflight_limit = 32;
+    for (int c = 0; c < 2; c++) begin
+      generator[c] = GEN_STREAM;
+      rate_percent[c] = 100;
+      stream_bank[c] = -2;
+      stream_opcode[c] = -1;
+    end
+    ticks(200);
+    reset_statistics();
+    start = edge_count;
+    ticks(512);
+    rate = real'(lookups_done) / real'(int'(edge_count) - start);
+    $display("INFO two cores: %0.3f lookups per cycle (core 0 %0d, core 1 %0d)", rate, beats_per_core[0], beats_per_core[1]);
+    if (rate < 1.75)
+      fail($sformatf("two cores reach %0.3f lookups per cycle, below 1.75", rate));
+    drain();
+
+    // one core alone, into each bank
+    for (int b = 0; b < 2; b++) begin
+      generator[0] = GEN_STREAM;
+      stream_bank[0] = b;
+      stream_opcode[0] = OP_LOOKUP_ONLY;
+      ticks(100);
+      reset_statistics();
+      start = edge_count;
+      ticks(512);
+      rate = real'(lookups_done) / real'(int'(edge_count) - start);
+      $display("INFO core 0 alone into bank %0d: %0.3f lookups per cycle", b, rate);
+      if (rate < 0.9)
+        fail($sformatf("core 0 alone gets %0.3f lookups per cycle in bank %0d", rate, b));
+      drain();
+    end
+
+    // one core alone, alternating banks
+    generator[0] = GEN_STREAM;
+    stream_bank[0] = -2;
+    ticks(100);
+    reset_statistics();
+    start = edge_count;
+    ticks(512);
+    rate = real'(lookups_done) / real'(int'(edge_count) - start);
+    $display("INFO core 0 alone, alternating banks: %0.3f lookups per cycle", rate);
+    if (rate < 0.95)
+      fail($sformatf("core 0 alone, alternating banks, gets %0.3f lookups per cycle", rate));
+    drain();
+  endtask
+
+  // 4. Victims, shares, pointer forwarding and the last holder
+
+  task automatic test_victims();
+    int start;
+    real mean;
+    int worst;
+    int reached;
+    bit [26:0] first_line;
+    bit [26:0] second_line;
+
+    // one core misses into full sets while the others keep going
+    fill_sets(3, 0, 31);
+    wait_idle(8000);
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 20;
+      ack_delay_max[c] = 40;
+    end
+    generator[3] = GEN_STREAM;
+    stream_opcode[3] = OP_READ_UNIQUE;
+    stream_set_low[3] = 0;
+    stream_set_high[3] = 31;
+    for (int c = 0; c < 3; c++) begin
+      generator[c] = GEN_ALLOC;
+      rate_percent[c] = 30;
+      stream_set_low[c] = 128;
+      stream_set_high[c] = 255;
+    end
+    ticks(200);
+    reset_statistics();
+    start = edge_count;
+    ticks(1200);
+    mean = 0.0;
+    worst = 0;
+    for (int c = 0; c < 3; c++) begin
+      mean += real'(latency_sum[c]) / real'(latency_count[c] > 0 ? latency_count[c] : 1) / 3.0;
+      if (latency_max[c] > worst)
+        worst = latency_max[c];
+      if (latency_count[c] < 250)
+        fail($sformatf("core %0d completed only %0d lookups beside a missing core", c, latency_count[c]));
+    end
+    reached = victims_of_core_max[0][3] > victims_of_core_max[1][3] ? victims_of_core_max[0][3] : victims_of_core_max[1][3];
+    $display("INFO beside core 3's misses: others' mean latency %0.2f, worst %0d; core 3 %0d lookups, at most %0d victims (share %0d)",
+             mean, worst, beats_per_core[3], reached, share[3]);
+    if (mean > 8.0 || worst > 48)
+      fail($sformatf("other cores' latency beside a missing core: mean %0.2f, worst %0d", mean, worst));
+    if (reached != share[3])
+      fail($sformatf("core 3 held at most %0d victims in a bank, expected to reach its share %0d", reached, share[3]));
+    drain(10000);
+
+    // consecutive slots for one core, share written down, acks held back
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 3;
+    end
+    register_write(0, 8'hff);
+    register_write(1, 8'hff);
+    register_write(11, 8'd3);
+    reset_statistics();
+    ack_hold[3] = 1;
+    generator[3] = GEN_STREAM;
+    stream_opcode[3] = OP_READ_UNIQUE;
+    stream_bank[3] = -1;
+    stream_set_low[3] = 0;
+    stream_set_high[3] = 31;
+    ticks(400);
+    reached = victims_of_core_max[0][3] > victims_of_core_max[1][3] ? victims_of_core_max[0][3] : victims_of_core_max[1][3];
+    $display("INFO consecutive slots, share 3: core 3 held at most %0d victims in a bank", reached);
+    if (reached != 3)
+      fail($sformatf("core 3 with share 3 held at most %0d victims in a bank", reached));
+    drain(10000);
+    register_write(0, register_reset[0]);
+    register_write(1, register_reset[1]);
+    register_write(11, register_reset[11]);
+
+    // back-to-back allocating misses into one full set
+    for (int held = 0; held < 2; held++) begin
+      for (int spacing = 1; spacing <= 5; spacing++) begin
+        int bank;
+        int set;
+        int edge_index;
+        bank = spacing % 2;
+        set = 40 + spacing + 8 * held;
+        fill_set(bank, set, 2);
+        wait_idle();
+        if (held)
+          for (int c = 0; c < 4; c++)
+            ack_hold[c] = 1;
+        first_line = line_in(bank, set);
+        second_line = line_in(bank, set);
+        edge_index = edge_count + 3;
+        until_edge(edge_index);
+        send(0, OP_READ_UNIQUE, first_line);
+        until_edge(edge_index + spacing);
+        send(1, OP_READ_UNIQUE, second_line);
+        if (held) begin
+          ticks(96);
+          for (int c = 0; c < 4; c++)
+            ack_hold[c] = 0;
+          release_all_acks();
+          ticks(96);
+          release_all_acks();
+        end
+        wait_idle();
+        if (model.find(bank, first_line) < 0 || model.find(bank, second_line) < 0)
+          fail($sformatf("spacing %0d: a fill still held was evicted", spacing));
+      end
+    end
+    for (int a = 12; a < 16; a++)
+      register_read(a);
+
+    // the last holder leaves, then an allocation takes the invalid way
+    begin
+      bit [26:0] leaving;
+      bit [26:0] arriving;
+      fill_set(0, 60, 1);
+      wait_idle();
+      leaving = line_of(model.entries[0][60][2].tag, 60, 0);
+      send(1, OP_EVICT_CLEAN, leaving);
+      wait_idle();
+      if (model.entries[0][60][2].valid)
+        fail("evict of the last holder left the entry valid in the model");
+      arriving = line_in(0, 60);
+      reset_statistics();
+      send(0, OP_READ_SHARED, arriving);
+      wait_idle();
+      if (model.find(0, arriving) != 2 || releases_done != 0)
+        fail("allocation after the last holder left did not take the invalid way without a victim");
+    end
+    drain();
+  endtask
+
+  // 5. Cases found in review and by the protocol models
+
+  task automatic test_review_cases();
+    int bank;
+    int set;
+    int edge_index;
+    bit [26:0] victim_line;
+    bit [26:0] new_line;
+    int worst;
+
+    // (a) lookup only for the victim of an allocating miss still in the pipeline
+    for (int distance = 1; distance <= 4; distance++) begin
+      for (int shared_victim = 0; shared_victim < 2; shared_victim++) begin
+        bank = distance % 2;
+        set = 70 + 2 * distance + shared_victim;
+        fill_set(bank, set, 2);
+        wait_idle();
+        victim_line = pointer_line(bank, set);
+        if (shared_victim) begin
+          send(3, OP_READ_SHARED, victim_line);
+          wait_idle();
+        end
+        for (int c = 0; c < 4; c++) begin
+          ack_delay_min[c] = 40;
+          ack_delay_max[c] = 40;
+        end
+        edge_index = edge_count + 3;
+        until_edge(edge_index);
+        send(0, OP_READ_UNIQUE, line_in(bank, set));
+        until_edge(edge_index + distance);
+        send(1, OP_LOOKUP_ONLY, victim_line);
+        wait_idle();
+        if (last_latency[1] < 40)
+          fail($sformatf("lookup of victim %h returned after %0d cycles, before the victim's acks", victim_line, last_latency[1]));
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 3;
+    end
+
+    // (b) back-invalidate of a line whose released fill is still in flight
+    begin
+      bit [26:0] held_line;
+      fill_set(1, 90, 2);
+      wait_idle();
+      send(2, OP_EVICT_CLEAN, line_of(model.entries[1][90][0].tag, 90, 1));
+      wait_idle();
+      fill_delay_min = 60;
+      fill_delay_max = 60;
+      held_line = line_in(1, 90);
+      reset_statistics();
+      send(1, OP_READ_SHARED, held_line, 1);
+      while (beats_per_core[1] == 0)
+        tick();
+      ticks(2);
+      send(3, OP_READ_UNIQUE, line_in(1, 90), 1);
+      wait_idle(3000);
+      fill_delay_min = 1;
+      fill_delay_max = 6;
+      if (pool_index(held_line) < 0 || cache_state[1][pool_index(held_line)] == STATE_INVALID)
+        fail("core 1 does not hold its line after the request made again");
+    end
+
+    // (c) dirty victim with a write back already queued, in both orders
+    for (int order = 0; order < 2; order++) begin
+      bit [26:0] dirty_line;
+      int index;
+      set = 100 + order;
+      dirty_line = line_in(0, set);
+      send(2, OP_READ_UNIQUE, dirty_line, 1);
+      wait_idle();
+      index = pool_index(dirty_line);
+      cache_state[2][index] = STATE_DIRTY;
+      for (int w = 0; w < 5; w++)
+        send(1, OP_READ_UNIQUE, line_in(0, set));
+      wait_idle();
+      edge_index = edge_count + 3;
+      until_edge(edge_index);
+      if (order == 0)
+        send(0, OP_READ_UNIQUE, line_in(0, set));
+      else
+        send(2, OP_WRITE_BACK, dirty_line, 1);
+      until_edge(edge_index + 1);
+      if (order == 0)
+        send(2, OP_WRITE_BACK, dirty_line, 1);
+      else
+        send(0, OP_READ_UNIQUE, line_in(0, set));
+      wait_idle();
+      send(3, OP_READ_SHARED, dirty_line, 1);
+      wait_idle();
+      if (model.presence_of(0, dirty_line) != 4'b1000)
+        fail($sformatf("line %h after its write back: presence %b, expected core 3 alone", dirty_line, model.presence_of(0, dirty_line)));
+    end
+
+    // (d) one core loops over seven lines of one set while another allocates there
+    begin
+      bit [26:0] loop_lines[7];
+      int next;
+      int third_waits;
+      for (int i = 0; i < 7; i++)
+        loop_lines[i] = line_in(1, 120);
+      for (int c = 0; c < 4; c++) begin
+        ack_delay_min[c] = 8;
+        ack_delay_max[c] = 8;
+      end
+      next = 0;
+      worst = 0;
+      for (int round = 0; round < 6; round++) begin
+        int sent_edge;
+        int waited;
+        for (int t = 0; t < 60 + 7 * round; t++) begin
+          while (send_queue[0].size() + outstanding[0][1].size() < 4) begin
+            send(0, OP_READ_UNIQUE, loop_lines[next]);
+            next = (next + 1) % 7;
+          end
+          tick();
+        end
+        reset_statistics();
+        send(3, OP_READ_UNIQUE, line_in(1, 120));
+        waited = 0;
+        while (beats_per_core[3] == 0 && waited < 400) begin
+          while (send_queue[0].size() + outstanding[0][1].size() < 4) begin
+            send(0, OP_READ_UNIQUE, loop_lines[next]);
+            next = (next + 1) % 7;
+          end
+          tick();
+          waited++;
+        end
+        if (beats_per_core[3] == 0)
+          fail("core 3 never issued into a set that core 0 keeps missing into");
+        else if (last_latency[3] > worst)
+          worst = last_latency[3];
+      end
+      $display("INFO core 3 waited at most %0d cycles for a set that core 0 keeps missing into (bound 96)", worst);
+      if (worst > 96)
+        fail($sformatf("core 3 waited %0d cycles for a contended set, beyond three frames", worst));
+    end
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 3;
+    end
+    drain(8000);
+    for (int a = 12; a < 16; a++)
+      register_read(a);
+  endtask
+
+  // 6. L2 ready patterns and a stalled lane
+
+  task automatic test_lanes();
+    int periods[6];
+    int duties[6];
+    int phases[6];
+    periods = '{2, 2, 3, 4, 4, 1};
+    duties = '{1, 1, 1, 1, 3, 1};
+    phases = '{0, 1, 1, 2, 0, 0};
+    pool_build(384, 0, 15);
+    cache_capacity = 24;
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 12;
+    end
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      lane_period[0] = periods[pattern];
+      lane_period[1] = periods[pattern];
+      lane_duty[0] = duties[pattern];
+      lane_duty[1] = duties[pattern];
+      lane_phase[0] = 0;
+      lane_phase[1] = phases[pattern];
+      lane_random_percent[0] = pattern == 5 ? 40 : 0;
+      lane_random_percent[1] = pattern == 5 ? 40 : 0;
+      cache_traffic(70);
+      reset_statistics();
+      ticks(500);
+      for (int c = 0; c < 4; c++)
+        if (beats_per_core[c] < 10)
+          fail($sformatf("lane pattern %0d: core %0d completed only %0d lookups", pattern, c, beats_per_core[c]));
+      $display("INFO lane pattern %0d: lookups %0d %0d %0d %0d, releases %0d", pattern, beats_per_core[0], beats_per_core[1],
+               beats_per_core[2], beats_per_core[3], releases_done);
+      drain(8000);
+    end
+    for (int b = 0; b < 2; b++) begin
+      lane_period[b] = 1;
+      lane_duty[b] = 1;
+      lane_phase[b] = 0;
+      lane_random_percent[b] = 0;
+    end
+
+    // lane 1 stalled: only the core that waits for it stops
+    lane_duty[1] = 0;
+    generator[0] = GEN_STREAM;
+    stream_bank[0] = 1;
+    stream_opcode[0] = OP_LOOKUP_ONLY;
+    for (int c = 1; c < 4; c++) begin
+      generator[c] = GEN_STREAM;
+      stream_bank[c] = 0;
+      stream_opcode[c] = -1;
+    end
+    ticks(100);
+    reset_statistics();
+    ticks(300);
+    $display("INFO lane 1 stalled: core 0 %0d lookups, cores 1 to 3 %0d %0d %0d", beats_per_core[0], beats_per_core[1],
+             beats_per_core[2], beats_per_core[3]);
+    if (beats_per_core[0] != 0 || req_ready[0] !== 1'b0)
+      fail("core 0 still progresses with its bank's lane stalled");
+    if (beats_per_core[1] + beats_per_core[2] + beats_per_core[3] < 240)
+      fail($sformatf("cores 1 to 3 completed %0d lookups in 300 cycles while another core's lane stalled",
+                     beats_per_core[1] + beats_per_core[2] + beats_per_core[3]));
+    lane_duty[1] = 1;
+    drain();
+  endtask
+
+  // 7. Injected errors in ways and pointer words
+
+  task automatic arm_injection(int bank, int memory, int first_bit, int second_bit);
+    register_write(17, first_bit < 0 ? 8'h00 : 8'(8'h80 | first_bit));
+    register_write(18, second_bit < 0 ? 8'h00 : 8'(8'h80 | second_bit));
+    register_write(16, 8'(1 | (bank << 1) | (memory << 2)));
+    register_read(16);
+  endtask
+
+  task automatic clear_counters();
+    for (int a = 12; a < 16; a++)
+      register_write(a, 8'h00);
+  endtask
+
+  task automatic ecc_way_case(int bank, int set, int way, int first_bit, int second_bit);
+    bit [26:0] line;
+    for (int w = 0; w < way; w++)
+      send(0, OP_READ_UNIQUE, line_in(bank, set));
+    wait_idle();
+    arm_injection(bank, way, first_bit, second_bit);
+    line = line_in(bank, set);
+    send(0, OP_READ_UNIQUE, line);
+    wait_idle();
+    register_read(16);
+    send(2, OP_LOOKUP_ONLY, line);
+    wait_idle();
+    for (int a = 12; a < 17; a++)
+      register_read(a);
+    send(2, OP_LOOKUP_ONLY, line);
+    send(1, OP_LOOKUP_ONLY, line_in(bank, set));
+    wait_idle();
+    clear_counters();
+  endtask
+
+  task automatic ecc_pointer_case(int bank, int set, int first_bit, int second_bit);
+    fill_set(bank, set, 0);
+    wait_idle();
+    arm_injection(bank, 6, first_bit, second_bit);
+    send(1, OP_READ_UNIQUE, line_in(bank, set));
+    wait_idle();
+    register_read(16);
+    send(1, OP_READ_UNIQUE, line_in(bank, set));
+    wait_idle();
+    for (int a = 12; a < 17; a++)
+      register_read(a);
+    send(3, OP_READ_SHARED, line_in(bank, set));
+    wait_idle();
+    clear_counters();
+  endtask
+
+  task automatic test_ecc();
+    int double_sets[4];
+    for (int bank = 0; bank < 2; bank++) begin
+      int way_single;
+      int way_double;
+      way_single = bank == 0 ? 0 : 5;
+      way_double = bank == 0 ? 3 : 2;
+      // corrected presence bit, then a double error
+      ecc_way_case(bank, 10, way_single, 19, -1);
+      ecc_way_case(bank, 11, way_double, 18, 5);
+      // check bit alone, and bits above the codeword
+      ecc_way_case(bank, 12, 1, 27, -1);
+      ecc_way_case(bank, 13, 4, 30, 31);
+      // pointer word
+      ecc_pointer_case(bank, 20, 1, -1);
+      ecc_pointer_case(bank, 21, 0, 6);
+      ecc_pointer_case(bank, 22, 7, 12);
+    end
+
+    // the broadcast flag lasts until the next reset sweep
+    clk_reset();
+    wait_ready();
+    for (int bank = 0; bank < 2; bank++) begin
+      fill_set(bank, 11, 1);
+      fill_set(bank, 21, 1);
+    end
+    wait_idle();
+    for (int bank = 0; bank < 2; bank++) begin
+      send(2, OP_LOOKUP_ONLY, pointer_line(bank, 11));
+      send(2, OP_LOOKUP_ONLY, pointer_line(bank, 21));
+    end
+    wait_idle();
+    for (int a = 12; a < 17; a++)
+      register_read(a);
+    drain();
+  endtask
+
+  // 8. Register ring
+
+  task automatic ring_pass_through(bit [7:0] header);
+    bit [7:0] sent[4];
+    int first;
+    sent[0] = header;
+    sent[1] = 8'(random32());
+    sent[2] = 8'(random32());
+    sent[3] = 8'(random32());
+    ring_seen.delete();
+    ring_send(sent[0], sent[1], sent[2], sent[3]);
+    first = ring_first_edge;
+    repeat (24) @(posedge ring_clk);
+    if (ring_seen.size() != 4) begin
+      fail($sformatf("packet with header %h: %0d bytes passed on, expected 4", header, ring_seen.size()));
+    end else begin
+      for (int i = 0; i < 4; i++)
+        if (ring_seen[i].data != sent[i] || ring_seen[i].edge_index != first + i)
+          fail($sformatf("packet with header %h: byte %0d passed as %h at ring edge %0d, expected %h at %0d", header, i,
+                         ring_seen[i].data, ring_seen[i].edge_index, sent[i], first + i));
+    end
+    ring_seen.delete();
+  endtask
+
+  // Length in ring_clk cycles of one access, from its first byte to the last byte of its answer
+  task automatic ring_access_length(output int length);
+    bit answered;
+    bit [7:0] value;
+    bit [7:0] status;
+    bit [7:0] bytes[4];
+    ring_seen.delete();
+    ring_send({1'b0, 1'b0, 6'(NODE)}, 8'h13, 8'h00, 8'h00);
+    begin
+      int waited;
+      waited = 0;
+      while (ring_seen.size() < 4 && waited < 48) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+    end
+    length = ring_seen.size() == 4 ? ring_seen[3].edge_index - ring_first_edge : 16;
+    ring_seen.delete();
+    $display("INFO one ring access takes %0d ring_clk cycles", length);
+  endtask
+
+  // A write interrupted by one or both resets at a chosen ring_clk cycle
+  task automatic interrupted_write(int cycle, bit ring_side, bit clk_side, int address);
+    bit answered;
+    bit [7:0] value;
+    bit [7:0] status;
+    bit [7:0] old_value;
+    bit [7:0] new_value;
+    bit [7:0] seen;
+    old_value = register_image[address];
+    new_value = old_value ^ 8'h15;
+    fork
+      ring_access(1, 8'(address), new_value, answered, value, status, 40);
+      begin
+        repeat (cycle + 1) @(negedge ring_clk);
+        #(7.3);
+        if (ring_side)
+          ring_rst_n = 0;
+        if (clk_side) begin
+          rst_n = 0;
+          reset_bench();
+        end
+        #(reset_min_ns);
+        ring_rst_n = 1;
+        rst_n = 1;
+      end
+    join
+    repeat (6) @(posedge ring_clk);
+    ring_seen.delete();
+    if (clk_side) begin
+      wait_ready();
+      if (answered && status[0] && status[1]) begin
+        fail("interrupted write answered with an error");
+      end
+    end
+    if (answered && status[0] == 1'b1 && !clk_side)
+      register_image[address] = new_value;
+    register_check(address, seen);
+    if (clk_side) begin
+      if (seen == new_value && answered && status[0])
+        register_image[address] = new_value;
+      else if (seen != register_reset[address])
+        fail($sformatf("write interrupted by a clk reset at ring cycle %0d: register %h reads %h, expected %h", cycle, address,
+                       seen, register_reset[address]));
+    end else if (seen != register_image[address]) begin
+      if (seen == new_value && !(answered && status[0]))
+        register_image[address] = new_value;
+      else
+        fail($sformatf("write interrupted by a ring reset at ring cycle %0d: register %h reads %h, expected %h or %h", cycle,
+                       address, seen, old_value, new_value));
+    end
+    check_all_registers();
+  endtask
+
+  task automatic test_ring();
+    int length;
+    bit [7:0] values[20];
+
+    // reset values, unmapped addresses
+    check_all_registers();
+    register_read(8'h14);
+    register_read(8'h3f);
+    register_read(8'h80);
+    register_read(8'hff);
+    register_write(8'h14, 8'h5a);
+    register_write(8'hff, 8'ha5);
+    check_all_registers();
+
+    // write and read back every register
+    for (int a = 0; a < 20; a++)
+      register_write(a, a == 16 ? 8'hfc : 8'(random32()));
+    check_all_registers();
+    for (int a = 0; a < 20; a++)
+      if (a != 19)
+        register_write(a, ~register_image[a]);
+    check_all_registers();
+    for (int a = 0; a < 19; a++)
+      register_write(a, register_reset[a]);
+    for (int a = 0; a < 4; a++)
+      share[a] = depth / 4;
+
+    // packets for other nodes
+    ring_pass_through({2'b00, 6'd0});
+    ring_pass_through({2'b10, 6'd2});
+    ring_pass_through({2'b00, 6'd63});
+    ring_pass_through({2'b01, 6'(NODE)});
+    ring_pass_through({2'b11, 6'(NODE)});
+
+    // slot table takes effect
+    for (int c = 0; c < 4; c++) begin
+      generator[c] = GEN_STREAM;
+      stream_bank[c] = 0;
+      stream_opcode[c] = OP_LOOKUP_ONLY;
+    end
+    ticks(100);
+    reset_statistics();
+    ticks(512);
+    $display("INFO reset slot table, all cores into bank 0: %0d %0d %0d %0d", beats_per_core[0], beats_per_core[1], beats_per_core[2],
+             beats_per_core[3]);
+    for (int c = 0; c < 4; c++)
+      if (beats_per_core[c] * 100 < lookups_done * 15)
+        fail($sformatf("reset slot table: core %0d completed %0d of %0d lookups", c, beats_per_core[c], lookups_done));
+    for (int a = 0; a < 8; a++)
+      register_write(a, 8'haa);
+    ticks(100);
+    reset_statistics();
+    ticks(512);
+    $display("INFO slot table all core 2: %0d %0d %0d %0d", beats_per_core[0], beats_per_core[1], beats_per_core[2], beats_per_core[3]);
+    if (beats_per_core[2] * 100 < lookups_done * 50)
+      fail($sformatf("slot table with every slot for core 2: core 2 completed %0d of %0d lookups", beats_per_core[2], lookups_done));
+    drain();
+    for (int a = 0; a < 8; a++)
+      register_write(a, register_reset[a]);
+
+    // share takes effect
+    fill_sets(3, 0, 3);
+    wait_idle();
+    register_write(11, 8'd1);
+    reset_statistics();
+    ack_hold[3] = 1;
+    for (int i = 0; i < 6; i++)
+      send(3, OP_READ_UNIQUE, line_in(0, i % 4));
+    ticks(200);
+    if (victims_of_core[0][3] != 1 || beats_per_core[3] != 1)
+      fail($sformatf("share 1: core 3 holds %0d victims after %0d lookups, expected 1 and 1", victims_of_core[0][3], beats_per_core[3]));
+    drain();
+    register_write(11, register_reset[11]);
+
+    // each reset alone at each ring_clk cycle of an access
+    ring_access_length(length);
+    for (int cycle = 0; cycle <= length + 1; cycle++)
+      interrupted_write(cycle, 1, 0, 2 + cycle % 6);
+    for (int cycle = 0; cycle <= length + 1; cycle++)
+      interrupted_write(cycle, 0, 1, 2 + cycle % 6);
+    drain();
+  endtask
+
+  // 9. clk reset alone in mid-traffic
+
+  task automatic test_reset_clk();
+    bit answered;
+    bit [7:0] value;
+    bit [7:0] status;
+    pool_build(256, 0, 15);
+    cache_capacity = 16;
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 30;
+    end
+    register_write(9, 8'd2);
+    register_write(3, 8'h55);
+    for (int round = 0; round < 3; round++) begin
+      cache_traffic(80);
+      ticks(300 + 77 * round);
+      #(1.3 * round);
+      clk_reset();
+      send(0, OP_LOOKUP_ONLY, fresh_line(round % 2, 0, 255));
+      wait_ready();
+      check_all_registers();
+      ticks(200);
+    end
+
+    // a ring access while clk is in reset is answered as not done
+    generator[0] = GEN_OFF;
+    generator[1] = GEN_OFF;
+    generator[2] = GEN_OFF;
+    generator[3] = GEN_OFF;
+    rst_n = 0;
+    reset_bench();
+    ring_access(1, 8'h09, 8'h03, answered, value, status);
+    if (!answered || status[1:0] != 2'b00)
+      fail($sformatf("ring write while clk is in reset: answered %0d, status %b, expected not done", answered, status[1:0]));
+    #(reset_min_ns);
+    rst_n = 1;
+    wait_ready();
+    check_all_registers();
+    cache_traffic(80);
+    ticks(600);
+    drain(8000);
+  endtask
+
+  // 10. Ring reset alone, with clk traffic throughout
+
+  task automatic test_reset_ring();
+    int length;
+    bit [7:0] bytes[4];
+    bit got;
+    pool_build(1024, 0, 255);
+    cache_traffic(50);
+    register_write(10, 8'd3);
+    register_write(4, 8'h1b);
+    ring_access_length(length);
+    for (int cycle = 0; cycle <= length + 1; cycle++)
+      interrupted_write(cycle, 1, 0, 2 + cycle % 6);
+
+    // a packet in the first ring_clk cycle after the reset is dropped
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      @(negedge ring_clk);
+      #(5.1);
+      ring_rst_n = 0;
+      #(reset_min_ns);
+      ring_rst_n = 1;
+      ring_seen.delete();
+      ring_send({1'b0, 1'b0, 6'(NODE)}, 8'h13, 8'h00, 8'h00);
+      repeat (40) @(posedge ring_clk);
+      foreach (ring_seen[i])
+        if (ring_seen[i].data == {1'b0, 1'b1, 6'(NODE)})
+          fail("a packet offered in the first ring_clk cycle after the ring reset was answered");
+      ring_seen.delete();
+      check_all_registers();
+    end
+    drain(8000);
+  endtask
+
+  // 11. Both resets, together, overlapping, and inside ring accesses
+
+  task automatic test_reset_both();
+    int length;
+    pool_build(256, 0, 15);
+    cache_capacity = 16;
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 25;
+    end
+    for (int round = 0; round < 6; round++) begin
+      real offset;
+      cache_traffic(70);
+      register_write(8 + round % 4, 8'd1);
+      ticks(150 + below(200));
+      offset = round == 0 ? 0.0 : real'(between(-240, 240)) + 0.37;
+      if (offset >= 0.0) begin
+        rst_n = 0;
+        reset_bench();
+        #(offset);
+        ring_rst_n = 0;
+        #(reset_min_ns);
+        rst_n = 1;
+        #(offset);
+        ring_rst_n = 1;
+      end else begin
+        ring_rst_n = 0;
+        #(-offset);
+        rst_n = 0;
+        reset_bench();
+        #(reset_min_ns);
+        ring_rst_n = 1;
+        #(-offset);
+        rst_n = 1;
+      end
+      wait_ready();
+      repeat (4) @(posedge ring_clk);
+      check_all_registers();
+    end
+    for (int c = 0; c < 4; c++)
+      generator[c] = GEN_OFF;
+    wait_idle(8000);
+    ring_access_length(length);
+    cache_traffic(60);
+    for (int cycle = 0; cycle <= length + 1; cycle++)
+      interrupted_write(cycle, 1, 1, 2 + cycle % 6);
+    ticks(300);
+    drain(8000);
+  endtask
+
+  // 12. Constrained-random mixed traffic
+
+  task automatic test_random();
+    int total;
+    pool_build(320, 0, 19);
+    cache_capacity = 20;
+    reserved_percent = 40;
+    spurious_ack_percent = 3;
+    fill_delay_min = 1;
+    fill_delay_max = 30;
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = below(4);
+      ack_delay_max[c] = ack_delay_min[c] + below(20);
+      snoop_ready_percent[c] = 60 + below(41);
+    end
+
+    // random slot table and shares within the depth
+    total = 0;
+    for (int c = 0; c < 4; c++) begin
+      int value;
+      value = between(1, depth / 4 + 1);
+      if (total + value > depth)
+        value = 1;
+      total += value;
+      register_write(8 + c, 8'(value));
+    end
+    for (int a = 0; a < 8; a++)
+      register_write(a, 8'(random32()));
+
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int b = 0; b < 2; b++) begin
+        lane_random_percent[b] = phase == 0 ? 0 : 40 + below(61);
+      end
+      cache_traffic(40 + below(61));
+      ticks(1000);
+    end
+    $display("INFO random: %0d lookups, %0d releases in the last phase", lookups_done, releases_done);
+    drain(10000);
+    for (int a = 12; a < 17; a++)
+      register_read(a);
+  endtask

@@ -99,6 +99,10 @@ module zsf_regs #(
   assign write_due = access_due && access_write;
   assign in_map = access_address <= AddrConfig;
 
+  // The register clock gates also open during reset. A simulation that starts
+  // with the reset already low sees no reset edge, and the gated registers
+  // would otherwise keep their initial values.
+
   // slot table
   for (genvar k = 0; k < 8; k++) begin : g_slot
     logic gated_clk;
@@ -109,7 +113,7 @@ module zsf_regs #(
 
     zsf_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (load || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -137,7 +141,7 @@ module zsf_regs #(
 
     zsf_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (load || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -167,7 +171,7 @@ module zsf_regs #(
 
     zsf_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (load || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -197,7 +201,7 @@ module zsf_regs #(
 
   zsf_clock_gate u_inject_control_gate (
     .clk        (clk),
-    .enable     (inject_control_load),
+    .enable     (inject_control_load || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (inject_control_clk)
   );
@@ -226,7 +230,7 @@ module zsf_regs #(
 
     zsf_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (load || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );

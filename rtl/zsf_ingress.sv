@@ -53,7 +53,7 @@ module zsf_ingress (
   logic [2:0] occupancy_next;
   logic       ready_next;
 
-  assign incoming = '{addr: req_addr, opcode: req_opcode, id: req_id};
+  assign incoming = {req_addr, req_opcode, req_id};
   assign accept = req_valid & req_ready;
 
   // oldest queued request per bank

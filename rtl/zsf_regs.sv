@@ -249,15 +249,9 @@ module zsf_regs #(
   // A position above bit 29 falls outside every codeword and flips nothing.
   logic [29:0] inject_mask_next;
 
-  always_comb begin
-    inject_mask_next = '0;
-    for (int k = 0; k < 2; k++) begin
-      for (int i = 0; i < 30; i++) begin
-        if (inject_bit[k][5] && inject_bit[k][4:0] == 5'(i)) begin
-          inject_mask_next[i] = 1'b1;
-        end
-      end
-    end
+  for (genvar i = 0; i < 30; i++) begin : g_inject_mask
+    assign inject_mask_next[i] = (inject_bit[0][5] && inject_bit[0][4:0] == 5'(i))
+                              || (inject_bit[1][5] && inject_bit[1][4:0] == 5'(i));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -184,8 +184,10 @@ module zsf_ring_node #(
     end else begin
       case (state)
         Idle: begin
-          if (packet_end) begin
-            state <= clk_running ? Wait : Reply;
+          if (packet_end && clk_running) begin
+            state <= Wait;
+          end else if (packet_end) begin
+            state <= Reply;
           end
         end
         Wait: begin

@@ -960,9 +960,9 @@ module zsf_tb;
     for (int c = 0; c < 4; c++) begin
       if (since_reset <= 256 && req_ready[c] === 1'b1)
         fail($sformatf("req%0d_ready high %0d edges after reset, before the sweep can be over", c, since_reset));
-      if (!ready_seen && since_reset > 400)
-        fail("req_ready still low 400 edges after reset");
     end
+    if (!ready_seen && since_reset == 400)
+      fail("req_ready still low 400 edges after reset");
     if (!ready_seen && req_ready[0] === 1'b1 && req_ready[1] === 1'b1 && req_ready[2] === 1'b1 && req_ready[3] === 1'b1) begin
       ready_seen = 1;
       sweep_edges = since_reset;
@@ -1390,7 +1390,13 @@ module zsf_tb;
     bit [7:0] value;
     bit answered;
     bit [7:0] status;
-    ring_access(0, 8'h13, 8'h00, answered, value, status);
+    // The ring side sees the end of the clk reset through its own synchronizer, so an early access may be not done.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_access(0, 8'h13, 8'h00, answered, value, status);
+      if (answered && status[1:0] == 2'b01)
+        break;
+      repeat (4) @(posedge ring_clk);
+    end
     if (!answered || status[1:0] != 2'b01) begin
       fail("CONFIG could not be read over the ring");
       return;

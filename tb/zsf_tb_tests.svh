@@ -259,16 +259,15 @@
     register_write(11, 8'd3);
     reset_statistics();
     ack_hold[3] = 1;
-    generator[3] = GEN_STREAM;
-    stream_opcode[3] = OP_READ_UNIQUE;
-    stream_bank[3] = -1;
-    stream_set_low[3] = 0;
-    stream_set_high[3] = 31;
+    for (int i = 0; i < 8; i++)
+      for (int b = 0; b < 2; b++)
+        send(3, OP_READ_UNIQUE, line_in(b, 8 + i));
     ticks(400);
-    reached = victims_of_core_max[0][3] > victims_of_core_max[1][3] ? victims_of_core_max[0][3] : victims_of_core_max[1][3];
-    $display("INFO consecutive slots, share 3: core 3 held at most %0d victims in a bank", reached);
-    if (reached != 3)
-      fail($sformatf("core 3 with share 3 held at most %0d victims in a bank", reached));
+    $display("INFO consecutive slots, share 3, acks held: core 3 holds %0d and %0d victims after %0d lookups",
+             victims_of_core[0][3], victims_of_core[1][3], beats_per_core[3]);
+    if (victims_of_core[0][3] != 3 || victims_of_core[1][3] != 3 || beats_per_core[3] != 6)
+      fail($sformatf("core 3 with share 3 and acks held: %0d and %0d victims after %0d lookups, expected 3, 3 and 6",
+                     victims_of_core[0][3], victims_of_core[1][3], beats_per_core[3]));
     drain(10000);
     register_write(0, register_reset[0]);
     register_write(1, register_reset[1]);
@@ -683,6 +682,8 @@
     bit [7:0] old_value;
     bit [7:0] new_value;
     bit [7:0] seen;
+    bit answered_read;
+    bit [7:0] status_read;
     old_value = register_image[address];
     new_value = old_value ^ 8'h15;
     fork
@@ -709,21 +710,23 @@
         fail("interrupted write answered with an error");
       end
     end
-    if (answered && status[0] == 1'b1 && !clk_side)
-      register_image[address] = new_value;
-    register_check(address, seen);
-    if (clk_side) begin
+    ring_access(0, 8'(address), 8'h00, answered_read, seen, status_read);
+    if (!answered_read || status_read[1:0] != 2'b01) begin
+      fail($sformatf("read after a write interrupted at ring cycle %0d: answered %0d, status %b", cycle, answered_read, status_read[1:0]));
+    end else if (clk_side) begin
+      // Either the write was made after the clk reset and reported done, or it was lost with the reset.
       if (seen == new_value && answered && status[0])
         register_image[address] = new_value;
       else if (seen != register_reset[address])
-        fail($sformatf("write interrupted by a clk reset at ring cycle %0d: register %h reads %h, expected %h", cycle, address,
-                       seen, register_reset[address]));
-    end else if (seen != register_image[address]) begin
-      if (seen == new_value && !(answered && status[0]))
+        fail($sformatf("write interrupted by a clk reset at ring cycle %0d: register %h reads %h, expected %h%s", cycle, address,
+                       seen, register_reset[address], answered && status[0] ? $sformatf(" or %h", new_value) : ""));
+    end else begin
+      // A ring reset drops the answer, so the write may or may not have been made, but a done write must stand.
+      if (seen == new_value)
         register_image[address] = new_value;
-      else
-        fail($sformatf("write interrupted by a ring reset at ring cycle %0d: register %h reads %h, expected %h or %h", cycle,
-                       address, seen, old_value, new_value));
+      else if (seen != old_value || (answered && status[0]))
+        fail($sformatf("write interrupted by a ring reset at ring cycle %0d: register %h reads %h, expected %s%h", cycle, address,
+                       seen, answered && status[0] ? "" : $sformatf("%h or ", old_value), new_value));
     end
     check_all_registers();
   endtask

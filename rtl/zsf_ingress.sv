@@ -82,8 +82,9 @@ module zsf_ingress (
   end
 
   // queue compaction and append
+  logic [1:0] kept_before [QueueDepth+1];
+
   always_comb begin
-    int fill;
     queue_kept = queue_valid;
     for (int b = 0; b < 2; b++) begin
       if (from_queue[b]) begin
@@ -91,25 +92,27 @@ module zsf_ingress (
       end
     end
     queue_append = accept && from_channel == 2'b00;
+  end
 
-    queue_valid_next = '0;
-    queue_load = '0;
-    queue_entry_next = queue_entry;
-    fill = 0;
-    for (int i = 0; i < QueueDepth; i++) begin
-      if (queue_kept[i]) begin
-        queue_valid_next[fill] = 1'b1;
-        if (fill != i) begin
-          queue_load[fill] = 1'b1;
-          queue_entry_next[fill] = queue_entry[i];
+  assign kept_before[0] = 2'd0;
+
+  for (genvar i = 0; i < QueueDepth; i++) begin : g_kept
+    assign kept_before[i+1] = kept_before[i] + {1'b0, queue_kept[i]};
+  end
+
+  // Slot j takes the j-th kept entry, or the appended request after them.
+  always_comb begin
+    for (int j = 0; j < QueueDepth; j++) begin
+      queue_valid_next[j] = queue_append && kept_before[QueueDepth] == 2'(j);
+      queue_load[j] = queue_valid_next[j];
+      queue_entry_next[j] = incoming;
+      for (int i = 0; i < QueueDepth; i++) begin
+        if (i >= j && queue_kept[i] && kept_before[i] == 2'(j)) begin
+          queue_valid_next[j] = 1'b1;
+          queue_load[j] = i != j;
+          queue_entry_next[j] = queue_entry[i];
         end
-        fill++;
       end
-    end
-    if (queue_append && fill < QueueDepth) begin
-      queue_valid_next[fill] = 1'b1;
-      queue_load[fill] = 1'b1;
-      queue_entry_next[fill] = incoming;
     end
   end
 

@@ -1,0 +1,461 @@
+Zojila-SF specification
+=======================
+
+Zojila-SF is the inclusive snoop filter of a quad-core processor. It tracks
+every line held in the four 16 KB L1 data caches (2,048 lines of 32 bytes) in
+3,072 entries, which is 1.5 times coverage, and tells the L2 controller which
+cores it must snoop for each request. Lookups run in two banks interleaved on
+line-address bit 0, each with 256 sets of six ways, and each bank completes one
+lookup per cycle of ``clk`` (133.3 MHz, 7.5 ns) on IHP SG13G2. When an
+allocating request misses in a full set, a victim is chosen, back-invalidated in
+the cores that hold it, and the requester's fill is released once every one of
+those cores has acknowledged.
+
+Ports, protocols, registers and the outcome of every collision seen at the
+ports are given in the Zojila-SF interface, which is binding. This document
+explains how the block meets them. The floorplan and the clock tree are in
+Zojila-SF floorplan and clocking, and the results of the protocol models are in
+Zojila-SF protocol models.
+
+Normal operation
+----------------
+
+A request is accepted into its core's 4-entry buffer. Each buffer keeps a head
+register for each bank, holding the oldest request of that core for that bank,
+so the issue logic reads all candidates straight from flops. Both banks follow
+one 32-slot frame. Slots 7, 15, 23 and 31 are back-invalidate slots, and each
+other slot has an owning core from the slot table. The owner issues first. If
+its head cannot go on, the slot passes in the same cycle to the next core that
+can, so a lone request issues in the first cycle after it was accepted.
+
+The bank then works in five stages of one cycle each. Only S can stall a
+request, by not issuing it, and nothing after S ever stalls.
+
+===== ======== ===================================================================
+cycle stage    work
+===== ======== ===================================================================
+1     S issue  The chosen head's set drives the read address of the bank's seven
+               macros. The issue checks decide in this cycle whether it goes on.
+2     R read   The macros read. ``DOUT`` is captured in flops at each macro's pins.
+3     D decode Each way slice corrects its word, compares the tag and registers
+               the result beside its macro. The pointer word is corrected.
+4     E select The six ways are gathered, in-flight updates are forwarded, hit and
+               victim are chosen, and the new entry and pointer word are formed.
+5     M commit Check bits are encoded, changed and corrected words are written,
+               a victim enters the tracker and the result beat enters its lane.
+===== ======== ===================================================================
+
+A beat loaded at the end of M is offered at the next edge, so a lookup gives
+its result 5 cycles after acceptance. When the first slot after acceptance is a
+back-invalidate slot with a release due, the release takes it and the result
+comes after 6 cycles, which is the specification's limit. With both banks busy
+on interleaved traffic the block completes two lookups per cycle in the 28 core
+slots of each frame, or 1.75 lookups per cycle, even when every back-invalidate
+slot carries a release.
+
+Forwarding
+~~~~~~~~~~
+
+A lookup writes its set at the end of M. The four lookups issued after it have
+already read the old set, and the fourth reads in the very cycle of the write,
+which the two-port macro does not resolve. We therefore keep the last three
+written sets, with their six entries and pointer word, beside the lookup in M.
+In E each way's entry and the pointer word are taken from the youngest of these
+four that matches the set, and only otherwise from the read. The tag of a
+forwarded entry is compared again, because D compared the stale one, and D's
+error flags are dropped for a forwarded way so that a read which collided with
+a write is never counted as an error.
+
+Issue checks
+~~~~~~~~~~~~
+
+The issue checks are the one-cycle loop of the design. They compare the four
+heads of a bank with the tracker and with the lookups in flight, all from
+registers, and decide in S. Moving any of them a cycle later lets a request
+read a set whose victim is still being invalidated.
+
+========================================= ================== ==========================================
+check                                     applies to         reason
+========================================= ================== ==========================================
+line differs from every victim that still every opcode       a core may still hold the victim, so its
+awaits acks, and from the victim that M                      snoop mask would be wrong
+hands to the tracker in this cycle
+set differs from every allocating lookup  every opcode       that lookup's victim is not known yet, and
+in R, D and E                                                a lookup of the victim would miss
+set differs from every occupied tracker   allocating         a fill is still held in that set, and the
+entry, and holds no other core's                             pointer could choose its way
+reservation
+core is below its tracker share, and a    allocating         one core's misses must not use up the
+slot is free beyond those in flight                          tracker that the others need
+core has an entry of the result lane      every opcode       the beat leaves M without stalling
+reset sweep is over                       every opcode       the memories are not yet valid codes
+========================================= ================== ==========================================
+
+A request that does not go on stays in its buffer, and its read is discarded.
+Requests of one core to one bank stay in order because only the head of each
+bank is offered. Because ``ready`` is registered and the next request's bank is
+not known, a core whose four entries all wait for one bank stops its own
+channel. Only that core is affected.
+
+When an allocating request is refused only because its set is closed and the
+bank holds no reservation, the bank records that core and set. Other cores'
+allocating requests to that set are then refused until the reserving core's
+request issues. Without it, the owner of slot 0 could win a reopened set in
+every frame and lock another core out indefinitely.
+
+Releases and the result lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A back-invalidate slot first goes to a release for the oldest tracker entry
+whose acks are all in, and any slot that no core can use also takes a release.
+The release passes down the pipeline without reading and leaves M as the
+release beat, which frees the tracker slot. A victim whose acks are all in is no
+longer matched by line, but its set stays closed to allocation until the
+release beat has left, so the pointer can never choose a way whose fill is
+still held.
+
+Each bank has a 13-entry result lane. Two entries belong to each core, four are
+shared and one belongs to releases. An entry is taken in S and returned when
+its beat leaves the lane, which is 6 cycles later when L2 takes beats at once.
+One core alone therefore needs six entries to issue in every cycle of a bank,
+which its own two and the four shared entries give. With only two entries per
+core, two cores alternating between the banks reach 1.33 lookups per cycle
+instead of 1.75. The release entry keeps releases moving while every core's
+entries wait for L2.
+
+Allocation and victims
+----------------------
+
+An allocating request that misses takes the lowest invalid way, else the way
+that the set's round-robin pointer names, and the pointer then advances. Every
+eviction is therefore deterministic. A valid victim is written into the tracker
+with its presence bits as the acks to collect, and a snoop goes to each of those
+cores. An entry whose last presence bit is cleared becomes invalid in the same
+merge, so it is never chosen as a valid victim with nobody to snoop.
+
+A tracker slot holds the victim's line, its snoop type, the acks still awaited,
+the snoops still to send, the requester's core, id and tag (for the release
+beat) and its age against the other slots. Each bank holds ``TRACKER_DEPTH``
+slots. Each core's share (register ``SHARE{c}``, reset ``TRACKER_DEPTH``/4)
+bounds the slots that its victims and its allocating lookups in flight may hold
+in each bank, so a core that misses continuously cannot hold back the others.
+
+The snoop port of each core picks round-robin among both trackers' slots that
+still owe it a snoop, and keeps a 2-entry output buffer. The snoop tag
+``{bank, slot}`` comes back on the ack channel and clears that core's bit.
+
+The filter is correct only with the core rules in the Zojila-SF interface,
+Rules for the cores. Two of them settle races that the filter cannot see. A
+back-invalidate can reach a core before the fill that L2 was allowed to return
+for an earlier request, so a core with a request outstanding for the snooped
+line acknowledges at once and discards that fill. A dirty victim's data goes to
+L2 on the core's own write-back path before the ack, so the ack never waits for
+a request that waits on the ack.
+
+ECC
+---
+
+Each way word is a 30-bit SEC-DED codeword in the low bits of its 32-bit macro
+word. Bits 23:0 hold the entry (tag in 17:0, presence in 21:18, valid in 22,
+unique hint in 23) and bits 29:24 hold the six check bits. Bits 31:30 are
+written as zero and never read. The pointer word is an 8-bit codeword in the low
+bits of the 16-bit macro word, with the pointer in 2:0, the broadcast flag in 3
+and four check bits in 7:4.
+
+Both codes are Hsiao codes. Every column of the check matrix has odd weight.
+The way code uses the six unit columns for its check bits, the twenty columns of
+weight 3 for data bits 0 to 19 and four columns of weight 5 for bits 20 to 23.
+The pointer code uses the four columns of weight 3 for its data bits. The
+matrices are in ``zsf_way`` and ``zsf_victim``. A single flipped bit gives its own
+column as the syndrome and is corrected. Two flipped bits give a non-zero
+syndrome of even weight, which matches no column and is reported as
+uncorrectable. The all-zeros word is a valid codeword of an invalid entry, so
+the reset sweep writes zeros.
+
+A corrected word is written back in M and counted. A way with an uncorrectable
+error is taken as an all-zeros (invalid) entry and its set's broadcast flag is
+set. From then on every lookup in that set returns all four snoop bits, which
+is always safe, until the next reset sweep. An uncorrectable pointer word
+restarts at way 0 with the flag set. The injection registers flip chosen bits
+of the next codeword that a lookup writes, so that both paths can be tested.
+
+Units
+-----
+
+The counts come from synthesizing each finished unit alone (Yosys and ABC on
+the slow-corner library, before scan insertion) at ``TRACKER_DEPTH`` 16. The
+bank's own control, which is not yet written, is an estimate. The first
+synthesis record in runs/ replaces these figures.
+
+======================= ============= ====== ============ ===================================================
+unit                    module        copies cells        contents
+======================= ============= ====== ============ ===================================================
+ingress                 zsf_ingress   4      3,572        head register per bank, 3-entry queue
+frame table             zsf_frame     1      133          5-bit slot counter, owner and back-invalidate flag
+way slice               zsf_way       12     4,572        macro wrapper, read capture, decode, tag compare
+victim pointer          zsf_victim    2      124          macro wrapper, read capture, decode
+bank control            zsf_bank      2      7,000 (est.) issue, forwarding, select, merge, sweep
+tracker                 zsf_tracker   2      10,718       slots, matches, ages, ack retire, release pick
+snoop ports             zsf_snoop_out 4      4,496        round-robin pick over 32 slots, 2-entry buffer
+result lanes            zsf_result    2      2,630        13 entries with own, shared and release credits
+registers and ring      zsf_regs,     1 each 840          register map, counters, ring node, handshake
+                        zsf_ring_node
+total                                        about 34,100
+======================= ============= ====== ============ ===================================================
+
+The tracker and the snoop ports grow with ``TRACKER_DEPTH``. A slot holds 62
+bits (27 victim line, 1 type, 4 awaited acks, 4 snoops to send, 2 core, 4 id,
+18 request tag, and the occupied and releasing flags), of which the victim's
+bank bit is constant, and ``TRACKER_DEPTH`` - 1 age bits. That is 76 flip-flops
+at depth 16. Each slot is matched against all four heads of its bank, because
+the slot can pass to any core in the same cycle. One slot therefore costs about
+350 cells in the tracker and about 110 in the snoop ports, far more than the
+210 planned. One more slot per bank adds about 900 cells at depths 12 to 16 and
+about 1,200 near 24, where the age matrix and the snoop pick grow fastest.
+
+=============== ================ ===================
+TRACKER_DEPTH   tracker cells    block cells (est.)
+=============== ================ ===================
+8               2 x 2,548        26,700
+12              2 x 3,899        30,300
+16              2 x 5,359        34,100
+24              2 x 8,605        43,500
+=============== ================ ===================
+
+31,000 is the synthesized count of logic cells, without buffers and ties, as
+the sign-off size check counts them. The first synthesis sets
+``TRACKER_DEPTH`` to come nearest to it, which these figures put at 12 or 13
+rather than the planned 16. At 13 the reset shares sum to 12 and one slot per
+bank is free beyond them. The placed count will be higher by the tie cells of
+about 3,400 tied macro pins, the clock tree and repair buffers.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` runs the whole filter and ``ring_clk`` (25 MHz, asynchronous) runs only
+the ring node. The domains meet at one request-and-acknowledge handshake
+between ``zsf_ring_node`` and ``zsf_regs``. The address and data are held steady
+in flops without reset while an access is pending, and only the two toggles
+cross, each through a two-flop synchronizer.
+
+Each domain has its own reset synchronizer, asserted asynchronously and
+released on its own clock, and each side sees the other side's reset through a
+further synchronizer. Either reset clears its own end of the handshake. A
+toggle and the reset that caused it reach the other domain through different
+synchronizers and may arrive a cycle apart. Each side therefore acts on a
+toggle only two of its own cycles after seeing it, and only while the other
+side's reset is still unseen, so a toggle change made by a reset is always
+joined by that reset and never starts or completes an access.
+
+A ``clk`` reset empties the filter and returns the registers to their reset
+values. It forgets every tracked line and every beat still owed, so ``rst_n``
+must be asserted together with the reset of the four L1 caches and of the L2
+controller's side of both lanes. A ring access that arrives during it is
+answered with ``done`` low. A ``ring_clk`` reset empties the ring node and drops
+an access in progress without an answer, and the registers keep their values.
+
+The minimum reset length follows from the slower crossing. The ring side sees
+``rst_n`` through its synchronizer within three ``ring_clk`` edges and clears its
+end of the handshake at the fourth, which is 160 ns, or 21.3 ``clk`` periods
+rounded up to 22. The ``clk`` side sees ``ring_rst_n`` within three ``clk``
+edges, so the same 160 ns serves both resets. After ``rst_n`` rises, each bank
+writes zeros to all 256 sets of its seven macros in 256 cycles, and ``ready``
+rises only after this sweep.
+
+Every flip-flop is a scan flip-flop. There are eight chains on ``clk`` and one
+on ``ring_clk``, stitched by location after placement, and no chain ends on a
+synchronizer's first stage. Register groups with a common load enable are
+clocked through ``zsf_clock_gate`` (sg13g2_slgcp_1) with ``scan_en`` on its test
+enable. ``test_mode`` makes each reset synchronizer pass its port straight
+through. The modes are ``func`` and ``shift``, in which both clocks run at
+20 MHz (50 ns).
+
+Timing budget
+-------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup
+uncertainty. The SRAM figures rest on the kit's Liberty tables, read at the
+tree's clock slew of about 0.3 ns. Figures marked as estimates rest on
+unplaced logic and are checked at the first placement and clock-tree runs.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+``clk`` to ``DOUT`` is 5.37 ns at a 0.3 ns clock slew and a light load (5.25 ns
+at the table's sharpest edge), or 5.64 ns with the 5% late derate. The capture
+flop needs about 0.3 ns of setup. We clock the macros about 0.3 ns ahead of the
+register mean, inside the 0.6 ns skew limit.
+
+=================================== =========
+item                                ns
+=================================== =========
+period                              7.50
+macro clock lead                    +0.30
+clk to DOUT with derate             -5.64
+capture flop setup                  -0.30
+setup uncertainty                   -0.23
+left for wire and clock OCV         1.63
+=================================== =========
+
+About 1.5 ns is left once OCV on the branches of the tree that the macro and
+the flop do not share is taken off. The capture flops therefore stand at the
+macro pins and nothing else is placed on this path.
+
+Macro input hold
+~~~~~~~~~~~~~~~~
+
+The macros need about 1.1 ns of hold on address and data at the slow corner
+and 0.5 ns at the fast one, and about 0.8 ns on the enables. Unusually, the slow
+corner sets the delay here. With the 0.3 ns lead and 40 ps uncertainty, data
+launched from a register must arrive at least 0.84 ns after that register's
+clock. The fastest launch at the slow corner (clock to ``Q`` about 0.4 ns, and
+one gate for the injection flip) reaches a macro after about 0.5 ns, so each
+such net needs one delay cell of 0.3 to 0.5 ns. At the fast corner the need
+is 0.22 ns, which the same cells cover.
+
+=================================== ========== ==========
+nets per bank                       count      delay cell
+=================================== ========== ==========
+read address and enable (shared)    9          yes
+write address (shared)              8          yes
+write enables (one per macro)       7          yes
+data bits of the written words      148        yes
+check bits (after the encoder)      40         if short
+total, both banks                   344 to 424
+=================================== ========== ==========
+
+At about 15 um2 a cell this is 5,000 to 6,900 um2, 0.7% to 1.0% of the cell
+area, well under the 10% limit for hold buffers. The shared buses take their
+delay once, before they fan out to the seven macros. The ECO's 60 ps hold
+uncertainty adds 20 ps to every such path, which these cells mostly absorb.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A flop-to-flop stage has 7.5 ns less 0.225 ns of uncertainty, 0.5 ns clock to
+``Q`` and 0.3 ns setup, or 6.5 ns, of which 5% goes to OCV. This leaves about
+6.1 ns of logic and wire (estimates).
+
+=================================== ===== ==============================================
+stage                               ns    path
+=================================== ===== ==============================================
+E (select)                          4.3   gather from way slices up to 1 mm away (0.8),
+                                          forwarding set compare (0.5), youngest match
+                                          (0.5), tag compare again (0.7), hit and victim
+                                          choice (0.8), merge and new entry (1.0)
+S (issue checks)                    3.6   heads to tracker and lookups in flight (0.5),
+                                          26-bit line compare (0.9), OR over 16 slots
+                                          (0.6), per-core go-on (0.4), owner and round-
+                                          robin grant (0.5), head and issue registers (0.7)
+S (read address)                    4.4   grant as above (2.9), address select (0.4),
+                                          fan-out along the 2.1 mm macro row (0.8),
+                                          hold delay cell (0.3)
+=================================== ===== ==============================================
+
+E keeps about 1.8 ns of margin and the S checks about 2.5 ns. The read address
+ends at a macro, whose address setup is 0.7 ns negative, but it loses the
+0.3 ns lead, so it has about 7.2 ns and keeps about 2.5 ns of margin with OCV.
+Note that the hold delay cells sit on this path.
+
+Ports
+~~~~~
+
+The core-side ports have 3.0 ns outside, which leaves about 4 ns inside, so the
+first and last registers of each core channel stand near the west edge. The
+result lanes have 3.75 ns outside and about 3.4 ns inside, so the lane
+registers stand near the east edge. The ring ports have 16 ns of a 40 ns period.
+Every output is driven from a register and every input goes to a register
+through little logic, so no path runs from an input port to an output port.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The tree has about 7,000 flip-flops, their clock gates and 28 macro clock pins.
+The clock enters at the middle of the south edge, and the farthest sinks, at the
+corners of bank 0's outer row, are about 2.7 mm away.
+
+=================================== =========================
+part                                ns (estimate)
+=================================== =========================
+port and root buffer                0.2
+2.7 mm of buffered trunk and spine  0.8
+two distribution levels             0.5
+clock gate                          0.35
+leaf buffer                         0.25
+total                               2.1, limit 3.0
+=================================== =========================
+
+The 0.9 ns of margin must also hold the 0.3 ns lead of the macros, which are
+clocked from earlier taps rather than delayed further.
+
+Sizes and margins
+-----------------
+
+The macros take 1.270 mm2 (twelve 256x32 at 702.83 x 136.97 um, 1.155 mm2, and
+two 256x16 at 419.95 x 136.97 um, 0.115 mm2). The cells of the units above take
+about 0.66 mm2 at depth 16 before scan insertion, and about 0.76 mm2 once every
+flop is a scan flop (63.5 um2 against 49.0 um2). At depth 13 the figure is
+about 0.70 mm2, which is used below.
+
+================================ ============================================
+figure                           value
+================================ ============================================
+core at 53% utilization          (1.270 + 0.70) / 0.53 = 3.72 mm2
+outline at 1.5:1                 about 2360 x 1575 um (2300 x 1535 in the plan)
+width left beside a macro row    2360 - 2109 = 251 um: 80 west, 50 east,
+                                 about 60 in each inner gap
+west edge                        320 pins (4 cores x 80: request 36, snoop 37,
+                                 ack 7), beside the 380 um centre band
+west pin pitch                   about 1.2 um, 2.5 Metal3 tracks of 0.48 um
+east edge                        80 pins, 40 per lane beside its bank channel
+                                 (about 5.5 um a pin)
+south edge                       42 pins (ring 18, clocks and resets 4,
+                                 test 20)
+================================ ============================================
+
+The first synthesis fixes these figures, and the outline is then frozen at RTL
+freeze. Should the depth fall below about 12, the inner gaps shrink below
+20 um and the floorplan is derived again.
+
+Verification plan
+-----------------
+
+The testbench is self-checking and compares every beat, snoop and register
+read with the reference model in ``tb/zsf_ref_model.sv``, which follows the
+Zojila-SF interface. It drives the four cores, L2 and the ring master as
+models that obey the interface's rules. Each run below is a plusarg of the one
+bench, and sign-off runs all of them. The bench is not written yet, so none of
+these runs has been made.
+
+====================== ======================================================================
+run                    covers
+====================== ======================================================================
+``test=workload``      sustained interleaved traffic from four cores, ``lookups_per_cycle``
+                       (at least 1.75), the activity for power
+``test=latency``       a lone request at every slot phase, with and without a release due,
+                       ``idle_latency_cycles`` (at most 6), an assertion of at most 6
+``test=two_cores``     two cores alternating banks with L2 always ready (lane credits)
+``test=victims``       back-to-back allocating misses to one full set at spacings of 1 to 5
+                       slots, acks held back for many frames, one core missing continuously
+                       against the others' throughput and latency, evict of the last holder
+                       then allocation, ECC counters staying at zero
+``test=review_cases``  directed cases of the second plan review, and one case for each
+                       counterexample of the protocol models
+``test=lanes``         ``l2_res*_ready`` toggling in phase with the slots, every core's and the
+                       releases' progress, one core blocked on a stalled bank
+``test=ecc``           single and double errors injected in a way and in the pointer word,
+                       counters, broadcast flag, clearing by the sweep
+``test=ring``          every register through the ring, an address outside the map, bytes for
+                       other nodes, each reset at each cycle of a ring access with read-back
+``test=reset_clk``     ``rst_n`` alone in mid-traffic at 160 ns, ``ready`` through the sweep, an
+                       access in the first cycle after
+``test=reset_ring``    ``ring_rst_n`` alone in mid-traffic and in each cycle of a transfer
+                       between the clocks, at 160 ns, an access in the first cycle after
+``test=reset_both``    both resets together at 160 ns from a random start state
+``test=random``        random traffic from all cores and the ring (``+seed=1``)
+====================== ======================================================================
+
+The project's own scripts cover what sign-off does not measure: a scan shift
+simulation through every chain, a short four-state simulation (Icarus) in which
+no control output is unknown after reset, the hold-buffer share, and the clock
+insertion delay. The protocol models run outside CI with ``make model``.

@@ -1,0 +1,235 @@
+Zojila-SF design review
+=======================
+
+The plan was reviewed against the Zojila-SF requirements before any design work.
+Each finding below was shown with a concrete failing case. The fix is in the
+plan and in the Zojila-SF interface, and the last column names the bench run
+(a ``+test=`` plusarg of the testbench) or flow run that covers it. Serious
+findings break coherence, a target or the interface. Minor ones cost margin or
+clarity.
+
+All twelve bench runs pass on the current RTL (``signoff run --only
+design,bench``), with ``bench_lookups_per_cycle`` at 1.89 and
+``bench_idle_latency_cycles`` at 6. Gate-level simulation, coverage and mutants
+have not been run yet. No synthesis, placement or sign-off run has been made
+yet, so every flow run below is marked as not run yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - OP-1
+     - With four result-lane entries per bank, each held for six cycles from S
+       until its beat leaves, a bank issues only four lookups in six cycles. The
+       block reaches about 1.17 lookups per cycle instead of 1.75.
+     - serious
+     - Lanes have entries per core and one for releases (13 entries after
+       SR-5).
+     - ``test=workload``, ``lookups_per_cycle``
+   * - OP-2
+     - Under strict TDM a lone core-0 request accepted just after its slot
+       waits up to five cycles for the next one, and its result comes after
+       nine cycles.
+     - serious
+     - The owner issues first, and a slot that it cannot use passes in the same
+       cycle to the next core that can.
+     - ``test=latency``, ``idle_latency_cycles`` and its assertion
+   * - OP-3
+     - Releases drain four victims per frame, but per-frame budgets admitted
+       sixteen. After a miss burst filled the tracker, every core's allocating
+       lookups were held.
+     - serious
+     - Budgets became per-core shares of the tracker (``TRACKER_DEPTH``/4) that
+       count allocating lookups in flight, and any slot that no core can use
+       takes a release.
+     - ``test=victims``
+   * - OP-4
+     - An allocating follower issued while the first lookup was in M read the
+       pointer word in the cycle of its write and evicted the way just filled,
+       whose fill was still held, so inclusion broke. With slow acks the
+       pointer could also wrap round to a held fill.
+     - serious
+     - The pointer word is forwarded like the ways, and a set stays closed to
+       allocation while any tracker entry of that set is occupied.
+     - ``test=victims`` (spacings of 1 to 5 slots, acks held for many frames)
+   * - OP-5
+     - Allocating lookups in flight were not counted, so a core with
+       consecutive slots overran its budget.
+     - minor
+     - Fixed with OP-3.
+     - ``test=victims``
+   * - OP-6
+     - The ECC counters counted reads that collided with a write of the same
+       set.
+     - minor
+     - D's error flags are dropped for every way that E forwards.
+     - ``test=victims`` (counters stay at zero)
+   * - OP-7
+     - An entry whose last presence bit was cleared stayed valid and could be
+       chosen as a victim with no core to snoop.
+     - minor
+     - Valid is cleared in the same merge that clears the last presence bit.
+     - ``test=victims``
+   * - LM-1
+     - A ``ring_clk`` reset with both toggles at 1 replayed the held register
+       access at reset values. A ``clk`` reset made the ring side report a write
+       as done that never happened.
+     - serious
+     - Each side sees the other's reset through a synchronizer, either reset
+       clears both ends of the handshake, and an access during a ``clk`` reset
+       is answered with ``done`` low.
+     - ``test=ring``, ``test=reset_ring``
+   * - LM-2
+     - The pointer word was read during its own write, as in OP-4.
+     - serious
+     - As OP-4.
+     - ``test=victims``
+   * - LM-3
+     - A freed lane entry went to whichever slot came next. With L2 taking a
+       beat every second cycle, cores 1 and 3 and the releases never found an
+       entry.
+     - serious
+     - Each core and the releases own their lane entries.
+     - ``test=lanes``
+   * - LM-4
+     - While the tracker drained, one core took every freed slot.
+     - serious
+     - The per-core share of OP-3.
+     - ``test=victims``
+   * - LM-5
+     - A double error in a way holding a unique line made the next reader miss,
+       and L2 served stale memory.
+     - serious
+     - The way is taken as invalid and the set's broadcast flag is set, so every
+       later lookup in the set snoops all cores until the next sweep. An
+       uncorrectable pointer word restarts at way 0 with the flag set. Ring
+       registers inject errors.
+     - ``test=ecc``
+   * - LM-6
+     - A ``clk`` reset alone left beats sent with ``release`` low unanswered.
+     - minor
+     - ``rst_n`` must be asserted with the reset of the L1 caches and of L2's
+       side of both lanes, an integration rule.
+     - ``test=reset_clk``, with the bench's L2 model reset together
+   * - LM-7
+     - A core's buffer fills with requests to a stalled bank.
+     - minor
+     - None. With one registered ``ready`` per core the next request's bank is
+       not known, so only that core's own channel stops. The interface states
+       it.
+     - ``test=lanes`` (the other cores progress)
+   * - LM-8
+     - ``ready`` was high during reset and the sweep.
+     - minor
+     - ``ready`` resets low and rises when the sweep ends.
+     - ``test=reset_clk``, and the four-state reset simulation (not run yet)
+   * - BU-1
+     - Seven slots per core in a 32-slot frame leave gaps of five, so an idle
+       filter answered after up to nine cycles.
+     - serious
+     - As OP-2.
+     - ``test=latency``
+   * - BU-2
+     - Macro hold and setup were read at the table's sharpest clock edge. At
+       the tree's 0.3 ns slew the slow-corner hold is about 1.1 ns (0.5 ns
+       fast), ``clk`` to ``DOUT`` about 5.4 ns, and the enables have positive
+       setup.
+     - minor
+     - Budgets are read at the tree's clock slew, and one delay cell is planned
+       on each macro input net that starts at a register (344 to 424 cells, at
+       most 1% of cell area).
+     - hold-buffer share script and macro-input hold paths at the first full
+       sign-off (not run yet)
+   * - BU-3
+     - With core pins beside the macro rows, about 255 nets needed the 250
+       vertical tracks of the 60 um west gap.
+     - minor
+     - All 320 west pins stand beside the centre band, and the west gap is at
+       least 80 um.
+     - floorplan check in CI and global-route overflow of the first placement
+       run (not run yet)
+   * - BU-4
+     - Ties for about 3,400 macro pins, the clock tree and port buffers put the
+       placed count 1,600 to 4,500 cells above the synthesized one, so it was
+       unclear which count is 31,000.
+     - minor
+     - 31,000 is the synthesized count of logic cells without buffers and ties.
+       The README gives the placed count beside it, and the floorplan is derived
+       again if ``TRACKER_DEPTH`` falls below about 12.
+     - first synthesis record (not run yet)
+
+Second review
+-------------
+
+A second review of the amended plan worked six more cases through it. Each is
+settled in the Zojila-SF interface, in the section named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 34 16
+
+   * - id
+     - failing case
+     - severity
+     - how it is settled
+     - covered by
+   * - SR-1
+     - A lookup only for line V, issued one to four cycles after an allocating
+       miss that evicts V, reads the set before V is in the tracker. It misses
+       in E and returns an empty snoop mask while cores still hold V.
+     - serious
+     - Fixed in the design. The set check against allocating lookups in R, D
+       and E applies to every opcode (Request channel, Ordering and
+       acceptance).
+     - ``test=review_cases``
+   * - SR-2
+     - The fill of X is still on its way to a core when X is evicted. The core
+       does not hold X yet and acknowledges the snoop at once, then installs X
+       untracked.
+     - serious
+     - Settled by a core rule. A core with a request outstanding for the
+       snooped line acknowledges at once and discards the fill or grant that
+       follows (Snoop and ack channels, Rules for the cores).
+     - ``test=review_cases``
+   * - SR-3
+     - A dirty victim's write-back request matches the pending victim and never
+       issues, so the core never acks. Acking first and writing back later
+       lets another core read stale data from L2.
+     - serious
+     - Settled by a core rule. The data goes to L2 on the core's own write-back
+       path before the ack, and a write back already queued misses and
+       completes with ``snoop`` 0 (Snoop and ack channels, Rules for the cores).
+     - ``test=review_cases``
+   * - SR-4
+     - The owner of slot 0 wins a contested set each time it reopens, so
+       another core can be locked out of it indefinitely.
+     - serious
+     - Fixed by the fairness reservation of one core and set per bank
+       (Request channel, Fairness).
+     - ``test=review_cases``
+   * - SR-5
+     - Two lane entries per core allow one lookup in three cycles per bank for
+       a core, so two cores alternating banks reach 1.33 lookups per cycle
+       instead of 1.75.
+     - serious
+     - Fixed with 13-entry lanes, of which four are shared by all cores
+       (Result channel).
+     - ``test=two_cores``
+   * - SR-6
+     - A ring reset alone clears the ring node's toggle, and the toggle and the
+       reset reach ``clk`` through different synchronizers a cycle apart. The
+       ``clk`` side can see the toggle change first and make a false register
+       access.
+     - serious
+     - Fixed in the handshake. Each side acts on a toggle only two of its own
+       cycles after seeing it and only while the other reset is unseen, and the
+       held address and data have no reset (Reset).
+     - ``test=ring``, ``test=reset_ring``

@@ -25,77 +25,64 @@ module zsf_snoop_out #(
 
   localparam int CANDIDATES = 2 * TRACKER_DEPTH;
 
-  // round-robin pick, starting after the last slot taken
+  // round-robin pick, starting after the last slot taken; the rotation is kept as a mask
+  // of the candidates above the last one taken
   logic [CANDIDATES-1:0] candidate;
-  logic [5:0]            last_taken;
-  logic                  found_after;
-  logic                  found_any;
-  logic [5:0]            index_after;
-  logic [5:0]            index_any;
-  logic [5:0]            pick;
+  logic [CANDIDATES-1:0] after_last;
+  logic [CANDIDATES-1:0] masked;
+  logic [CANDIDATES-1:0] first_masked;
+  logic [CANDIDATES-1:0] first_any;
+  logic [CANDIDATES-1:0] pick;
   logic                  buffer_room;
   logic                  take_any;
 
   assign candidate = {pending[1], pending[0]};
+  assign masked = candidate & after_last;
+  assign first_masked = masked & ~(masked - CANDIDATES'(1));
+  assign first_any = candidate & ~(candidate - CANDIDATES'(1));
+  assign pick = (masked != '0) ? first_masked : first_any;
+  assign take_any = (candidate != '0) & buffer_room;
 
-  always_comb begin
-    found_after = 1'b0;
-    found_any = 1'b0;
-    index_after = '0;
-    index_any = '0;
-    for (int i = CANDIDATES - 1; i >= 0; i--) begin
-      if (candidate[i]) begin
-        found_any = 1'b1;
-        index_any = 6'(i);
-        if (6'(i) > last_taken) begin
-          found_after = 1'b1;
-          index_after = 6'(i);
-        end
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (take_any) begin
+      after_last <= ~(pick | (pick - CANDIDATES'(1)));
     end
   end
 
-  assign pick = found_after ? index_after : index_any;
-  assign take_any = found_any & buffer_room;
+  // slot and bank of the pick, and its snoop: {tag, type, addr}
+  logic [TRACKER_DEPTH-1:0] pick_entry;
+  logic                     pick_bank;
+  logic [4:0]               pick_slot;
+  logic [26:0]              pick_addr;
+  logic                     pick_writeback;
+  logic [34:0]              taken_snoop;
 
-  // slot and bank of the pick
-  logic       pick_bank;
-  logic [4:0] pick_slot;
+  assign pick_entry = pick[TRACKER_DEPTH-1:0] | pick[CANDIDATES-1:TRACKER_DEPTH];
+  assign pick_bank = |pick[CANDIDATES-1:TRACKER_DEPTH];
 
   always_comb begin
-    if (pick >= 6'(TRACKER_DEPTH)) begin
-      pick_bank = 1'b1;
-      pick_slot = 5'(pick - 6'(TRACKER_DEPTH));
-    end else begin
-      pick_bank = 1'b0;
-      pick_slot = 5'(pick);
+    pick_slot = '0;
+    pick_addr = '0;
+    pick_writeback = 1'b0;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      if (pick_entry[i]) begin
+        pick_slot = pick_slot | 5'(i);
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (pick[b * TRACKER_DEPTH + i]) begin
+          pick_addr = pick_addr | victim_addr[b][i];
+          pick_writeback = pick_writeback | victim_writeback[b][i];
+        end
+      end
     end
   end
 
   assign take[0] = take_any & ~pick_bank;
   assign take[1] = take_any & pick_bank;
   assign take_slot = pick_slot;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_taken <= 6'(CANDIDATES - 1);
-    end else if (take_any) begin
-      last_taken <= pick;
-    end
-  end
-
-  // snoop of the pick: {tag, type, addr}
-  logic [34:0] taken_snoop;
-
-  always_comb begin
-    taken_snoop = '0;
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
-      if (pick_slot == 5'(i)) begin
-        taken_snoop = {pick_bank, pick_slot, 1'b0, victim_writeback[pick_bank][i],
-                       victim_addr[pick_bank][i]};
-      end
-    end
-  end
+  assign taken_snoop = {pick_bank, pick_slot, 1'b0, pick_writeback, pick_addr};
 
   // output buffer, entry 0 drives the port
   logic        second_valid;

@@ -81,14 +81,16 @@ module zsf_tracker #(
     end
   end
 
-  // head matches
+  // head matches, the line match reusing the set compare
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       line_block[c] = 1'b0;
       set_block[c] = 1'b0;
       for (int i = 0; i < TRACKER_DEPTH; i++) begin
-        line_block[c] = line_block[c] | ((pending[i] != 4'd0) & (victim_addr[i][26:1] == head_addr[c][26:1]));
-        set_block[c] = set_block[c] | (occupied[i] & (victim_addr[i][8:1] == head_addr[c][8:1]));
+        if (victim_addr[i][8:1] == head_addr[c][8:1]) begin
+          set_block[c] = set_block[c] | occupied[i];
+          line_block[c] = line_block[c] | ((pending[i] != 4'd0) & (victim_addr[i][26:9] == head_addr[c][26:9]));
+        end
       end
     end
   end

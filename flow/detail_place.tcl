@@ -1,0 +1,36 @@
+# Electrical repair, detailed placement and the placed timing
+
+source flow/settings.tcl
+open_stage $build/5_gpl.odb
+set_dont_use $dont_use
+file mkdir $build/reports
+
+estimate_parasitics -placement
+repair_design -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Every cell now sits on a rail, so the full grid check applies.
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $build/logs/6_dpl_$net.rpt} message]} {
+    error "place: $net fails check_power_grid: $message"
+  }
+}
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+set report $build/reports/6_dpl_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_design_area >> $report
+puts [format "place: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+  [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+
+save_stage $build/6_dpl.odb

@@ -1,0 +1,43 @@
+# Libraries, corners and layers shared by the flow's stages
+
+set build build/zojila_sf
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set lefs [concat $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
+  [lmap sram $srams { string cat $sram_dir/lef/$sram.lef }]]
+
+# Port budgets in the SDC need the corners before the constraints are read.
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach sram $srams {
+  read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+# The flow times scan_en and test_mode free, so that shift paths get hold
+# repair too; the sign-off modes hold them by case analysis.
+proc read_constraints {} {
+  set ::flow_test_pins_free 1
+  read_sdc flow/zojila_sf_func.sdc
+}
+
+proc set_layers {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+proc open_stage {odb} {
+  read_db $odb
+  read_constraints
+  set_layers
+}
+
+proc save_stage {odb} {
+  file mkdir [file dirname $odb]
+  write_db $odb
+}
+
+# dont_use list of the platform, and the clock gate, which only the RTL instantiates
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -182,26 +182,27 @@ of the next codeword that a lookup writes, so that both paths can be tested.
 Units
 -----
 
-The counts come from synthesizing each finished unit alone (Yosys and ABC on
-the slow-corner library, before scan insertion) at ``TRACKER_DEPTH`` 16. The
-bank's own control, which is not yet written, is an estimate. The first
-synthesis record in runs/ replaces these figures.
+The counts come from synthesizing each unit alone and the whole block flat
+(Yosys and ABC on the slow-corner library, before scan insertion) at
+``TRACKER_DEPTH`` 16. They are trial figures, and the first synthesis record in
+runs/ replaces them.
 
-======================= ============= ====== ============ ===================================================
-unit                    module        copies cells        contents
-======================= ============= ====== ============ ===================================================
-ingress                 zsf_ingress   4      3,572        head register per bank, 3-entry queue
-frame table             zsf_frame     1      133          5-bit slot counter, owner and back-invalidate flag
-way slice               zsf_way       12     4,572        macro wrapper, read capture, decode, tag compare
-victim pointer          zsf_victim    2      124          macro wrapper, read capture, decode
-bank control            zsf_bank      2      7,000 (est.) issue, forwarding, select, merge, sweep
-tracker                 zsf_tracker   2      10,718       slots, matches, ages, ack retire, release pick
-snoop ports             zsf_snoop_out 4      4,496        round-robin pick over 32 slots, 2-entry buffer
-result lanes            zsf_result    2      2,630        13 entries with own, shared and release credits
-registers and ring      zsf_regs,     1 each 840          register map, counters, ring node, handshake
+======================= ============= ====== ========= ===================================================
+unit                    module        copies cells     contents
+======================= ============= ====== ========= ===================================================
+ingress                 zsf_ingress   4      3,572     head register per bank, 3-entry queue
+frame table             zsf_frame     1      133       5-bit slot counter, owner and back-invalidate flag
+way slice               zsf_way       12     4,572     macro wrapper, read capture, decode, tag compare
+victim pointer          zsf_victim    2      124       macro wrapper, read capture, decode
+bank control            zsf_bank      2      8,846     issue, forwarding, select, merge, sweep
+tracker                 zsf_tracker   2      10,718    slots, matches, ages, ack retire, release pick
+snoop ports             zsf_snoop_out 4      4,496     round-robin pick over 32 slots, 2-entry buffer
+result lanes            zsf_result    2      2,630     13 entries with own, shared and release credits
+registers and ring      zsf_regs,     1 each 822       register map, counters, ring node, handshake
                         zsf_ring_node
-total                                        about 34,100
-======================= ============= ====== ============ ===================================================
+sum of the units                             35,913
+whole block, flat                            36,881    with the synchronizers and the top's glue
+======================= ============= ====== ========= ===================================================
 
 The tracker and the snoop ports grow with ``TRACKER_DEPTH``. A slot holds 62
 bits (27 victim line, 1 type, 4 awaited acks, 4 snoops to send, 2 core, 4 id,
@@ -210,24 +211,28 @@ bank bit is constant, and ``TRACKER_DEPTH`` - 1 age bits. That is 76 flip-flops
 at depth 16. Each slot is matched against all four heads of its bank, because
 the slot can pass to any core in the same cycle. One slot therefore costs about
 350 cells in the tracker and about 110 in the snoop ports, far more than the
-210 planned. One more slot per bank adds about 900 cells at depths 12 to 16 and
-about 1,200 near 24, where the age matrix and the snoop pick grow fastest.
+210 planned. One more slot per bank adds about 1,100 cells at depths 8 to 16
+and about 1,240 from 16 to 24, where the age matrix and the snoop pick grow
+fastest.
 
-=============== ================ ===================
-TRACKER_DEPTH   tracker cells    block cells (est.)
-=============== ================ ===================
-8               2 x 2,548        26,700
-12              2 x 3,899        30,300
-16              2 x 5,359        34,100
-24              2 x 8,605        43,500
-=============== ================ ===================
+=============== ================ ============== ================
+TRACKER_DEPTH   tracker cells    block cells    cell area (mm2)
+=============== ================ ============== ================
+8               2 x 2,548        27,790         0.52
+11                               30,754         0.57
+12              2 x 3,899        32,772         0.59
+16              2 x 5,359        36,881         0.67
+24              2 x 8,605        46,795         0.83
+=============== ================ ============== ================
 
 31,000 is the synthesized count of logic cells, without buffers and ties, as
 the sign-off size check counts them. The first synthesis sets
-``TRACKER_DEPTH`` to come nearest to it, which these figures put at 12 or 13
-rather than the planned 16. At 13 the reset shares sum to 12 and one slot per
-bank is free beyond them. The placed count will be higher by the tie cells of
-about 3,400 tied macro pins, the clock tree and repair buffers.
+``TRACKER_DEPTH`` to come nearest to it, which these figures put at 11 rather
+than the planned 16. Note that the reset share is ``TRACKER_DEPTH``/4 rounded
+down and no core holds more than its share, so at depth 11 the reset shares
+(2 each) use only 8 of the 11 slots until the ``SHARE`` registers are written.
+Depth 12 (32,772 cells) avoids this at 6% over the planned count. The placed count will be higher by the tie cells of about 3,400 tied
+macro pins, the clock tree and repair buffers.
 
 Clocks, resets and test
 -----------------------
@@ -370,7 +375,8 @@ through little logic, so no path runs from an input port to an output port.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The tree has about 7,000 flip-flops, their clock gates and 28 macro clock pins.
+The tree has 6,300 to 7,200 flip-flops (depth 11 to 16), about 150 clock gates
+and 28 macro clock pins.
 The clock enters at the middle of the south edge, and the farthest sinks, at the
 corners of bank 0's outer row, are about 2.7 mm away.
 
@@ -392,18 +398,19 @@ Sizes and margins
 -----------------
 
 The macros take 1.270 mm2 (twelve 256x32 at 702.83 x 136.97 um, 1.155 mm2, and
-two 256x16 at 419.95 x 136.97 um, 0.115 mm2). The cells of the units above take
-about 0.66 mm2 at depth 16 before scan insertion, and about 0.76 mm2 once every
-flop is a scan flop (63.5 um2 against 49.0 um2). At depth 13 the figure is
-about 0.70 mm2, which is used below.
+two 256x16 at 419.95 x 136.97 um, 0.115 mm2). At depth 11 the cells take
+0.57 mm2 before scan insertion and 0.66 mm2 once every flip-flop is a scan
+flip-flop (63.5 um2 against 49.0 um2). About 3,400 tie cells add 0.025 mm2
+at the first placement.
 
 ================================ ============================================
-figure                           value
+figure                           value at depth 11
 ================================ ============================================
-core at 53% utilization          (1.270 + 0.70) / 0.53 = 3.72 mm2
-outline at 1.5:1                 about 2360 x 1575 um (2300 x 1535 in the plan)
-width left beside a macro row    2360 - 2109 = 251 um: 80 west, 50 east,
-                                 about 60 in each inner gap
+core at 53% utilization          (1.270 + 0.685) / 0.53 = 3.69 mm2
+outline at 1.5:1                 about 2355 x 1570 um (2300 x 1535 in the plan)
+width left beside a macro row    2355 - 2109 = 246 um: 80 west, 50 east,
+                                 about 58 in each inner gap
+height left beside the bands     about 100 um over the plan's 1468 um of bands
 west edge                        320 pins (4 cores x 80: request 36, snoop 37,
                                  ack 7), beside the 380 um centre band
 west pin pitch                   about 1.2 um, 2.5 Metal3 tracks of 0.48 um
@@ -413,9 +420,11 @@ south edge                       42 pins (ring 18, clocks and resets 4,
                                  test 20)
 ================================ ============================================
 
-The first synthesis fixes these figures, and the outline is then frozen at RTL
-freeze. Should the depth fall below about 12, the inner gaps shrink below
-20 um and the floorplan is derived again.
+The plan expected the inner gaps to shrink below 20 um at depths under 12.
+Since the cells take more area per slot than planned, the outline grows with
+them, and at depth 11 each inner gap is still about 58 um (65 um at 12, 89 um
+at 16). The first synthesis fixes the outline, which is then frozen at RTL
+freeze.
 
 Verification plan
 -----------------

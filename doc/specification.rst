@@ -232,8 +232,9 @@ the sign-off size check counts them. The first synthesis sets
 than the planned 16. Note that the reset share is ``TRACKER_DEPTH``/4 rounded
 down and no core holds more than its share, so at depth 11 the reset shares
 (2 each) use only 8 of the 11 slots until the ``SHARE`` registers are written.
-Depth 12 (32,772 cells) avoids this at 6% over the planned count. The placed count will be higher by the tie cells of about 3,400 tied
-macro pins, the clock tree and repair buffers.
+Depth 12 (32,772 cells) avoids this at 6% over the planned count. The
+placed count will be higher by the tie cells of about 3,400 tied macro pins,
+the clock tree and repair buffers.
 
 Clocks, resets and test
 -----------------------
@@ -246,7 +247,8 @@ cross, each through a two-flop synchronizer.
 
 Each domain has its own reset synchronizer, asserted asynchronously and
 released on its own clock, and each side sees the other side's reset through a
-further synchronizer. Either reset clears its own end of the handshake. A
+further synchronizer. Either reset clears both ends of the handshake, its own
+end at once and the other end as soon as the other side sees it. A
 toggle and the reset that caused it reach the other domain through different
 synchronizers and may arrive a cycle apart. Each side therefore acts on a
 toggle only two of its own cycles after seeing it, and only while the other

@@ -298,7 +298,7 @@ register mean, inside the 0.6 ns skew limit.
 item                                ns
 =================================== =========
 period                              7.50
-macro clock lead                    +0.30
+macro clock advance                 +0.30
 clk to DOUT with derate             -5.64
 capture flop setup                  -0.30
 setup uncertainty                   -0.23
@@ -314,7 +314,7 @@ Macro input hold
 
 The macros need about 1.1 ns of hold on address and data at the slow corner
 and 0.5 ns at the fast one, and about 0.8 ns on the enables. Unusually, the slow
-corner sets the delay here. With the 0.3 ns lead and 40 ps uncertainty, data
+corner sets the delay here. With the 0.3 ns advance and 40 ps uncertainty, data
 launched from a register must arrive at least 0.84 ns after that register's
 clock. The fastest launch at the slow corner (clock to ``Q`` about 0.4 ns, and
 one gate for the injection flip) reaches a macro after about 0.5 ns, so each
@@ -362,7 +362,7 @@ S (read address)                    4.4   grant as above (2.9), address select (
 
 E keeps about 2.3 ns of margin and the S checks about 2.5 ns. The read address
 ends at a macro, whose address setup is 0.7 ns negative, but it loses the
-0.3 ns lead, so it has about 7.2 ns and keeps about 2.5 ns of margin with OCV.
+0.3 ns advance, so it has about 7.2 ns and keeps about 2.5 ns of margin with OCV.
 Note that the hold delay cells sit on this path.
 
 Ports
@@ -394,7 +394,7 @@ leaf buffer                         0.25
 total                               2.1, limit 3.0
 =================================== =========================
 
-The 0.9 ns of margin must also hold the 0.3 ns lead of the macros, which are
+The 0.9 ns of margin must also hold the 0.3 ns advance of the macros, which are
 clocked from earlier taps rather than delayed further.
 
 Sizes and margins

@@ -80,6 +80,7 @@ module zsf_bank #(
   logic [1:0]  d_core;
   logic [3:0]  d_id;
   logic [4:0]  d_slot;
+  logic [2:0]  prior_match;
 
   logic        e_valid;
   logic        e_release;
@@ -89,7 +90,6 @@ module zsf_bank #(
   logic [1:0]  e_core;
   logic [3:0]  e_id;
   logic [4:0]  e_slot;
-  logic [3:0]  e_forward;
 
   logic                  m_valid;
   logic                  m_release;
@@ -107,12 +107,9 @@ module zsf_bank #(
   logic [WAYS:0]         write_enable;
 
   logic                  w1_valid;
-  logic                  w2_valid;
   logic [7:0]            w1_set;
-  logic [7:0]            w2_set;
   logic [VIEW_WIDTH-1:0] w1_view;
   logic [VIEW_WIDTH-1:0] w2_view;
-  logic [VIEW_WIDTH-1:0] w3_view;
 
   // ---------------------------------------------------------------------------------------
   // reset sweep
@@ -192,16 +189,18 @@ module zsf_bank #(
   end
 
   // pick: the owner, then round robin from it; a back-invalidate slot serves a release first
-  // and starts from core slot / 8
-  logic [1:0] first_core;
-  logic       core_found;
-  logic [1:0] winner;
-  logic       reservation_found;
-  logic [1:0] reservation_pick;
-  logic       release_ready;
-  logic       issue_core;
-  logic       issue_release;
-  logic       issue_allocate;
+  // and starts from core slot / 8. The order only depends on frame registers, so it is
+  // decoded beside the checks and the pick itself is two gates deep.
+  logic [1:0]      first_core;
+  logic [3:0][3:0] ahead;
+  logic [3:0]      pick;
+  logic [3:0]      reservation_pick;
+  logic [1:0]      winner;
+  logic [1:0]      reservation_core_next;
+  logic            release_ready;
+  logic            issue_core;
+  logic            issue_release;
+  logic            issue_allocate;
 
   assign first_core = slot_invalidate ? slot[4:3] : slot_owner;
 
@@ -210,32 +209,33 @@ module zsf_bank #(
   assign unused_slot = ^slot[2:0];
 
   always_comb begin
-    core_found = 1'b0;
-    winner = first_core;
-    reservation_found = 1'b0;
-    reservation_pick = first_core;
-    for (int k = 0; k < 4; k++) begin
-      if (!core_found && can_go[first_core + 2'(k)]) begin
-        core_found = 1'b1;
-        winner = first_core + 2'(k);
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < 4; d++) begin
+        ahead[c][d] = (2'(d) - first_core) < (2'(c) - first_core);
       end
-      if (!reservation_found && wants_reservation[first_core + 2'(k)]) begin
-        reservation_found = 1'b1;
-        reservation_pick = first_core + 2'(k);
+      pick[c] = can_go[c] & ((can_go & ahead[c]) == 4'd0);
+      reservation_pick[c] = wants_reservation[c] & ((wants_reservation & ahead[c]) == 4'd0);
+    end
+  end
+
+  always_comb begin
+    winner = '0;
+    reservation_core_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (pick[c]) begin
+        winner = winner | 2'(c);
+      end
+      if (reservation_pick[c]) begin
+        reservation_core_next = reservation_core_next | 2'(c);
       end
     end
   end
 
   assign release_ready = release_due & release_free;
-  assign issue_release = release_ready & (slot_invalidate | ~core_found);
-  assign issue_core = core_found & ~issue_release;
-  assign issue_allocate = issue_core & head_allocate[winner];
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      head_take[c] = issue_core & (winner == 2'(c));
-    end
-  end
+  assign issue_release = release_ready & (slot_invalidate | (can_go == 4'd0));
+  assign issue_core = (can_go != 4'd0) & ~issue_release;
+  assign head_take = pick & {4{issue_core}};
+  assign issue_allocate = |(head_take & head_allocate);
 
   // fairness reservation
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,10 +247,10 @@ module zsf_bank #(
       if (head_take[reservation_core]) begin
         reservation_valid <= 1'b0;
       end
-    end else if (reservation_found) begin
+    end else if (wants_reservation != 4'd0) begin
       reservation_valid <= 1'b1;
-      reservation_core <= reservation_pick;
-      reservation_set <= head_addr[reservation_pick][8:1];
+      reservation_core <= reservation_core_next;
+      reservation_set <= head_addr[reservation_core_next][8:1];
     end
   end
 
@@ -266,7 +266,7 @@ module zsf_bank #(
       used_total <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (issue_allocate && winner == 2'(c)) begin
+        if (head_take[c] && head_allocate[c]) begin
           if (!(m_retire && m_core == 2'(c))) begin
             used[c] <= used[c] + 5'd1;
           end
@@ -288,8 +288,8 @@ module zsf_bank #(
   always_comb begin
     read_set = '0;
     for (int c = 0; c < 4; c++) begin
-      if (winner == 2'(c)) begin
-        read_set = head_addr[c][8:1];
+      if (pick[c]) begin
+        read_set = read_set | head_addr[c][8:1];
       end
     end
   end
@@ -320,7 +320,8 @@ module zsf_bank #(
   end
 
   // ---------------------------------------------------------------------------------------
-  // R: the macros read; a release picks up its requester from the tracker
+  // R: the macros read; a release picks up its requester from the tracker. The set is
+  // matched against the commits that will be the three older ones when this lookup is in E.
 
   logic [TRACKER_DEPTH-1:0][26:0] request_addr;
   logic [TRACKER_DEPTH-1:0][1:0]  request_core;
@@ -352,6 +353,9 @@ module zsf_bank #(
   );
 
   always_ff @(posedge d_clk) begin
+    prior_match[0] <= e_valid & ~e_release & (e_addr[8:1] == r_addr[8:1]);
+    prior_match[1] <= m_valid & ~m_release & (m_addr[8:1] == r_addr[8:1]);
+    prior_match[2] <= w1_valid & (w1_set == r_addr[8:1]);
     d_release <= r_release;
     d_allocate <= r_allocate;
     d_opcode <= r_opcode;
@@ -362,8 +366,47 @@ module zsf_bank #(
   end
 
   // ---------------------------------------------------------------------------------------
-  // D: the slices correct and compare; the set is matched against later commits here so
-  // that E only selects
+  // D: the slices correct and compare. The lookup in E will be in M when this one reaches
+  // E, so it is only matched here. The newest of the three older commits that matched in R
+  // is selected and compared here, and E chooses between M, that commit and the read.
+
+  function automatic logic [WAYS-1:0] view_hit(input logic [VIEW_WIDTH-1:0] set_view, input logic [17:0] tag);
+    logic [WAYS-1:0] result;
+    for (int w = 0; w < WAYS; w++) begin
+      result[w] = set_view[24 * w + VALID] & (set_view[24 * w +: 18] == tag);
+    end
+    return result;
+  endfunction
+
+  logic [VIEW_WIDTH-1:0] prior_view;
+  logic                  e_forward_m;
+  logic                  e_forward_prior;
+  logic [VIEW_WIDTH-1:0] e_prior_view;
+  logic [WAYS-1:0]       e_prior_hit;
+  logic                  prior_clk;
+
+
+  always_comb begin
+    if (prior_match[0]) begin
+      prior_view = m_view;
+    end else if (prior_match[1]) begin
+      prior_view = w1_view;
+    end else begin
+      prior_view = w2_view;
+    end
+  end
+
+  zsf_clock_gate u_prior_gate (
+    .clk        (clk),
+    .enable     (d_valid & ~d_release & (prior_match != 3'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (prior_clk)
+  );
+
+  always_ff @(posedge prior_clk) begin
+    e_prior_view <= prior_view;
+    e_prior_hit <= view_hit(prior_view, d_addr[26:9]);
+  end
 
   logic e_clk;
 
@@ -382,10 +425,8 @@ module zsf_bank #(
     e_core <= d_core;
     e_id <= d_id;
     e_slot <= d_slot;
-    e_forward[0] <= e_valid & ~e_release & (e_addr[8:1] == d_addr[8:1]);
-    e_forward[1] <= m_valid & ~m_release & (m_addr[8:1] == d_addr[8:1]);
-    e_forward[2] <= w1_valid & (w1_set == d_addr[8:1]);
-    e_forward[3] <= w2_valid & (w2_set == d_addr[8:1]);
+    e_forward_m <= e_valid & ~e_release & (e_addr[8:1] == d_addr[8:1]);
+    e_forward_prior <= prior_match != 3'd0;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -455,7 +496,8 @@ module zsf_bank #(
   );
 
   // ---------------------------------------------------------------------------------------
-  // E: forwarding, hit and victim choice, merge
+  // E: forwarding, hit and victim choice, merge. Each way's update is formed beside its
+  // hit rather than after it, so the path runs hit, target, entry mux.
 
   logic                  e_lookup;
   logic                  forwarded;
@@ -468,19 +510,15 @@ module zsf_bank #(
   logic [3:0]            core_bit;
 
   assign e_lookup = e_valid & ~e_release;
-  assign forwarded = |e_forward;
+  assign forwarded = e_forward_m | e_forward_prior;
   assign e_tag = e_addr[26:9];
   assign core_bit = 4'(1 << e_core);
 
   always_comb begin
-    if (e_forward[0]) begin
+    if (e_forward_m) begin
       view = m_view;
-    end else if (e_forward[1]) begin
-      view = w1_view;
-    end else if (e_forward[2]) begin
-      view = w2_view;
-    end else if (e_forward[3]) begin
-      view = w3_view;
+    end else if (e_forward_prior) begin
+      view = e_prior_view;
     end else begin
       view = {read_broadcast, read_pointer, way_entry};
     end
@@ -490,10 +528,18 @@ module zsf_bank #(
   assign view_pointer = view[146:144];
   assign view_broadcast = view[147];
 
-  // a forwarded entry was compared in D against the old set, so compare it again
+  // a forwarded entry was compared in D against the old set, so it is compared again
+  logic [WAYS-1:0] m_hit;
+
+  assign m_hit = view_hit(m_view, e_tag);
+
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      hit[w] = forwarded ? view_entry[w][VALID] & (view_entry[w][17:0] == e_tag) : way_hit[w];
+    if (e_forward_m) begin
+      hit = m_hit;
+    end else if (e_forward_prior) begin
+      hit = e_prior_hit;
+    end else begin
+      hit = way_hit;
     end
   end
 
@@ -508,89 +554,66 @@ module zsf_bank #(
   assign any_corrected = ~forwarded & ((|way_corrected) | pointer_corrected);
   assign any_uncorrectable = way_lost | (~forwarded & pointer_uncorrectable);
 
-  // hit entry and allocation target
+  // update of each way if it hits: {unique, valid, presence, tag}
+  logic                  modify_hit;
+  logic [WAYS-1:0][23:0] hit_update;
+  logic [WAYS-1:0][3:0]  remaining;
+
+  assign modify_hit = e_opcode <= 3'd4;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      remaining[w] = view_entry[w][21:18] & ~core_bit;
+      case (e_opcode)
+        3'd0:       hit_update[w] = {remaining[w] == 4'd0, 1'b1, view_entry[w][21:18] | core_bit, e_tag};
+        3'd1, 3'd2: hit_update[w] = {1'b1, 1'b1, core_bit, e_tag};
+        3'd3, 3'd4: hit_update[w] = (remaining[w] == 4'd0) ? 24'd0 : {1'b0, 1'b1, remaining[w], e_tag};
+        default:    hit_update[w] = view_entry[w];
+      endcase
+    end
+  end
+
+  // allocation target: the lowest invalid way, else the pointer's way
   logic            any_hit;
-  logic [23:0]     hit_entry;
-  logic [3:0]      presence;
   logic [WAYS-1:0] invalid;
   logic [WAYS-1:0] first_invalid;
   logic            any_invalid;
   logic [2:0]      pointer_way;
   logic [WAYS-1:0] pointer_target;
+  logic            allocate_miss;
   logic            use_pointer;
-  logic [WAYS-1:0] target;
-  logic [23:0]     victim_entry;
+  logic [WAYS-1:0] allocate_here;
 
   always_comb begin
-    hit_entry = '0;
-    victim_entry = '0;
     for (int w = 0; w < WAYS; w++) begin
       invalid[w] = ~view_entry[w][VALID];
-      if (hit[w]) begin
-        hit_entry = hit_entry | view_entry[w];
-      end
-      if (pointer_target[w]) begin
-        victim_entry = victim_entry | view_entry[w];
-      end
     end
-    first_invalid = invalid & ~(invalid - WAYS'(1));
   end
 
   // pointer values 6 and 7 never come from a clean word, but fall back to way 0
   assign pointer_way = (view_pointer > 3'd5) ? 3'd0 : view_pointer;
   assign pointer_target = WAYS'(1 << pointer_way);
-  assign any_hit = |hit;
-  assign presence = hit_entry[21:18];
+  assign first_invalid = invalid & ~(invalid - WAYS'(1));
   assign any_invalid = |invalid;
-  assign use_pointer = e_allocate & ~any_hit & ~any_invalid;
+  assign any_hit = |hit;
+  assign allocate_miss = e_allocate & ~any_hit;
+  assign use_pointer = allocate_miss & ~any_invalid;
+  assign allocate_here = {WAYS{allocate_miss}} & (any_invalid ? first_invalid : pointer_target);
 
-  always_comb begin
-    if (any_hit) begin
-      target = hit;
-    end else if (any_invalid) begin
-      target = first_invalid;
-    end else begin
-      target = pointer_target;
-    end
-  end
-
-  // new entry: {unique, valid, presence, tag}
-  logic        modify;
-  logic [23:0] new_entry;
-  logic [3:0]  remaining;
-
-  assign remaining = presence & ~core_bit;
-
-  always_comb begin
-    modify = 1'b0;
-    new_entry = {1'b1, 1'b1, core_bit, e_tag};
-    case (e_opcode)
-      3'd0: begin
-        modify = 1'b1;
-        if (any_hit) begin
-          new_entry = {remaining == 4'd0, 1'b1, presence | core_bit, e_tag};
-        end
-      end
-      3'd1, 3'd2: begin
-        modify = 1'b1;
-      end
-      3'd3, 3'd4: begin
-        modify = any_hit;
-        new_entry = (remaining == 4'd0) ? 24'd0 : {1'b0, 1'b1, remaining, e_tag};
-      end
-      default: begin
-        modify = 1'b0;
-      end
-    endcase
-  end
-
+  // merged set
   logic [WAYS-1:0]       way_write;
   logic [WAYS-1:0][23:0] new_view_entry;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_write[w] = (modify & target[w]) | read_corrected[w];
-      new_view_entry[w] = (modify & target[w]) ? new_entry : view_entry[w];
+      way_write[w] = (hit[w] & modify_hit) | allocate_here[w] | read_corrected[w];
+      if (hit[w]) begin
+        new_view_entry[w] = hit_update[w];
+      end else if (allocate_here[w]) begin
+        new_view_entry[w] = {1'b1, 1'b1, core_bit, e_tag};
+      end else begin
+        new_view_entry[w] = view_entry[w];
+      end
     end
   end
 
@@ -604,8 +627,26 @@ module zsf_bank #(
   assign pointer_write = use_pointer | (new_broadcast & ~view_broadcast)
                        | (~forwarded & (pointer_corrected | pointer_uncorrectable));
 
-  // snoop mask
-  logic [3:0] snoop;
+  // victim and snoop mask
+  logic [23:0] hit_entry;
+  logic [23:0] victim_entry;
+  logic [3:0]  presence;
+  logic [3:0]  snoop;
+
+  always_comb begin
+    hit_entry = '0;
+    victim_entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (hit[w]) begin
+        hit_entry = hit_entry | view_entry[w];
+      end
+      if (pointer_target[w]) begin
+        victim_entry = victim_entry | view_entry[w];
+      end
+    end
+  end
+
+  assign presence = hit_entry[21:18];
 
   always_comb begin
     if (new_broadcast) begin
@@ -614,7 +655,7 @@ module zsf_bank #(
       snoop = 4'd0;
     end else begin
       case (e_opcode)
-        3'd0, 3'd1, 3'd2: snoop = remaining;
+        3'd0, 3'd1, 3'd2: snoop = presence & ~core_bit;
         3'd3, 3'd4:       snoop = 4'd0;
         default:          snoop = presence;
       endcase
@@ -686,7 +727,6 @@ module zsf_bank #(
   // commit records for forwarding
   logic w1_clk;
   logic w2_clk;
-  logic w3_clk;
 
   zsf_clock_gate u_w1_gate (
     .clk        (clk),
@@ -702,25 +742,13 @@ module zsf_bank #(
     .gated_clk  (w2_clk)
   );
 
-  zsf_clock_gate u_w3_gate (
-    .clk        (clk),
-    .enable     (w2_valid),
-    .test_enable(scan_en),
-    .gated_clk  (w3_clk)
-  );
-
   always_ff @(posedge w1_clk) begin
     w1_set <= m_addr[8:1];
     w1_view <= m_view;
   end
 
   always_ff @(posedge w2_clk) begin
-    w2_set <= w1_set;
     w2_view <= w1_view;
-  end
-
-  always_ff @(posedge w3_clk) begin
-    w3_view <= w2_view;
   end
 
   // stage valid bits
@@ -731,14 +759,12 @@ module zsf_bank #(
       e_valid <= 1'b0;
       m_valid <= 1'b0;
       w1_valid <= 1'b0;
-      w2_valid <= 1'b0;
     end else begin
       r_valid <= issue;
       d_valid <= r_valid;
       e_valid <= d_valid;
       m_valid <= e_valid;
       w1_valid <= m_lookup;
-      w2_valid <= w1_valid;
     end
   end
 
@@ -784,9 +810,8 @@ module zsf_bank #(
     .scan_en           (scan_en),
     .credit_free       (credit_free),
     .release_free      (release_free),
-    .take_valid        (issue),
+    .take_core         (head_take),
     .take_release      (issue_release),
-    .take_core         (winner),
     .push_valid        (m_valid),
     .push_release_entry(m_release),
     .push_addr         (m_addr),

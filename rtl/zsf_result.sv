@@ -10,9 +10,8 @@ module zsf_result (
   // credits, read in S
   output logic [3:0]  credit_free,
   output logic        release_free,
-  input  logic        take_valid,
+  input  logic [3:0]  take_core,
   input  logic        take_release,
-  input  logic [1:0]  take_core,
 
   // beat from M
   input  logic        push_valid,
@@ -64,23 +63,20 @@ module zsf_result (
   assign pop = l2_res_valid & l2_res_ready;
   assign queue_empty = queue_count == 4'd0;
 
-  // credit return and take
-  logic [1:0] pop_core;
+  // credit return and take, at most one of each in a cycle
+  logic [3:0] core_take;
+  logic [3:0] core_return;
   logic       shared_up;
   logic       shared_down;
-
-  assign pop_core = l2_res_id[5:4];
 
   always_comb begin
     shared_up = 1'b0;
     shared_down = 1'b0;
     for (int c = 0; c < 4; c++) begin
-      if (take_valid & ~take_release & (take_core == 2'(c)) & ~(pop & ~output_release_entry & (pop_core == 2'(c)))) begin
-        shared_up = shared_up | (core_used[c] >= 3'd2);
-      end
-      if (pop & ~output_release_entry & (pop_core == 2'(c)) & ~(take_valid & ~take_release & (take_core == 2'(c)))) begin
-        shared_down = shared_down | (core_used[c] > 3'd2);
-      end
+      core_return[c] = pop & ~output_release_entry & (l2_res_id[5:4] == 2'(c));
+      core_take[c] = take_core[c] & ~core_return[c];
+      shared_up = shared_up | (core_take[c] & (core_used[c] >= 3'd2));
+      shared_down = shared_down | (core_return[c] & ~take_core[c] & (core_used[c] > 3'd2));
     end
   end
 
@@ -91,11 +87,9 @@ module zsf_result (
       release_used <= 1'b0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (take_valid & ~take_release & (take_core == 2'(c))) begin
-          if (!(pop & ~output_release_entry & (pop_core == 2'(c)))) begin
-            core_used[c] <= core_used[c] + 3'd1;
-          end
-        end else if (pop & ~output_release_entry & (pop_core == 2'(c))) begin
+        if (core_take[c]) begin
+          core_used[c] <= core_used[c] + 3'd1;
+        end else if (core_return[c] && !take_core[c]) begin
           core_used[c] <= core_used[c] - 3'd1;
         end
       end
@@ -104,7 +98,7 @@ module zsf_result (
       end else if (shared_down & ~shared_up) begin
         shared_used <= shared_used - 3'd1;
       end
-      if (take_valid & take_release) begin
+      if (take_release) begin
         release_used <= 1'b1;
       end else if (pop & output_release_entry) begin
         release_used <= 1'b0;

@@ -55,8 +55,8 @@ module zsf_bank #(
 
   localparam int WAYS = 6;
 
-  // set view: {broadcast, pointer[2:0], six entries of 24 bits}
-  localparam int VIEW_WIDTH = 148;
+  // set view: {broadcast, one-hot pointer[5:0], six entries of 24 bits}
+  localparam int VIEW_WIDTH = 151;
 
   // entry layout
   localparam int VALID = 22;
@@ -436,7 +436,7 @@ module zsf_bank #(
   logic [WAYS-1:0]       way_hit;
   logic [WAYS-1:0]       way_corrected;
   logic [WAYS-1:0]       way_uncorrectable;
-  logic [2:0]            read_pointer;
+  logic [WAYS-1:0]       read_pointer;
   logic                  read_broadcast;
   logic                  pointer_corrected;
   logic                  pointer_uncorrectable;
@@ -474,8 +474,18 @@ module zsf_bank #(
 
   logic [3:0] pointer_write_word;
   logic [7:0] pointer_write_flip;
+  logic [2:0] pointer_write_index;
 
-  assign pointer_write_word = sweeping ? 4'd0 : m_view[147:144];
+  always_comb begin
+    pointer_write_index = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_view[144 + w]) begin
+        pointer_write_index = pointer_write_index | 3'(w);
+      end
+    end
+  end
+
+  assign pointer_write_word = sweeping ? 4'd0 : {m_view[150], pointer_write_index};
   assign pointer_write_flip = (inject_fire && inject_memory == 3'd6) ? inject_mask[7:0] : 8'd0;
 
   zsf_victim u_victim (
@@ -503,7 +513,7 @@ module zsf_bank #(
   logic                  forwarded;
   logic [VIEW_WIDTH-1:0] view;
   logic [WAYS-1:0][23:0] view_entry;
-  logic [2:0]            view_pointer;
+  logic [WAYS-1:0]       view_pointer;
   logic                  view_broadcast;
   logic [WAYS-1:0]       hit;
   logic [17:0]           e_tag;
@@ -525,8 +535,8 @@ module zsf_bank #(
   end
 
   assign view_entry = view[143:0];
-  assign view_pointer = view[146:144];
-  assign view_broadcast = view[147];
+  assign view_pointer = view[149:144];
+  assign view_broadcast = view[150];
 
   // a forwarded entry was compared in D against the old set, so it is compared again
   logic [WAYS-1:0] m_hit;
@@ -578,7 +588,6 @@ module zsf_bank #(
   logic [WAYS-1:0] invalid;
   logic [WAYS-1:0] first_invalid;
   logic            any_invalid;
-  logic [2:0]      pointer_way;
   logic [WAYS-1:0] pointer_target;
   logic            allocate_miss;
   logic            use_pointer;
@@ -590,9 +599,7 @@ module zsf_bank #(
     end
   end
 
-  // pointer values 6 and 7 never come from a clean word, but fall back to way 0
-  assign pointer_way = (view_pointer > 3'd5) ? 3'd0 : view_pointer;
-  assign pointer_target = WAYS'(1 << pointer_way);
+  assign pointer_target = view_pointer;
   assign first_invalid = invalid & ~(invalid - WAYS'(1));
   assign any_invalid = |invalid;
   assign any_hit = |hit;
@@ -618,11 +625,11 @@ module zsf_bank #(
   end
 
   // pointer word
-  logic [2:0] new_pointer;
+  logic [WAYS-1:0] new_pointer;
   logic       new_broadcast;
   logic       pointer_write;
 
-  assign new_pointer = use_pointer ? ((pointer_way == 3'd5) ? 3'd0 : pointer_way + 3'd1) : view_pointer;
+  assign new_pointer = use_pointer ? {view_pointer[WAYS-2:0], view_pointer[WAYS-1]} : view_pointer;
   assign new_broadcast = view_broadcast | way_lost;
   assign pointer_write = use_pointer | (new_broadcast & ~view_broadcast)
                        | (~forwarded & (pointer_corrected | pointer_uncorrectable));

@@ -1,6 +1,7 @@
 // Victim pointer of a bank: one 256x16 macro holding each set's round-robin pointer and
 // broadcast flag under 4 check bits. The word is captured at the macro, corrected in D and
-// registered for E. A word that cannot be corrected restarts at way 0 with the flag set.
+// registered for E with the pointer decoded to one bit per way. A word that cannot be
+// corrected restarts at way 0 with the flag set.
 module zsf_victim (
   input  logic       clk,
   input  logic       scan_en,
@@ -12,7 +13,7 @@ module zsf_victim (
   input  logic       decode_enable,
 
   // decoded pointer word, valid in E
-  output logic [2:0] pointer,
+  output logic [5:0] pointer,
   output logic       broadcast,
   output logic       corrected,
   output logic       uncorrectable,
@@ -103,8 +104,13 @@ module zsf_victim (
     .gated_clk  (decode_clk)
   );
 
+  // pointer values 6 and 7 never come from a clean word, but fall back to way 0
+  logic [5:0] pointer_way;
+
+  assign pointer_way = (corrected_word[2:0] > 3'd5) ? 6'd1 : 6'(1 << corrected_word[2:0]);
+
   always_ff @(posedge decode_clk) begin
-    pointer <= corrected_word[2:0];
+    pointer <= pointer_way;
     broadcast <= corrected_word[3];
     corrected <= decode_corrected;
     uncorrectable <= decode_uncorrectable;

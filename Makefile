@@ -4,6 +4,8 @@ BUILD := build/zojila_sf
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 THREADS ?= 6
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
@@ -15,9 +17,9 @@ RTL := $(shell jq -r '.files[]' design.json)
 SDC := flow/zojila_sf_func.sdc flow/zojila_sf_shift.sdc flow/zojila_sf_base.sdc flow/zojila_sf_crossings.sdc
 COMMON := flow/settings.tcl $(SDC)
 
-STAGE = mkdir -p $(LOGS) && $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
+STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn place ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn gpl place ci ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -34,6 +36,9 @@ $(STAMPS)/gpl.hash: FORCE
 $(STAMPS)/dpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl
 
+$(LOGS):
+	mkdir -p $@
+
 # synthesis
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(STAMPS)/synth.hash
@@ -43,25 +48,53 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 
 # floorplan: outline, macros, keep-outs, pins
 floorplan: $(BUILD)/2_floorplan.odb
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.hash
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
 
 # scan replacement, before the grid
 scan: $(BUILD)/3_scan.odb
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/scan.hash
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/scan.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/3_scan.log flow/scan.tcl
 
 # power grid
 pdn: $(BUILD)/4_pdn.odb
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(STAMPS)/pdn.hash
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(STAMPS)/pdn.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/4_pdn.log flow/pdn.tcl
 
 # global placement and scan stitching
 gpl: $(BUILD)/5_gpl.odb
-$(BUILD)/5_gpl.odb: $(BUILD)/4_pdn.odb $(STAMPS)/gpl.hash
+$(BUILD)/5_gpl.odb: $(BUILD)/4_pdn.odb $(STAMPS)/gpl.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/5_gpl.log flow/global_place.tcl
 
 # repair and detailed placement
 place: $(BUILD)/6_dpl.odb
-$(BUILD)/6_dpl.odb: $(BUILD)/5_gpl.odb $(STAMPS)/dpl.hash
+$(BUILD)/6_dpl.odb: $(BUILD)/5_gpl.odb $(STAMPS)/dpl.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/6_dpl.log flow/detail_place.tcl
+
+# checks on the first placement, as CI runs them
+CI_ODB := $(BUILD)/5_gpl.odb
+
+ci-checks: $(CI_ODB) | $(LOGS)
+	@for mode in func shift; do \
+	  CHECK_ODB=$(CI_ODB) CHECK_MODE=$$mode $(STAGE) -log $(LOGS)/ci_checks_$$mode.log flow/ci_checks.tcl > /dev/null || { tail -20 $(LOGS)/ci_checks_$$mode.log; exit 1; }; \
+	  if grep '\[WARNING STA-' $(LOGS)/ci_checks_$$mode.log; then echo "ci-checks: $$mode constraints match nothing somewhere"; exit 1; fi; \
+	  grep '^FAIL\|^ci_checks' $(LOGS)/ci_checks_$$mode.log; \
+	done
+
+check-floorplan: $(CI_ODB) | $(LOGS)
+	@CHECK_ODB=$(CI_ODB) $(STAGE) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || { grep '^FAIL\|^check' $(LOGS)/check_floorplan.log; exit 1; }
+	@grep '^pass\|^check' $(LOGS)/check_floorplan.log
+
+# The check must reject a floorplan with one way turned the wrong way.
+check-floorplan-bad: $(CI_ODB) | $(LOGS)
+	@if CHECK_ODB=$(CI_ODB) CHECK_PATCH=tests/cases/floorplan_way_flipped.tcl $(STAGE) -log $(LOGS)/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-bad: the flipped way passed"; exit 1; fi
+	@grep '^FAIL' $(LOGS)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: rejected, as it must be"
+
+signoff-early: $(CI_ODB) $(SDC)
+	$(SIGNOFF) run signoff/zojila_sf.toml --early $(CI_ODB) --out build/signoff/early
+
+ci-flow: ci-checks check-floorplan check-floorplan-bad signoff-early
+
+ci: ci-flow

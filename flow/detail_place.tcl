@@ -5,8 +5,14 @@ open_stage $build/5_gpl.odb
 set_dont_use $dont_use
 file mkdir $build/reports
 
+# Every switching port gets its own buffer. Gain-based buffering builds the
+# fanout trees from stronger buffers than the plain repair, which chained
+# sg13g2_buf_1 cells and cost about 6 ns on the issue paths.
 estimate_parasitics -placement
-repair_design -verbose
+buffer_ports
+repair_design -buffer_gain 4.0 -verbose
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 50 -verbose
 
 detailed_placement
 optimize_mirroring
@@ -31,6 +37,6 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_design_area >> $report
 puts [format "place: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
-  [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 
 save_stage $build/6_dpl.odb

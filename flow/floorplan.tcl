@@ -15,8 +15,8 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 remove_buffers
 
 # area at first placement
-# Scan replacement swaps every flop for its scan twin, so the outline counts
-# the scan flops' area already.
+# Scan replacement swaps every flop for its scan twin, and every tied pin gets
+# a tie cell of its own, so the outline counts both already.
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 set cell_area 0.0
 set macro_area 0.0
@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
+  if {[string match sg13g2_tie* $name]} {
+    set loads [expr {[llength [[[$inst getFirstOutput] getNet] getITerms]] - 1}]
+    set area [expr {$area * max(1, $loads)}]
+  }
   if {[dict exists $scan_twin $name]} {
     set twin [$db findMaster [dict get $scan_twin $name]]
     set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]

@@ -3,28 +3,6 @@
 set block [ord::get_db_block]
 
 # clock domain of each scan flop
-# A clock pin is followed back through clock gates, buffers and inverters to
-# its port.
-proc clock_port {net} {
-  if {[dict exists $::clock_of $net]} { return [dict get $::clock_of $net] }
-  set port ""
-  foreach bterm [$net getBTerms] { set port [$bterm getName] }
-  if {$port eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
-        set port [clock_port [[$inst findITerm CLK] getNet]]
-      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
-        set port [clock_port [[$inst findITerm A] getNet]]
-      }
-    }
-  }
-  dict set ::clock_of $net $port
-  return $port
-}
-
 set clock_of {}
 set domain_flops {clk {} ring_clk {}}
 foreach inst [$block getInsts] {

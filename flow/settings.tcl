@@ -41,3 +41,26 @@ proc save_stage {odb} {
 
 # dont_use list of the platform, and the clock gate, which only the RTL instantiates
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# clock domain of a clock net
+# Followed back through clock gates, buffers and inverters to the port; the
+# caller keeps the results in ::clock_of.
+proc clock_port {net} {
+  if {[dict exists $::clock_of $net]} { return [dict get $::clock_of $net] }
+  set port ""
+  foreach bterm [$net getBTerms] { set port [$bterm getName] }
+  if {$port eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        set port [clock_port [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  dict set ::clock_of $net $port
+  return $port
+}

@@ -284,6 +284,13 @@ module zsf_tb;
   int  latency_count[4];
   int  last_latency[4];
   int  last_beat_mark[4];
+  bit [26:0] trace_line = 0;
+  bit  tracing = 0;
+  int  watch_core = -1;
+  int  watch_edges[$];
+  int  holder_checks = 0;
+  int  discarded_fills = 0;
+  int  owner_checks = 0;
   int  beat_serial = 0;
   int  release_serial[2];
   int  core_serial[4];
@@ -294,6 +301,7 @@ module zsf_tb;
   int  reset_edges = 0;
   int  since_reset = 0;
   bit  ready_seen = 0;
+  int  ready_edge = 0;
   int  depth = 16;
   int  share[4];
   int  watchdog_edges = 200000;
@@ -575,12 +583,14 @@ module zsf_tb;
     if (pending[fill.core][index].discard) begin
       // Rule for the cores: the fill of a snooped request is dropped and the line requested again.
       pending[fill.core][index] = '{default: 0};
+      discarded_fills++;
       opcode = cache_state[fill.core][index] == STATE_INVALID && fill.opcode == OP_UPGRADE ? OP_READ_UNIQUE : fill.opcode;
       if (opcode == OP_UPGRADE && cache_state[fill.core][index] == STATE_INVALID)
         opcode = OP_READ_UNIQUE;
       send(fill.core, opcode, fill.line, 1);
       return;
     end
+    owner_checks++;
     for (int k = 0; k < 4; k++) begin
       if (k == fill.core)
         continue;
@@ -686,6 +696,8 @@ module zsf_tb;
     record.ack_edge = -1;
     snoop_log.push_back(record);
     index = snoop_log.size() - 1;
+    if (tracing && line == trace_line)
+      $display("TRACE edge %0d: snoop to core %0d type %0d tag %h", now, core, kind, tag);
     if (kind > 1)
       fail($sformatf("reserved snoop type %0d to core %0d", kind, core));
     if (tag[5] != line[0])
@@ -746,6 +758,21 @@ module zsf_tb;
     end
   endfunction
 
+  // Edge of the last ack a victim collected, or -1 while one is owed
+  function automatic int last_ack_edge(victim_t victim);
+    int last;
+    last = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (!victim.owed[k])
+        continue;
+      if (victim.snoop_index[k] < 0 || snoop_log[victim.snoop_index[k]].ack_edge < 0)
+        return -1;
+      if (snoop_log[victim.snoop_index[k]].ack_edge > last)
+        last = snoop_log[victim.snoop_index[k]].ack_edge;
+    end
+    return last;
+  endfunction
+
   function automatic void process_beat(int bank, int loaded);
     int core;
     bit [3:0] id;
@@ -770,6 +797,15 @@ module zsf_tb;
           if (lane_snoop[bank] != 0)
             fail($sformatf("release beat of line %h has snoop %b", addr, lane_snoop[bank]));
           check_acks_before(victims[bank][i], loaded, "release beat");
+          if (tracing && victims[bank][i].line == trace_line)
+            $display("TRACE edge %0d: release beat for line %h", loaded, addr);
+          // An older victim that was due first, and still due at this release's issue, is released first. A younger
+          // one that was due first may go ahead, since the release may be chosen as soon as it is due.
+          for (int j = 0; j < i; j++)
+            if (last_ack_edge(victims[bank][j]) >= 0 && last_ack_edge(victims[bank][j]) < last_ack_edge(victims[bank][i]) &&
+                last_ack_edge(victims[bank][j]) + 9 <= loaded)
+              fail($sformatf("release of victim %h at edge %0d passes older victim %h, whose acks were all in first, at edge %0d",
+                             victims[bank][i].line, loaded, victims[bank][j].line, last_ack_edge(victims[bank][j])));
           action.active = 1;
           action.core = core;
           action.line = addr;
@@ -806,7 +842,16 @@ module zsf_tb;
     request = outstanding[core][bank][at];
     outstanding[core][bank].delete(at);
 
+    if (allocates(request.opcode))
+      foreach (victims[bank][i])
+        if (set_of(victims[bank][i].line) == set_of(addr))
+          fail($sformatf("core %0d opcode %0d line %h committed while victim %h of its set was still in the tracker",
+                         core, request.opcode, addr, victims[bank][i].line));
+
     outcome = model.lookup(addr, core, request.opcode);
+    if (tracing && (addr == trace_line || (outcome.victim && outcome.victim_line == trace_line)))
+      $display("TRACE edge %0d: commit core %0d opcode %0d line %h snoop %b release %0d, victim %0d %h presence %b", loaded, core,
+               request.opcode, addr, lane_snoop[bank], lane_release[bank], outcome.victim, outcome.victim_line, outcome.victim_presence);
     if (lane_snoop[bank] != outcome.snoop)
       fail($sformatf("core %0d opcode %0d line %h: snoop %b, expected %b", core, request.opcode, addr, lane_snoop[bank], outcome.snoop));
     if (lane_release[bank] != outcome.release_now)
@@ -825,12 +870,16 @@ module zsf_tb;
         required = holders(addr) & ~(4'b0001 << core);
       else if (!drops(request.opcode))
         required = holders(addr);
+      if (required != 0)
+        holder_checks++;
       if ((required & ~lane_snoop[bank]) != 0)
         fail($sformatf("result for line %h (core %0d opcode %0d) has snoop %b but cores %b hold the line",
                        addr, core, request.opcode, lane_snoop[bank], required));
     end
 
     // statistics
+    if (core == watch_core && bank == 0)
+      watch_edges.push_back(loaded);
     lookups_done++;
     core_serial[core] = beat_serial;
     beats_per_core[core]++;
@@ -966,6 +1015,9 @@ module zsf_tb;
     if (!ready_seen && req_ready[0] === 1'b1 && req_ready[1] === 1'b1 && req_ready[2] === 1'b1 && req_ready[3] === 1'b1) begin
       ready_seen = 1;
       sweep_edges = since_reset;
+      ready_edge = now;
+      if (since_reset > 270)
+        fail($sformatf("req_ready rose %0d edges after reset, long after a 256-cycle sweep", since_reset));
     end
 
     // result lanes
@@ -1036,6 +1088,8 @@ module zsf_tb;
       if (chosen >= 0) begin
         ack_valid[c] = 1;
         ack_tag[c] = snoop_log[ack_queue[c][chosen].index].tag;
+        if (tracing && snoop_log[ack_queue[c][chosen].index].line == trace_line)
+          $display("TRACE edge %0d: ack from core %0d tag %h", now, c, ack_tag[c]);
         snoop_log[ack_queue[c][chosen].index].ack_edge = now;
         ack_queue[c].delete(chosen);
       end else if (spurious_ack_percent > 0 && depth < 32 && below(100) < spurious_ack_percent) begin
@@ -1098,6 +1152,8 @@ module zsf_tb;
       finish_run();
 
   function automatic void finish_run();
+    $display("INFO checked: %0d lookups with holders named, %0d fills against other owners, %0d fills dropped after a snoop",
+             holder_checks, owner_checks, discarded_fills);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1134,6 +1190,7 @@ module zsf_tb;
   end
 
   int ring_first_edge;
+  int ring_answer_edge;
 
   task automatic ring_send(bit [7:0] byte0, bit [7:0] byte1, bit [7:0] byte2, bit [7:0] byte3);
     bit [7:0] bytes[4];
@@ -1168,6 +1225,7 @@ module zsf_tb;
     end
     for (int i = 0; i < 4; i++)
       bytes[i] = ring_seen[i].data;
+    ring_answer_edge = ring_seen[0].edge_index;
     got = ring_seen[1].edge_index == ring_seen[0].edge_index + 1 && ring_seen[2].edge_index == ring_seen[0].edge_index + 2 &&
           ring_seen[3].edge_index == ring_seen[0].edge_index + 3;
     if (!got)
@@ -1459,6 +1517,7 @@ module zsf_tb;
     rng_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
     if (rng_state == 0)
       rng_state = 1;
+    tracing = $value$plusargs("trace_line=%h", trace_line);
     start_run();
     case (test_name)
       "workload": test_workload();

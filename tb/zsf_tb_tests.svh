@@ -70,6 +70,7 @@
     int worst;
     int edge_index;
     int count_six;
+    int six_slot;
     int release_first_six;
     int histogram[10];
     bit [26:0] line;
@@ -131,7 +132,12 @@
           worst = last_latency[1];
         histogram[last_latency[1] < 9 ? last_latency[1] : 9]++;
         if (last_latency[1] == 6) begin
+          if (count_six == 0)
+            six_slot = (edge_index - ready_edge) % 8;
+          else if ((edge_index - ready_edge) % 8 != six_slot)
+            fail($sformatf("latency 6 at frame positions %0d and %0d, which are not 8 slots apart", six_slot, (edge_index - ready_edge) % 32));
           count_six++;
+          $display("INFO latency 6 for a request accepted at frame position %0d", (edge_index - ready_edge) % 32);
           if (serial_release >= 0 && serial_release <= serial_request)
             release_first_six++;
         end
@@ -272,6 +278,26 @@
     register_write(0, register_reset[0]);
     register_write(1, register_reset[1]);
     register_write(11, register_reset[11]);
+
+    // several victims due together leave oldest first
+    for (int c = 1; c < 3; c++) begin
+      generator[c] = GEN_STREAM;
+      stream_bank[c] = 0;
+      stream_opcode[c] = OP_LOOKUP_ONLY;
+    end
+    ack_hold[3] = 1;
+    for (int i = 0; i < 3; i++) begin
+      send(3, OP_READ_UNIQUE, line_in(0, 16 + i));
+      send(0, OP_READ_UNIQUE, line_in(0, 19 + i));
+    end
+    ticks(150);
+    if (victims[0].size() != 6)
+      fail($sformatf("six misses into full sets with acks held gave %0d victims", victims[0].size()));
+    ack_hold[3] = 0;
+    for (int i = 0; i < ack_queue[3].size(); i++)
+      ack_queue[3][i].due = edge_count + 3 + i;
+    ticks(200);
+    drain();
 
     // back-to-back allocating misses into one full set
     for (int held = 0; held < 2; held++) begin
@@ -605,10 +631,15 @@
       // check bit alone, and bits above the codeword
       ecc_way_case(bank, 12, 1, 27, -1);
       ecc_way_case(bank, 13, 4, 30, 31);
+      ecc_way_case(bank, 14, 2, 19, 30);
+      ecc_way_case(bank, 15, 0, 30, 20);
       // pointer word
       ecc_pointer_case(bank, 20, 1, -1);
       ecc_pointer_case(bank, 21, 0, 6);
       ecc_pointer_case(bank, 22, 7, 12);
+      ecc_pointer_case(bank, 23, 1, 20);
+      ecc_pointer_case(bank, 24, 20, 2);
+      ecc_pointer_case(bank, 25, 5, 3);
     end
 
     // the broadcast flag lasts until the next reset sweep
@@ -684,13 +715,17 @@
     bit [7:0] seen;
     bit answered_read;
     bit [7:0] status_read;
+    int reset_edge;
     old_value = register_image[address];
     new_value = old_value ^ 8'h15;
+    reset_edge = -1;
+    ring_answer_edge = -1;
     fork
       ring_access(1, 8'(address), new_value, answered, value, status, 40);
       begin
         repeat (cycle + 1) @(negedge ring_clk);
         #(7.3);
+        reset_edge = ring_edges;
         if (ring_side)
           ring_rst_n = 0;
         if (clk_side) begin
@@ -704,12 +739,16 @@
     join
     repeat (6) @(posedge ring_clk);
     ring_seen.delete();
-    if (clk_side) begin
+    if (ring_side && answered && ring_answer_edge > reset_edge)
+      fail($sformatf("write interrupted by a ring reset at ring cycle %0d was answered after the reset", cycle));
+    if (clk_side && !ring_side && !answered)
+      fail($sformatf("write interrupted by a clk reset at ring cycle %0d was never answered", cycle));
+    $display("INFO write interrupted at ring cycle %0d by %s: answered %0d, status %b", cycle,
+             ring_side && clk_side ? "both resets" : ring_side ? "the ring reset" : "the clk reset", answered, status[1:0]);
+    if (clk_side)
       wait_ready();
-      if (answered && status[0] && status[1]) begin
-        fail("interrupted write answered with an error");
-      end
-    end
+    if (answered && status[0] && status[1])
+      fail("interrupted write answered with an error");
     ring_access(0, 8'(address), 8'h00, answered_read, seen, status_read);
     if (!answered_read || status_read[1:0] != 2'b01) begin
       fail($sformatf("read after a write interrupted at ring cycle %0d: answered %0d, status %b", cycle, answered_read, status_read[1:0]));
@@ -787,6 +826,31 @@
     $display("INFO slot table all core 2: %0d %0d %0d %0d", beats_per_core[0], beats_per_core[1], beats_per_core[2], beats_per_core[3]);
     if (beats_per_core[2] * 100 < lookups_done * 50)
       fail($sformatf("slot table with every slot for core 2: core 2 completed %0d of %0d lookups", beats_per_core[2], lookups_done));
+    drain();
+
+    // Slot 2 alone for core 1: it issues in slot 2 and in back-invalidate slot 15, so 13 and 19 cycles apart.
+    register_write(0, 8'h10);
+    for (int a = 1; a < 8; a++)
+      register_write(a, 8'h00);
+    for (int c = 0; c < 2; c++) begin
+      generator[c] = GEN_STREAM;
+      stream_bank[c] = 0;
+      stream_opcode[c] = OP_LOOKUP_ONLY;
+    end
+    ticks(100);
+    watch_edges.delete();
+    watch_core = 1;
+    ticks(512);
+    watch_core = -1;
+    if (watch_edges.size() < 20)
+      fail($sformatf("core 1 with one slot a frame issued %0d times in 16 frames", watch_edges.size()));
+    for (int i = 1; i < watch_edges.size(); i++) begin
+      int gap;
+      gap = watch_edges[i] - watch_edges[i - 1];
+      if (!(gap == 13 || gap == 19) || (i > 1 && gap == watch_edges[i - 1] - watch_edges[i - 2]))
+        fail($sformatf("core 1 owning slot 2 issued %0d cycles after its previous lookup, expected 13 and 19 in turn", gap));
+    end
+    $display("INFO core 1 owning slot 2 issued %0d times in 512 cycles", watch_edges.size());
     drain();
     for (int a = 0; a < 8; a++)
       register_write(a, register_reset[a]);
@@ -945,8 +1009,8 @@
 
   task automatic test_random();
     int total;
-    pool_build(320, 0, 19);
-    cache_capacity = 20;
+    pool_build(320, 0, 9);
+    cache_capacity = 36;
     reserved_percent = 40;
     spurious_ack_percent = 3;
     fill_delay_min = 1;
@@ -970,12 +1034,31 @@
     for (int a = 0; a < 8; a++)
       register_write(a, 8'(random32()));
 
-    for (int phase = 0; phase < 4; phase++) begin
-      for (int b = 0; b < 2; b++) begin
-        lane_random_percent[b] = phase == 0 ? 0 : 40 + below(61);
+    for (int phase = 0; phase < 12; phase++) begin
+      int held_core;
+      for (int b = 0; b < 2; b++)
+        lane_random_percent[b] = phase % 4 == 0 ? 0 : 30 + below(71);
+      for (int c = 0; c < 4; c++) begin
+        ack_delay_min[c] = below(4);
+        ack_delay_max[c] = ack_delay_min[c] + below(phase % 3 == 2 ? 60 : 20);
+        snoop_ready_percent[c] = phase % 3 == 1 ? 10 + below(30) : 50 + below(51);
       end
-      cache_traffic(40 + below(61));
-      ticks(1000);
+      cache_traffic(30 + below(71));
+      held_core = phase % 5 == 3 ? below(4) : -1;
+      if (held_core >= 0)
+        ack_hold[held_core] = 1;
+      fork
+        ticks(1800);
+        begin
+          // slot owners change under traffic
+          register_write(below(8), 8'(random32()));
+          if (held_core >= 0) begin
+            ticks(400);
+            ack_hold[held_core] = 0;
+            release_all_acks();
+          end
+        end
+      join
     end
     $display("INFO random: %0d lookups, %0d releases in the last phase", lookups_done, releases_done);
     drain(10000);

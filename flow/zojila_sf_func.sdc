@@ -32,18 +32,24 @@ set_input_delay {*}$outside -min 0.0 $l2_inputs
 set_output_delay {*}$outside -max 3.75 $l2_outputs
 set_output_delay {*}$outside -min 0.0 $l2_outputs
 
-# Scan chains 0 to 7 take the core channels' budget of 3.0 ns
+# scan chains
+# Chains 0 to 7 take the core channels' budget, and chain 8 the same 3.0 ns on
+# ring_clk, well inside its 40 ns.
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$outside -max 3.0 $scan_clk_inputs
 set_input_delay {*}$outside -min 0.0 $scan_clk_inputs
 set_output_delay {*}$outside -max 3.0 $scan_clk_outputs
 set_output_delay {*}$outside -min 0.0 $scan_clk_outputs
-
-# register ring, and scan chain 8 with the ring's budget
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_* scan_in[8]}]
-set ring_outputs [get_ports {ring_out_* scan_out[8]}]
+set_input_delay {*}$ring_outside -max 3.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 3.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# register ring
+set ring_inputs [get_ports {ring_in_*}]
+set ring_outputs [get_ports {ring_out_*}]
 set_input_delay {*}$ring_outside -max 16.0 $ring_inputs
 set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 16.0 $ring_outputs

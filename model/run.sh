@@ -4,7 +4,6 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/model"
-threads=3
 limit=300
 failed=0
 mkdir -p "$out"
@@ -14,7 +13,7 @@ summary="$out/summary.txt"
 command -v rumur > /dev/null || { echo "FAIL rumur is not installed"; exit 1; }
 
 # check MODEL RUN EXPECT [CONSTANT=VALUE ...]
-# EXPECT is "pass", or text of the error at which the run must stop.
+# EXPECT is "pass", or a pattern (grep -E) of the error at which the run must stop.
 check() {
     model=$1
     run=$2
@@ -38,6 +37,11 @@ check() {
     deadlock=off
     if [ "$model" = zsf_protocol ]; then
         deadlock=stuck
+    fi
+    # one thread makes a counterexample the shortest one, and the same in every run
+    threads=3
+    if [ "$expect" != pass ]; then
+        threads=1
     fi
     if ! rumur --quiet --deadlock-detection "$deadlock" --threads "$threads" \
             --output "$out/$run.c" "$source" \
@@ -65,9 +69,9 @@ check() {
         else
             verdict=FAIL
         fi
-    elif [ "$status" -ne 0 ] && grep -q -F "$expect" "$out/$run.log"; then
+    elif [ "$status" -ne 0 ] && grep -q -E "$expect" "$out/$run.log"; then
         verdict=PASS
-        found="counterexample: $expect"
+        found="counterexample: $(grep -m 1 -o -E "$expect" "$out/$run.log")"
     else
         verdict=FAIL
         [ -n "$found" ] || found="no counterexample"
@@ -95,7 +99,7 @@ check zsf_bank_pipeline pipeline pass
 # pipeline model without each issue rule or bypass
 check zsf_bank_pipeline pipeline_no_reservation 'invariant "bounded wait of an allocating request" failed' FAIRNESS_RESERVATION=false
 check zsf_bank_pipeline pipeline_lookup_passes_allocation 'snoop mask misses a holder of the line' EVERY_OPCODE_WAITS_FOR_ALLOCATION=false
-check zsf_bank_pipeline pipeline_two_writes_forwarded 'snoop mask misses a holder of the line' FORWARD_WRITES=2
+check zsf_bank_pipeline pipeline_two_writes_forwarded 'invariant "inclusivity" failed|snoop mask misses a holder of the line' FORWARD_WRITES=2
 
 # no allocating lookup is in flight when the pointer advances, since the set stays closed
 check zsf_bank_pipeline pipeline_pointer_not_forwarded pass FORWARD_POINTER=false

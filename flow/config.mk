@@ -10,7 +10,6 @@ export WORK_HOME = $(PROJECT_ROOT)/build/zojila_sf/orfs
 # sources
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json))
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = TRACKER_DEPTH 16
 export SDC_FILE = $(PROJECT_ROOT)/flow/zojila_sf_func.sdc
 
 # memories

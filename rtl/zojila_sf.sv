@@ -1,6 +1,6 @@
 // Zojila-SF snoop filter, the block's only level
 module zojila_sf #(
-  parameter int TRACKER_DEPTH = 16,
+  parameter int TRACKER_DEPTH = 8,
   parameter int RING_NODE_ID = 1
 ) (
   input  logic        req0_valid,

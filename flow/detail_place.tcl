@@ -12,7 +12,8 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -buffer_gain 4.0 -verbose
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 50 -verbose
+# Setup repair is capped: past about 400 moves it gained under 0.1 ns an hour.
+repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
 
 detailed_placement
 optimize_mirroring
@@ -39,4 +40,12 @@ report_design_area >> $report
 puts [format "place: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end -digits 3 > $build/reports/6_dpl_endpoints.rpt
+
 save_stage $build/6_dpl.odb
+
+# congestion estimate
+# The routes are not kept; this global route only reports the overflow of the
+# placement, with 30% of each layer's tracks held back for detailed routing.
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+global_route -allow_congestion -congestion_report_file $build/reports/6_dpl_congestion.rpt -verbose

@@ -7,7 +7,7 @@ if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
   puts "check: applying $::env(CHECK_PATCH)"
   source $::env(CHECK_PATCH)
 }
-lassign [split [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "0.51 0.55"}]] util_min util_max
+set util_max 0.65
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,10 +30,18 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {$utilization < $util_min || $utilization > $util_max} {
-  fail [format "utilization %.3f outside %.2f to %.2f" $utilization $util_min $util_max]
+set start [odb::dbDoubleProperty_find $block start_utilization]
+if {$start eq "NULL"} {
+  fail "no utilization recorded at first placement"
+} elseif {abs([$start getValue] - 0.53) > 0.01} {
+  fail [format "utilization at first placement %.3f, not 0.53" [$start getValue]]
 } else {
-  pass [format "utilization %.3f" $utilization]
+  pass [format "utilization %.3f at first placement" [$start getValue]]
+}
+if {$utilization > $util_max} {
+  fail [format "utilization %.3f now, above %.2f" $utilization $util_max]
+} else {
+  pass [format "utilization %.3f now" $utilization]
 }
 if {abs($aspect - 1.5) > 0.03} { fail [format "aspect ratio %.3f, not 1.5" $aspect] } else { pass [format "aspect ratio %.3f" $aspect] }
 

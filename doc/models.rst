@@ -200,27 +200,29 @@ and a refused request always takes the reservation.
 Runs
 ----
 
-The runs below are ``make model`` at the commit that added this document, on
-three threads. A counterexample run stops at the first error, and its state
-count varies from run to run with the thread interleaving.
+The figures below are from one run of ``model/run.sh`` (the ``make model``
+recipe) at the commit that added them. Passing runs use three threads. A
+counterexample run uses one thread, so it stops at the shortest counterexample
+and gives the same figures every time. The whole run takes about 14 minutes,
+and every single run stays below the five-minute limit.
 
 =========================================== ================================ =========== ======== =====================================
 run                                         size                             states      time (s) result
 =========================================== ================================ =========== ======== =====================================
-``protocol``                                2 cores, 3 lines, 2 ways,         10,397,345  160      no error
+``protocol``                                2 cores, 3 lines, 2 ways,        10,397,345  157      no error
                                             budget 3
-``protocol_ack_waits_for_own_request``      budget 2                          5,983       0        P1, deadlock
-``protocol_ack_before_write_back``          budget 2                          25,985      0        P2, inclusivity
-``protocol_fill_kept_after_snoop``          budget 2                          3,146       0        P3, inclusivity
-``protocol_dirty_dropped_on_invalidate``    budget 2                          41,071      1        P4, L2 value of a clean line
-``protocol_clean_line_dropped_silently``    budget 2                          71,671      1        no error
-``pipeline``                                2 cores, 3 lines, 2 ways,         34,667,280  191      no error
+``protocol_ack_waits_for_own_request``      budget 2                         42,463      1        P1, deadlock
+``protocol_ack_before_write_back``          budget 2                         34,646      1        P2, inclusivity
+``protocol_fill_kept_after_snoop``          budget 2                         18,688      0        P3, inclusivity
+``protocol_dirty_dropped_on_invalidate``    budget 2                         48,689      2        P4, L2 value of a clean line
+``protocol_clean_line_dropped_silently``    budget 2                         71,671      1        no error
+``pipeline``                                2 cores, 3 lines, 2 ways,        34,667,280  205      no error
                                             frame 2, depth 2
-``pipeline_no_reservation``                 as ``pipeline``                   4,009,653   18       B1, bounded wait
-``pipeline_lookup_passes_allocation``       as ``pipeline``                   650,875     3        B2, snoop mask
-``pipeline_two_writes_forwarded``           as ``pipeline``                   63,899      1        B3, snoop mask
-``pipeline_pointer_not_forwarded``          as ``pipeline``                   34,667,280  187      no error
-``pipeline_shares_above_depth``             depth 1                           2,904,312   11       B4, bounded wait
+``pipeline_no_reservation``                 as ``pipeline``                  3,594,065   52       B1, bounded wait
+``pipeline_lookup_passes_allocation``       as ``pipeline``                  709,663     9        B2, snoop mask
+``pipeline_two_writes_forwarded``           as ``pipeline``                  32,693      1        B3, inclusivity
+``pipeline_pointer_not_forwarded``          as ``pipeline``                  34,667,280  207      no error
+``pipeline_shares_above_depth``             depth 1                          3,549,772   50       B4, bounded wait
 =========================================== ================================ =========== ======== =====================================
 
 Silent drops of clean lines break nothing in the message model. The presence

@@ -225,15 +225,30 @@ The filter is correct only if each core obeys these rules.
 
 - A core acknowledges every snoop, and never waits for one of its own requests
   before it does.
-- On invalidate with write-back, a core that holds the line dirty passes the
-  data to L2 on its own write-back path, outside this block, and acknowledges
-  once L2 has taken it. A write-back request already queued for that line is
-  still sent. It then misses in the filter and completes with ``snoop`` 0.
+- On a snoop of either type, a core that holds the line dirty passes the data
+  to L2 on its own write-back path, outside this block, and acknowledges once
+  L2 has taken it. The type is only a hint: the unique hint is cleared when
+  another core's read shared commits, before L2 has downgraded the holder, so
+  a plain invalidate can still find the line dirty. A core whose dirty data
+  for the line is already on its write-back path acknowledges once L2 has
+  taken it.
+- A core sends a write back request only after L2 has taken its data, so L2
+  never waits for data on a write back beat. A write back request already
+  queued when the snoop arrives is still sent. It then misses in the filter
+  and completes with ``snoop`` 0.
 - A core with a request outstanding for the snooped line acknowledges at once.
   When the fill or upgrade grant for that request arrives, the core discards
   it and requests the line again.
 - A core sends evict clean or write back for each line that it drops, so that
   presence bits are kept exact.
+
+Rules for L2
+~~~~~~~~~~~~
+
+L2 handles the beats of each lane in the order in which they leave it. It
+snoops the cores in a beat's mask before it sends the fill, and it reads the
+fill data when it sends it. It does not act on an allocating beat of a line
+whose previous fill has not yet reached its core.
 
 Allocation and victims
 ----------------------

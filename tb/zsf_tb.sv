@@ -70,6 +70,7 @@ module zsf_tb;
   wire  [3:0]  l2_snoop[2];
   wire  [5:0]  l2_id[2];
   wire         l2_release[2];
+  logic        test_mode = 0;
   logic        ring_in_valid = 0;
   logic [7:0]  ring_in_data = 0;
   wire         ring_out_valid;
@@ -109,7 +110,7 @@ module zsf_tb;
     .l2_res1_id(l2_id[1]), .l2_res1_release(l2_release[1]),
     .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data), .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data),
     .clk(clk), .ring_clk(ring_clk), .rst_n(rst_n), .ring_rst_n(ring_rst_n),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(9'b0), .scan_out(scan_out)
+    .test_mode(test_mode), .scan_en(1'b0), .scan_in(9'b0), .scan_out(scan_out)
   );
 
   // Errors and random numbers
@@ -1192,14 +1193,15 @@ module zsf_tb;
   int ring_first_edge;
   int ring_answer_edge;
 
-  task automatic ring_send(bit [7:0] byte0, bit [7:0] byte1, bit [7:0] byte2, bit [7:0] byte3);
+  task automatic ring_send(bit [7:0] byte0, bit [7:0] byte1, bit [7:0] byte2, bit [7:0] byte3, bit at_once = 0);
     bit [7:0] bytes[4];
     bytes[0] = byte0;
     bytes[1] = byte1;
     bytes[2] = byte2;
     bytes[3] = byte3;
     for (int i = 0; i < 4; i++) begin
-      @(negedge ring_clk);
+      if (i > 0 || !at_once)
+        @(negedge ring_clk);
       ring_in_valid = 1;
       ring_in_data = bytes[i];
       if (i == 0)

@@ -37,6 +37,41 @@
           send(core, OP_READ_UNIQUE, line_in(b, s));
   endfunction
 
+  function automatic bit all_snooped();
+    for (int b = 0; b < 2; b++)
+      foreach (victims[b][i])
+        for (int k = 0; k < 4; k++)
+          if (victims[b][i].owed[k] && victims[b][i].snoop_index[k] < 0)
+            return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_victims(int count);
+    int waited;
+    waited = 0;
+    while ((victims[0].size() + victims[1].size() != count || !all_snooped()) && waited < 600) begin
+      tick();
+      waited++;
+    end
+    if (victims[0].size() + victims[1].size() != count) begin
+      fail($sformatf("expected %0d victims in the trackers, found %0d", count, victims[0].size() + victims[1].size()));
+      dump_pending();
+    end
+  endtask
+
+  // Acks of the victims at the given positions of each bank, two cycles apart in age order
+  function automatic void release_acks_by_age(int first, int last);
+    for (int c = 0; c < 4; c++)
+      foreach (ack_queue[c][i]) begin
+        int position;
+        bit [26:0] line;
+        line = snoop_log[ack_queue[c][i].index].line;
+        position = find_victim(line[0], line);
+        if (position >= first && position < last)
+          ack_queue[c][i].due = edge_count + 4 + 2 * (position - first) + line[0];
+      end
+  endfunction
+
   // 1. Sustained workload: lookups per cycle over whole frames
 
   task automatic test_workload();
@@ -87,11 +122,23 @@
       wait_idle();
       edge_index = next_phase_edge(base, phase, edge_count + 2);
       until_edge(edge_index);
-      send(phase % 4, phase % 3 == 0 ? OP_READ_SHARED : OP_LOOKUP_ONLY, fresh_line(phase % 2, 0, 255));
-      wait_idle();
-      if (last_latency[phase % 4] > worst)
-        worst = last_latency[phase % 4];
-      histogram[last_latency[phase % 4] < 9 ? last_latency[phase % 4] : 9]++;
+      for (int pair = 0; pair < 8; pair++) begin
+        int core;
+        core = (phase + pair) % 4;
+        if (pair > 0) begin
+          wait_idle();
+          edge_index = next_phase_edge(base, phase, edge_count + 2);
+          until_edge(edge_index);
+        end
+        send(core, pair % 3 == 0 ? OP_READ_SHARED : OP_LOOKUP_ONLY, fresh_line(pair / 4, 0, 255));
+        wait_idle();
+        if (last_latency[core] > worst)
+          worst = last_latency[core];
+        if (last_latency[core] != 5)
+          fail($sformatf("lone request of core %0d into bank %0d at frame position %0d: latency %0d, expected 5", core, pair / 4,
+                         (edge_index - ready_edge) % 32, last_latency[core]));
+        histogram[last_latency[core] < 9 ? last_latency[core] : 9]++;
+      end
     end
 
     // a lone request against a release that becomes due near its issue
@@ -101,6 +148,8 @@
       for (int phase = 0; phase < 32; phase++) begin
         int serial_release;
         int serial_request;
+        int lone;
+        lone = (phase + offset + 3) % 4;
         for (int c = 0; c < 4; c++)
           ack_hold[c] = 1;
         send(2, OP_READ_UNIQUE, line_in(0, 9));
@@ -122,16 +171,19 @@
             release_acks(c, edge_index + offset);
         until_edge(edge_index);
         line = fresh_line(0, 100, 255);
-        send(1, OP_LOOKUP_ONLY, line);
+        send(lone, OP_LOOKUP_ONLY, line);
         release_serial[0] = -1;
-        core_serial[1] = -1;
+        core_serial[lone] = -1;
         wait_idle();
         serial_release = release_serial[0];
-        serial_request = core_serial[1];
-        if (last_latency[1] > worst)
-          worst = last_latency[1];
-        histogram[last_latency[1] < 9 ? last_latency[1] : 9]++;
-        if (last_latency[1] == 6) begin
+        serial_request = core_serial[lone];
+        if (last_latency[lone] > worst)
+          worst = last_latency[lone];
+        histogram[last_latency[lone] < 9 ? last_latency[lone] : 9]++;
+        if (last_latency[lone] != 5 && !(last_latency[lone] == 6 && serial_release >= 0 && serial_release <= serial_request))
+          fail($sformatf("lone request of core %0d beside a due release: latency %0d, expected 5, or 6 behind the release", lone,
+                         last_latency[lone]));
+        if (last_latency[lone] == 6) begin
           if (count_six == 0)
             six_slot = (edge_index - ready_edge) % 8;
           else if ((edge_index - ready_edge) % 8 != six_slot)
@@ -286,18 +338,63 @@
       stream_opcode[c] = OP_LOOKUP_ONLY;
     end
     ack_hold[3] = 1;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < share[3]; i++) begin
       send(3, OP_READ_UNIQUE, line_in(0, 16 + i));
-      send(0, OP_READ_UNIQUE, line_in(0, 19 + i));
+      send(0, OP_READ_UNIQUE, line_in(0, 24 + i));
     end
     ticks(150);
-    if (victims[0].size() != 6)
-      fail($sformatf("six misses into full sets with acks held gave %0d victims", victims[0].size()));
+    if (victims[0].size() != share[0] + share[3])
+      fail($sformatf("%0d misses into full sets with acks held gave %0d victims", share[0] + share[3], victims[0].size()));
     ack_hold[3] = 0;
     for (int i = 0; i < ack_queue[3].size(); i++)
       ack_queue[3][i].due = edge_count + 3 + i;
     ticks(200);
     drain();
+
+    // Full trackers in both banks release by age, also when higher slots are older than lower ones.
+    begin
+      int per_core;
+      int owned;
+      per_core = depth / 4;
+      fill_sets(3, 64, 64 + 4 * per_core);
+      wait_idle(8000);
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 4; c++)
+          ack_hold[c] = 1;
+        for (int c = 0; c < 4; c++)
+          for (int k = 0; k < per_core; k++)
+            for (int b = 0; b < 2; b++)
+              send(c, OP_READ_UNIQUE, line_in(b, 64 + c * per_core + k));
+        wait_victims(8 * per_core);
+        if (round == 1) begin
+          // free the older half, then refill it, so the younger entries sit in the lower slots
+          int refill_core[2][$];
+          int refill_set[2][$];
+          for (int b = 0; b < 2; b++)
+            for (int i = 0; i < 2 * per_core; i++) begin
+              refill_core[b].push_back(victims[b][i].core);
+              refill_set[b].push_back(set_of(victims[b][i].line));
+            end
+          release_acks_by_age(0, 2 * per_core);
+          wait_victims(4 * per_core);
+          for (int b = 0; b < 2; b++)
+            foreach (refill_core[b][i])
+              send(refill_core[b][i], OP_READ_UNIQUE, line_in(b, refill_set[b][i]));
+          wait_victims(8 * per_core);
+        end
+        for (int c = 0; c < 4; c++) begin
+          generator[c] = GEN_STREAM;
+          stream_bank[c] = -1;
+          stream_opcode[c] = OP_LOOKUP_ONLY;
+          stream_set_low[c] = 160;
+          stream_set_high[c] = 255;
+          rate_percent[c] = 100;
+        end
+        release_acks_by_age(0, 4 * depth);
+        ticks(300);
+        drain(8000);
+      end
+    end
 
     // back-to-back allocating misses into one full set
     for (int held = 0; held < 2; held++) begin
@@ -368,14 +465,18 @@
 
     // (a) lookup only for the victim of an allocating miss still in the pipeline
     for (int distance = 1; distance <= 4; distance++) begin
-      for (int shared_victim = 0; shared_victim < 2; shared_victim++) begin
-        bank = distance % 2;
-        set = 70 + 2 * distance + shared_victim;
-        fill_set(bank, set, 2);
+      for (int looker = 0; looker < 4; looker++) begin
+        int holder;
+        int allocator;
+        holder = (looker + 2) % 4;
+        allocator = (looker + 1) % 4;
+        bank = (distance + looker) % 2;
+        set = 64 + 4 * distance + looker;
+        fill_set(bank, set, holder);
         wait_idle();
         victim_line = pointer_line(bank, set);
-        if (shared_victim) begin
-          send(3, OP_READ_SHARED, victim_line);
+        if (looker % 2 == 1) begin
+          send((looker + 3) % 4, OP_READ_SHARED, victim_line);
           wait_idle();
         end
         for (int c = 0; c < 4; c++) begin
@@ -384,12 +485,12 @@
         end
         edge_index = edge_count + 3;
         until_edge(edge_index);
-        send(0, OP_READ_UNIQUE, line_in(bank, set));
+        send(allocator, OP_READ_UNIQUE, line_in(bank, set));
         until_edge(edge_index + distance);
-        send(1, OP_LOOKUP_ONLY, victim_line);
+        send(looker, OP_LOOKUP_ONLY, victim_line);
         wait_idle();
-        if (last_latency[1] < 40)
-          fail($sformatf("lookup of victim %h returned after %0d cycles, before the victim's acks", victim_line, last_latency[1]));
+        if (last_latency[looker] < 40)
+          fail($sformatf("lookup of victim %h returned after %0d cycles, before the victim's acks", victim_line, last_latency[looker]));
       end
     end
     for (int c = 0; c < 4; c++) begin
@@ -454,6 +555,8 @@
     // (d) one core loops over seven lines of one set while another allocates there
     begin
       bit [26:0] loop_lines[7];
+      int passed_before;
+      int passed_most;
       int next;
       int third_waits;
       for (int i = 0; i < 7; i++)
@@ -464,6 +567,7 @@
       end
       next = 0;
       worst = 0;
+      passed_most = 0;
       for (int round = 0; round < 6; round++) begin
         int sent_edge;
         int waited;
@@ -476,6 +580,9 @@
         end
         reset_statistics();
         send(3, OP_READ_UNIQUE, line_in(1, 120));
+        while (send_queue[3].size() > 0)
+          tick();
+        passed_before = beats_per_core_bank[0][1];
         waited = 0;
         while (beats_per_core[3] == 0 && waited < 400) begin
           while (send_queue[0].size() + outstanding[0][1].size() < 4) begin
@@ -489,8 +596,11 @@
           fail("core 3 never issued into a set that core 0 keeps missing into");
         else if (last_latency[3] > worst)
           worst = last_latency[3];
+        if (beats_per_core_bank[0][1] - passed_before > passed_most)
+          passed_most = beats_per_core_bank[0][1] - passed_before;
       end
-      $display("INFO core 3 waited at most %0d cycles for a set that core 0 keeps missing into (bound 96)", worst);
+      $display("INFO core 3 waited at most %0d cycles for a set that core 0 keeps missing into (bound 96), while up to %0d of core 0's lookups committed there",
+               worst, passed_most);
       if (worst > 96)
         fail($sformatf("core 3 waited %0d cycles for a contended set, beyond three frames", worst));
     end
@@ -640,6 +750,26 @@
       ecc_pointer_case(bank, 23, 1, 20);
       ecc_pointer_case(bank, 24, 20, 2);
       ecc_pointer_case(bank, 25, 5, 3);
+    end
+
+    // Every enabled bit position of each injection register, alone: a single error inside the way codeword, none above it.
+    for (int which = 0; which < 2; which++) begin
+      register_write(17, 8'h00);
+      register_write(18, 8'h00);
+      for (int position = 0; position < 32; position++) begin
+        bit [26:0] line;
+        register_write(17 + which, 8'(8'h80 | position));
+        register_write(16, 8'(1 | (which << 1)));
+        line = line_in(which, 128 + position);
+        send(0, OP_READ_UNIQUE, line);
+        wait_idle();
+        send(1, OP_LOOKUP_ONLY, line);
+        wait_idle();
+        if (position % 8 == 7)
+          for (int a = 12; a < 17; a++)
+            register_read(a);
+      end
+      clear_counters();
     end
 
     // the broadcast flag lasts until the next reset sweep
@@ -919,7 +1049,24 @@
     check_all_registers();
     cache_traffic(80);
     ticks(600);
+
     drain(8000);
+
+    // With test_mode high the reset reaches the logic directly, and the ports are quiet at once.
+    test_mode = 1;
+    rst_n = 0;
+    reset_bench();
+    #(1.0);
+    for (int c = 0; c < 4; c++)
+      if (req_ready[c] !== 1'b0 || snp_valid[c] !== 1'b0)
+        fail($sformatf("core %0d ports not quiet right after rst_n fell with test_mode high", c));
+    #(reset_min_ns);
+    rst_n = 1;
+    wait_ready();
+    test_mode = 0;
+    clk_reset();
+    wait_ready();
+    check_all_registers();
   endtask
 
   // 10. Ring reset alone, with clk traffic throughout
@@ -936,19 +1083,40 @@
     for (int cycle = 0; cycle <= length + 1; cycle++)
       interrupted_write(cycle, 1, 0, 2 + cycle % 6);
 
-    // a packet in the first ring_clk cycle after the reset is dropped
-    for (int attempt = 0; attempt < 2; attempt++) begin
+    // Packets that start in the first and second ring_clk cycle after the reset are dropped, a later one is served.
+    for (int start = 1; start <= 5; start++) begin
+      int release_edge;
+      bit answered;
+      bit [7:0] value;
+      bit [7:0] status;
+      if (start == 3 || start == 4)
+        continue;
       @(negedge ring_clk);
       #(5.1);
       ring_rst_n = 0;
       #(reset_min_ns);
+      while (ring_clk)
+        #(1.0);
       ring_rst_n = 1;
+      release_edge = ring_edges;
       ring_seen.delete();
-      ring_send({1'b0, 1'b0, 6'(NODE)}, 8'h13, 8'h00, 8'h00);
+      if (start == 1) begin
+        ring_send({1'b0, 1'b0, 6'(NODE)}, 8'h13, 8'h00, 8'h00, 1);
+      end else begin
+        repeat (start == 2 ? 0 : start - 1) @(posedge ring_clk);
+        ring_send({1'b0, 1'b0, 6'(NODE)}, 8'h13, 8'h00, 8'h00);
+      end
+      if (ring_first_edge - release_edge != start)
+        fail($sformatf("bench: packet started in ring_clk cycle %0d after the ring reset, meant %0d", ring_first_edge - release_edge, start));
       repeat (40) @(posedge ring_clk);
+      answered = 0;
       foreach (ring_seen[i])
         if (ring_seen[i].data == {1'b0, 1'b1, 6'(NODE)})
-          fail("a packet offered in the first ring_clk cycle after the ring reset was answered");
+          answered = 1;
+      if (start <= 2 && answered)
+        fail($sformatf("a packet that started in ring_clk cycle %0d after the ring reset was answered", start));
+      if (start == 5 && !answered)
+        fail("a packet that started in ring_clk cycle 5 after the ring reset was not answered");
       ring_seen.delete();
       check_all_registers();
     end

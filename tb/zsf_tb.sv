@@ -1043,6 +1043,11 @@ module zsf_tb;
         ready = below(100) < lane_random_percent[b];
       else
         ready = ((now + lane_phase[b]) % lane_period[b]) < lane_duty[b];
+      // Rule for L2: an allocating beat of a line whose previous fill has not reached its core waits.
+      if (l2_valid[b] === 1'b1 && pop_action[b].active && pop_action[b].kind == 1 && allocates(pop_action[b].opcode))
+        foreach (fills[i])
+          if (fills[i].line == pop_action[b].line)
+            ready = 0;
       l2_ready[b] = ready;
       if (l2_valid[b] === 1'b1 && ready) begin
         pop_beat(b, now);

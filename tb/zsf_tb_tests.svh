@@ -90,7 +90,9 @@
     ticks(320);
     reset_statistics();
     start = edge_count;
-    ticks(32 * 24);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    ticks(32 * 48);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
     figure = real'(lookups_done) / real'(int'(edge_count) - start);
     $display("INFO lookups by core: %0d %0d %0d %0d, releases %0d", beats_per_core[0], beats_per_core[1], beats_per_core[2],
              beats_per_core[3], releases_done);
@@ -601,12 +603,109 @@
       end
       $display("INFO core 3 waited at most %0d cycles for a set that core 0 keeps missing into (bound 96), while up to %0d of core 0's lookups committed there",
                worst, passed_most);
+      // Case B1: at most two allocating lookups overtake a waiting one, beside one already in flight.
+      if (passed_most > 3)
+        fail($sformatf("an allocating request was overtaken by %0d allocating lookups of another core", passed_most));
       if (worst > 96)
         fail($sformatf("core 3 waited %0d cycles for a contended set, beyond three frames", worst));
     end
     for (int c = 0; c < 4; c++) begin
       ack_delay_min[c] = 0;
       ack_delay_max[c] = 3;
+    end
+    drain(8000);
+
+    // Cases of the protocol models. Lines A, B and C share a set whose other ways are filled, and
+    // the pointer names C.
+    for (int id = 1; id <= 4; id++) begin
+      bit [26:0] a_line;
+      bit [26:0] b_line;
+      bit [26:0] c_line;
+      set = 140 + id;
+      bank = id % 2;
+      a_line = line_in(bank, set);
+      b_line = line_in(bank, set);
+      c_line = line_in(bank, set);
+      send(0, OP_READ_UNIQUE, c_line, 1);
+      wait_idle();
+      send(1, OP_READ_SHARED, b_line, 1);
+      wait_idle();
+      for (int w = 0; w < 4; w++)
+        send(2, OP_READ_UNIQUE, line_in(bank, set));
+      wait_idle();
+      if (pointer_line(bank, set) != c_line)
+        fail($sformatf("case P%0d: the pointer does not name line C", id));
+      case (id)
+        // P1: core 0 acks C while its own fill of A waits for that ack
+        1: begin
+          send(0, OP_READ_SHARED, a_line, 1);
+        end
+        // P2: dirty C evicted with write-back, then core 1 reads C
+        2: begin
+          cache_state[0][pool_index(c_line)] = STATE_DIRTY;
+          send(0, OP_READ_SHARED, a_line, 1);
+          while (victims[bank].size() == 0)
+            tick();
+          send(1, OP_READ_SHARED, c_line, 1);
+        end
+        // P3: the fill of C is still in flight to core 0 when A evicts C
+        3: begin
+          send(0, OP_EVICT_CLEAN, c_line, 1);
+          wait_idle();
+          send(2, OP_READ_UNIQUE, c_line);
+          wait_idle();
+          send(2, OP_EVICT_CLEAN, c_line);
+          wait_idle();
+          fill_delay_min = 50;
+          fill_delay_max = 50;
+          send(0, OP_READ_SHARED, c_line, 1);
+          reset_statistics();
+          while (beats_per_core[0] == 0)
+            tick();
+          fill_delay_min = 1;
+          fill_delay_max = 6;
+          ticks(3);
+          send(3, OP_READ_UNIQUE, a_line, 1);
+        end
+        // P4: core 1's read shared of dirty C clears the hint while its beat waits in the lane
+        4: begin
+          cache_state[0][pool_index(c_line)] = STATE_DIRTY;
+          lane_duty[bank] = 0;
+          send(1, OP_READ_SHARED, c_line, 1);
+          ticks(12);
+          send(3, OP_READ_UNIQUE, a_line, 1);
+          ticks(20);
+          lane_duty[bank] = 1;
+        end
+      endcase
+      wait_idle(3000);
+    end
+
+    // Case B3: two lookups of one line at every spacing, so each forwarding distance is used
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      bit [26:0] line;
+      for (int full = 0; full < 2; full++) begin
+        set = 150 + 2 * spacing + full;
+        bank = spacing % 2;
+        if (full)
+          fill_set(bank, set, 2);
+        wait_idle();
+        line = line_in(bank, set);
+        edge_index = edge_count + 3;
+        until_edge(edge_index);
+        send(0, OP_READ_SHARED, line);
+        until_edge(edge_index + spacing);
+        send(1, OP_READ_SHARED, line);
+        wait_idle();
+        if (model.presence_of(bank, line) != 4'b0011)
+          fail($sformatf("case B3, spacing %0d: line %h has presence %b", spacing, line, model.presence_of(bank, line)));
+        edge_index = edge_count + 3;
+        until_edge(edge_index);
+        send(2, OP_READ_SHARED, line_in(bank, set));
+        until_edge(edge_index + spacing);
+        send(3, OP_READ_SHARED, line_in(bank, set));
+        wait_idle();
+      end
     end
     drain(8000);
     for (int a = 12; a < 16; a++)

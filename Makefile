@@ -17,9 +17,11 @@ RTL := $(shell jq -r '.files[]' design.json)
 SDC := flow/zojila_sf_func.sdc flow/zojila_sf_shift.sdc flow/zojila_sf_base.sdc flow/zojila_sf_crossings.sdc
 COMMON := flow/settings.tcl $(SDC)
 
+.DELETE_ON_ERROR:
+
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place ci ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
+.PHONY: all synth floorplan scan pdn gpl place layout-image ci ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -98,3 +100,8 @@ signoff-early: $(CI_ODB) $(SDC)
 ci-flow: ci-checks check-floorplan check-floorplan-bad signoff-early
 
 ci: ci-flow
+
+# placement picture for runs/, made by scripts/layout_image.tcl
+layout-image: $(BUILD)/6_dpl.odb
+	IMAGE_ODB=$< IMAGE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit scripts/layout_image.tcl
+	convert $(BUILD)/placement.png -resize 900x -colors 32 runs/placement.png

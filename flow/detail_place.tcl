@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # Setup repair is capped: past about 400 moves it gained under 0.1 ns an hour.
 repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
 
+# Setup repair can leave a few slews just over the limit.
+repair_design -verbose
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -48,4 +51,6 @@ save_stage $build/6_dpl.odb
 # The routes are not kept; this global route only reports the overflow of the
 # placement, with 30% of each layer's tracks held back for detailed routing.
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
-global_route -allow_congestion -congestion_report_file $build/reports/6_dpl_congestion.rpt -verbose
+if {[catch {global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/6_dpl_congestion.rpt -verbose} message]} {
+  puts "place: no congestion estimate, global routing stopped: $message"
+}

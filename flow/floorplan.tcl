@@ -95,7 +95,7 @@ foreach bank {0 1} {
 
 # band heights
 # Four macro rows take a fixed height; the south strip, the two channels and
-# the centre band share the rest in the plan's ratio of 100:220:380.
+# the centre band share the rest in the ratio 100:220:380.
 set way_width [um [[$db findMaster $way_master] getWidth]]
 set macro_height [um [[$db findMaster $way_master] getHeight]]
 set victim_width [um [[$db findMaster $victim_master] getWidth]]
@@ -119,9 +119,12 @@ puts [format "floorplan: south strip %.1f, channels %.1f, centre band %.1f, macr
   $south_strip $channel $centre_band $row_span]
 
 # columns
-# At least 80 um west for the S stages against ingress and trackers, 50 um
-# east for the result lanes, and the rest split between the two inner gaps.
-set west_gap 80.16
+# The west gap carries each bank's S stage against the ingress and trackers,
+# and with them most of the wires between the centre band and the channels.
+# We give it 120 um rather than 80, since at 80 um global routing spilled over
+# the inner rows. The east gap keeps 50 um for the result lanes and the
+# rest is split between the two inner gaps.
+set west_gap 120.0
 set east_gap 50.4
 set inner_gap [expr {$site_width * floor(($core_width - 3 * $way_width - $west_gap - $east_gap) / 2 / $site_width)}]
 if {$inner_gap < 20.0} { error "floorplan: inner gaps of $inner_gap um are below 20 um" }

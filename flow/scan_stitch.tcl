@@ -13,17 +13,25 @@ foreach inst [$block getInsts] {
 }
 
 # order by location
-# Horizontal stripes, walked east and west in turn, give short links.
+# Horizontal stripes, walked east and west in turn. The direction turns only
+# on a stripe that holds flops, so a chain passes a macro row at the row's end,
+# through the west or east gap, and never across the macros.
 set stripe [expr {40 * [$block getDbUnitsPerMicron]}]
 proc snake_order {flops} {
-  set keyed {}
+  set bands {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set band [expr {$y / $::stripe}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $inst]
+    dict lappend bands [expr {$y / $::stripe}] [list $x $inst]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set order {}
+  set eastward 1
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 0 [dict get $bands $band]]
+    if {!$eastward} { set row [lreverse $row] }
+    foreach item $row { lappend order [lindex $item 1] }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
 }
 
 # A synchronizer's first stage is followed in its chain by its own second

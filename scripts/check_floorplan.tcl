@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed database against the plan
+# Floorplan and scan check of a placed database: outline, macros, keep-outs, pins, chains, layers
 
 source flow/settings.tcl
 set odb $::env(CHECK_ODB)

@@ -1,0 +1,14 @@
+run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,gr_overflow,drc,design_area_um2,utilization_pct,note
+r01,be2182a,synthesis,,,,,,,,"FSM extraction did not end in 5 min; -nofsm: 47 s, 42,445 logic cells, 7,182 registers"
+r02,be2182a,detailed placement,-12.400,-8633.4,-0.210,,,2242238,57,"plain repair_design, no setup repair; fanout trees of sg13g2_buf_1"
+r03a,be2182a,global placement + repair,-5.883,-5098.0,,,,,,"plain repair_design (-12.307) then repair_timing"
+r03b,be2182a,global placement + repair,-4.073,-3482.5,,,,,,"gain buffering (-6.558) then repair_timing"
+r04,db965dc,detailed placement,-3.244,-2419.5,-0.288,,,2292490,57,"gain buffering and setup repair in the flow"
+r05a,8d9ae32,global placement + repair_design,-5.431,-3637.2,,,,,,"placement without timing, 1,564 failing endpoints"
+r05b,8d9ae32,detailed placement,-1.134,-329.7,,,,,,"timing-driven placement (-1.464 after repair_design), 567 failing endpoints"
+r06,2853860,detailed placement,-0.013,-0.015,-0.228,1827,,2171176,58,"TRACKER_DEPTH 8, west gap 80 um; global route 9 min 53 s"
+r07,2853860,detailed placement,-0.013,-0.015,-0.228,2012,,,,"west gap 80 um, scan walk turning only on stripes with flops"
+r08,2853860,detailed placement,-0.380,-65.622,-0.246,1153,,,,"west gap 80 um, routability-driven placement"
+r09a,2853860,detailed placement,0.022,0.000,-0.234,859,,,,"west gap 120 um"
+r09b,2853860,detailed placement,0.022,0.000,-0.234,899,,,,"west gap 120 um, new scan walk"
+r10,2853860,detailed placement,0.022,0.000,-0.234,912,,2165878,58,"flow as committed; make place 4 min 15 s on 6 threads, ci-flow 2 min 24 s"

@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl $(SDC)
 
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place layout-image ci ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
+.PHONY: all synth floorplan scan pdn gpl place layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -99,7 +99,17 @@ signoff-early: $(CI_ODB) $(SDC)
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad signoff-early
 
-ci: ci-flow
+# specification checks on the RTL: lock, design description, testbench and mutants
+ci-function:
+	$(SIGNOFF) run signoff/zojila_sf.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+ci: ci-function ci-flow
+
+test: ci
+
+# Murphi models of the protocol and of the bank pipeline; outside CI, about 15 minutes
+model:
+	model/run.sh
 
 # placement picture for runs/, made by scripts/layout_image.tcl
 layout-image: $(BUILD)/6_dpl.odb

@@ -29,7 +29,8 @@ core                            3.727 mm2      r10
 utilization at first placement  53.1%          r10, global placement
 =============================== ============== ===========================
 
-The plan estimated 0.6 mm2 of cells and a core of 2300 x 1535 um. The
+The Zojila-SF architecture (Floorplan) estimated 0.6 mm2 of cells and a core
+of 2300 x 1535 um. The
 synthesis at a tracker depth of 8 gives 0.71 mm2 with scan and ties, so the
 core is 3% larger in each direction. The first synthesis, at a depth of 16,
 had 0.87 mm2 (run r01).
@@ -39,7 +40,7 @@ Bands
 
 From north to south the core holds these bands. Macro rows are 37 placement
 rows (139.86 um) for the 136.97 um macros. The south strip, the two channels and
-the centre band share the rest of the height in the plan's ratio of
+the centre band share the rest of the height in the architecture's ratio of
 100:220:380.
 
 ===================== ========= ==============================================
@@ -65,7 +66,7 @@ Across the core the three columns of 702.83 um ways leave 120.0 um on the west
 side, two inner gaps of 42.72 um and 50.55 um on the east side. The west gap
 carries each bank's S stage against the ingress and tracker logic, and with it
 most wires between the centre band and the channels, since the macros block
-Metal2 to Metal4. The plan asked for at least 80 um. At 80 um the global-route
+Metal2 to Metal4. The architecture asks for at least 80 um. At 80 um the global-route
 estimate spilled over the inner rows, and 120 um halved that overflow (runs r06
 to r09). The east gap holds the result lanes.
 
@@ -164,22 +165,23 @@ clocks.
 Placed timing
 -------------
 
-Placement is timing-driven at a target density of 0.60, then ports are
-buffered, ``repair_design`` runs with gain buffering and ``repair_timing``
-repairs setup before detailed placement. At the slow corner, with the
-functional SDC, scan flops, clock gates, OCV derates and uncertainty, the
-placed database of run r10 has these figures.
+Placement is timing-driven at a target density of 0.60. Ports are then
+buffered, ``repair_design`` runs with gain buffering, ``repair_timing``
+repairs setup, and one more electrical pass follows legalization. At the slow
+corner, with the functional SDC, scan flops, clock gates, OCV derates and
+uncertainty, the placed database of run r11 has these figures.
 
 ================================ ==========================
 figure                           value
 ================================ ==========================
-setup WNS, TNS                   +0.022 ns, 0 ns
-hold WNS, ideal clocks           -0.234 ns
-placed cells                     55,626
+setup WNS, TNS                   -0.020 ns, -0.097 ns
+hold WNS, ideal clocks           -0.229 ns
+placed cells                     55,630
 cell area                        0.896 mm2
 utilization after repair         58.1%
-global-route overflow            912 of 1.9 million edges
+global-route overflow            899 of 1.9 million edges
 ================================ ==========================
 
-The hold misses are left for repair once the clock tree is built. The
-global-route overflow lies mostly over the rows of bank 1 and is still open.
+The hold misses are at the macros' data inputs, whose hold is about 0.94 ns,
+and are left for repair once the clock tree is built. The global-route
+overflow lies mostly over the rows of bank 1 and is still open.

@@ -20,6 +20,12 @@ repair_design -verbose
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing moves a few drivers off their repaired loads; one more electrical
+# pass and a legalization of what it added settle the slews.
+estimate_parasitics -placement
+repair_design -verbose
+detailed_placement
 check_placement -verbose
 global_connect
 

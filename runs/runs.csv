@@ -1,5 +1,6 @@
 run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,gr_overflow,drc,design_area_um2,utilization_pct,note
 r01,be2182a,synthesis,,,,,,,,"FSM extraction did not end in 5 min; -nofsm: 47 s, 42,445 logic cells, 7,182 registers"
+synth-depth,8d9ae32,synthesis,,,,,,,,"TRACKER_DEPTH 8: 34,814 logic cells, 5,908 registers; 12: 38,643 (first_synthesis.rst)"
 r02,be2182a,detailed placement,-12.400,-8633.4,-0.210,,,2242238,57,"plain repair_design, no setup repair; fanout trees of sg13g2_buf_1"
 r03a,be2182a,global placement + repair,-5.883,-5098.0,,,,,,"plain repair_design (-12.307) then repair_timing"
 r03b,be2182a,global placement + repair,-4.073,-3482.5,,,,,,"gain buffering (-6.558) then repair_timing"
@@ -11,4 +12,5 @@ r07,2853860,detailed placement,-0.013,-0.015,-0.228,2012,,,,"west gap 80 um, sca
 r08,2853860,detailed placement,-0.380,-65.622,-0.246,1153,,,,"west gap 80 um, routability-driven placement"
 r09a,2853860,detailed placement,0.022,0.000,-0.234,859,,,,"west gap 120 um"
 r09b,2853860,detailed placement,0.022,0.000,-0.234,899,,,,"west gap 120 um, new scan walk"
-r10,2853860,detailed placement,0.022,0.000,-0.234,912,,2165878,58,"flow as committed; make place 4 min 15 s on 6 threads, ci-flow 2 min 24 s"
+r10,2853860,detailed placement,0.022,0.000,-0.234,912,,2165878,58,"west gap 120 um, new scan walk, make place 4 min 15 s on 6 threads"
+r11,2853860,detailed placement,-0.020,-0.097,-0.229,899,,2165945,58,"electrical pass after legalization; make place 4 min 18 s, ci-flow from a clean clone 2 min 57 s"

@@ -41,6 +41,19 @@ layer::
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
   Total          1912853        623278           32.58%             6 /  9 / 899
 
+The worst setup path runs from an ingress head address (``g_core[1]``) through
+the bank's issue checks and the grant back into the same core's queue
+compaction (``g_queue[0].entry_q[28]``), 6.94 ns against 6.92 ns. The SRAM read
+address has 0.32 ns to spare, and ``A_DOUT`` (5.6 ns after the ideal clock)
+reaches its capture flops with 1.05 ns to spare.
+
+``make ci-flow`` on the global placement of this netlist passes: both modes'
+constraints are clean in ``check_setup`` and match every name, the macros are
+legal and the supplies connected, the floorplan check passes and rejects the
+flipped way of ``tests/cases/floorplan_way_flipped.tcl``, and
+``signoff run --early`` gives SIGNOFF PARTIAL (lock, constrained 19 of 19,
+exceptions 3 of 3, sdc 23 of 23).
+
 The sign-off checks placement, macros and grid passed on this database (run
 with its path as ``files.odb``): every instance is legal, the 14 macros lie on
 the 5 nm grid without overlap, every macro supply pin reaches the grid, and

@@ -1,4 +1,4 @@
-r06 to r09: congestion and the west gap
+r06 to r13: congestion and the west gap
 =======================================
 
 With the RTL at a tracker depth of 8 (2853860), the placed timing closed to
@@ -35,12 +35,16 @@ r07    west gap 80 um, new scan walk             -0.013 ns  -0.015   2,012
 r08    west gap 80 um, routability-driven        -0.380 ns  -65.6    1,153
 r09a   west gap 120 um                           +0.022 ns  0        859
 r09b   west gap 120 um, new scan walk            +0.022 ns  0        899
+r12    west gap 160 um, new scan walk            -0.004 ns  -0.006   1,932
+r13    west gap 120 um, placement density 0.50   -0.077 ns  -1.196   4,672
 ====== ========================================= ========== ======== ==========
 
 The overflow figures move by a few hundred between otherwise equal runs, since
 the router stops after a fixed number of rip-up rounds. The 120 um west gap
 halved the overflow and met setup, so the floorplan now uses it, which leaves
-42.7 um for each inner gap. Routability-driven placement cost 0.4 ns for less
+42.7 um for each inner gap. A 160 um west gap squeezed the inner gaps to 22.6
+um and doubled the overflow again, and a lower placement density spread the
+logic further from the gaps, with five times the overflow. Routability-driven placement cost 0.4 ns for less
 gain and stays off.
 
 Still open: the remaining overflow, about 900 edges, most of them over the

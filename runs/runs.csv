@@ -14,3 +14,5 @@ r09a,2853860,detailed placement,0.022,0.000,-0.234,859,,,,"west gap 120 um"
 r09b,2853860,detailed placement,0.022,0.000,-0.234,899,,,,"west gap 120 um, new scan walk"
 r10,2853860,detailed placement,0.022,0.000,-0.234,912,,2165878,58,"west gap 120 um, new scan walk, make place 4 min 15 s on 6 threads"
 r11,2853860,detailed placement,-0.020,-0.097,-0.229,899,,2165945,58,"electrical pass after legalization; make place 4 min 18 s, ci-flow from a clean clone 2 min 57 s"
+r12,2853860,detailed placement,-0.004,-0.006,-0.246,1932,,,,"west gap 160 um, inner gaps 22.6 um"
+r13,2853860,detailed placement,-0.077,-1.196,-0.195,4672,,,,"west gap 120 um, placement density 0.50"

@@ -40,3 +40,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# clock-domain crossings of the register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_regs.acknowledge_toggle", "u_reset_sync.stage2_q", "u_ring_reset_sync.stage2_q"]
+reason = "toggles and each domain's running flag cross only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_data", "u_ring_node.access_write", "u_regs.reply_data", "u_regs.reply_error"]
+reason = "held steady from before the toggle until after the far side has acted on it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift"
+
+# outputs that the configuration holds constant
+[[allow]]
+what = "constant_output"
+names = ["snp*_tag[3]", "snp*_tag[4]", "snp*_type[1]"]
+reason = "at a tracker depth of 8 the slot number fits in three bits, and snoop types 2 and 3 are reserved and never sent"

@@ -227,6 +227,7 @@ module zsf_tb;
   pop_action_t     pop_action[2];
   int              slot_snoops[2][32][$];
   bit [26:0]       slot_line[2][32];
+  bit              slot_closed[2][32];
 
   // lane monitor
   bit        lane_shown[2];
@@ -270,6 +271,7 @@ module zsf_tb;
   int  lane_phase[2];
   int  lane_random_percent[2];
   int  spurious_ack_percent = 0;
+  bit  request_again = 1;
   int  dirty_percent = 50;
   int  reserved_percent = 0;
   bit  alloc_toggle[4];
@@ -361,8 +363,10 @@ module zsf_tb;
       victims[b].delete();
       lane_shown[b] = 0;
       pop_action[b] = '{default: 0};
-      for (int s = 0; s < 32; s++)
+      for (int s = 0; s < 32; s++) begin
         slot_snoops[b][s].delete();
+        slot_closed[b][s] = 0;
+      end
       for (int c = 0; c < 4; c++)
         victims_of_core[b][c] = 0;
     end
@@ -588,7 +592,8 @@ module zsf_tb;
       opcode = cache_state[fill.core][index] == STATE_INVALID && fill.opcode == OP_UPGRADE ? OP_READ_UNIQUE : fill.opcode;
       if (opcode == OP_UPGRADE && cache_state[fill.core][index] == STATE_INVALID)
         opcode = OP_READ_UNIQUE;
-      send(fill.core, opcode, fill.line, 1);
+      if (request_again)
+        send(fill.core, opcode, fill.line, 1);
       return;
     end
     owner_checks++;
@@ -659,6 +664,10 @@ module zsf_tb;
     bit seen_core;
     bank = snoop_log[index].tag[5];
     slot = snoop_log[index].tag[4:0];
+    if (slot_closed[bank][slot]) begin
+      slot_closed[bank][slot] = 0;
+      slot_snoops[bank][slot].delete();
+    end
     all_acked = 1;
     seen_core = 0;
     foreach (slot_snoops[bank][slot][i]) begin
@@ -813,6 +822,9 @@ module zsf_tb;
           action.opcode = victims[bank][i].opcode;
           action.cached = victims[bank][i].cached;
           action.fill = 1;
+          for (int k = 0; k < 4; k++)
+            if (victims[bank][i].snoop_index[k] >= 0)
+              slot_closed[bank][snoop_log[victims[bank][i].snoop_index[k]].tag[4:0]] = 1;
           victims_of_core[bank][core]--;
           victims[bank].delete(i);
           releases_done++;
@@ -1396,15 +1408,18 @@ module zsf_tb;
         $display("  victim: bank %0d line %h owed %b for core %0d line %h", b, victims[b][i].line, victims[b][i].owed, victims[b][i].core, victims[b][i].addr);
   endfunction
 
-  // Stops every generator, then waits until all traffic is done and checked
+  // Stops every generator, then waits until all traffic is done and checked. A core that drops a fill
+  // now does not ask again, since cores that thrash one set could otherwise keep evicting each other.
   task automatic drain(int limit = 6000);
     for (int c = 0; c < 4; c++)
       generator[c] = GEN_OFF;
     for (int c = 0; c < 4; c++)
       ack_hold[c] = 0;
+    request_again = 0;
     release_all_acks();
     wait_idle(limit);
     check_quiet();
+    request_again = 1;
   endtask
 
   function automatic void release_all_acks();

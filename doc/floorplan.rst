@@ -68,7 +68,7 @@ carries each bank's S stage against the ingress and tracker logic, and with it
 most wires between the centre band and the channels, since the macros block
 Metal2 to Metal4. The architecture asks for at least 80 um. At 80 um the global-route
 estimate spilled over the inner rows, and 120 um halved that overflow (runs r06
-to r09). The east gap holds the result lanes.
+to r13, where 160 um and a lower placement density both raised it again). The east gap holds the result lanes.
 
 Keep-outs
 ---------

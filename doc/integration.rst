@@ -6,9 +6,10 @@ The base revision is signed off with 40 ps hold uncertainty and a 1.2 ns data
 transition limit. The ECO revision is the same routed block with standard cells
 added, resized or moved, and is signed off with 60 ps and 0.8 ns. Both have
 the same outline, pins, macros, clock tree and grid, so either can be placed
-in the same spot of the chip. Ports, protocols and registers are given in the
-Zojila-SF interface. This document collects what the chip needs around the
-block.
+in the same spot of the chip. The block is hardened with ``TRACKER_DEPTH`` 8,
+which the ``CONFIG`` register reads back. Ports, protocols and registers are
+given in the Zojila-SF interface. This document collects what the chip needs
+around the block.
 
 Clocks
 ------
@@ -52,18 +53,27 @@ Rules for the cores and L2
 --------------------------
 
 The filter stays inclusive only if the chip keeps the rules in the Zojila-SF
-interface, Rules for the cores. In short, every core must:
+interface, Rules for the cores and Rules for L2. In short, every core must:
 
 - acknowledge every snoop, without waiting for any of its own requests;
-- pass a dirty victim's data to L2 on its own write-back path, outside this
-  block, and acknowledge only once L2 has taken it;
+- on a snoop of either type, pass dirty data of the line to L2 on its own
+  write-back path, outside this block, and acknowledge only once L2 has taken
+  it, since a plain invalidate can also find the line dirty;
+- send a write back request only after L2 has taken its data;
 - acknowledge at once a snoop for a line that it has requested, and discard
   the fill or grant for that request when it arrives;
 - send evict clean or write back for every line that it drops.
 
-L2 must not return a fill to a core before it has seen the result beat with
-``release`` high for that request. It must take beats from both lanes, since
-a lane that is never drained stops its bank.
+L2 must:
+
+- handle the beats of each lane in the order in which they leave it, and take
+  beats from both lanes, since a lane that is never drained stops its bank;
+- not return a fill to a core before it has seen the result beat with
+  ``release`` high for that request;
+- snoop the cores in a beat's mask before it sends the fill, and read the fill
+  data when it sends it;
+- not act on an allocating beat of a line whose previous fill has not yet
+  reached its core.
 
 Pins
 ----
@@ -127,8 +137,9 @@ Hand-off views
 --------------
 
 Each revision is delivered with the following views, built by the Makefile
-from a clean checkout and signed off against the same limits. The hand-off
-build and its sign-off have not been run yet.
+from a clean checkout and signed off against the same limits. The flow has
+reached placement (run r11). The clock tree, routing, the ECO, the hand-off
+build and its sign-off have not been run yet, so no view exists yet.
 
 ================ ==================================================================
 view             contents

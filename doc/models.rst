@@ -1,5 +1,5 @@
-Protocol and pipeline models
-============================
+Zojila-SF protocol models
+=========================
 
 Two Murphi models check the filter's protocol before its RTL is written. The
 message model (``model/zsf_protocol.m``) follows every message between the

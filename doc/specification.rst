@@ -137,21 +137,35 @@ merge, so it is never chosen as a valid victim with nobody to snoop.
 A tracker slot holds the victim's line, its snoop type, the acks still awaited,
 the snoops still to send, the requester's core, id and tag (for the release
 beat) and its age against the other slots. Each bank holds ``TRACKER_DEPTH``
-slots. Each core's share (register ``SHARE{c}``, reset ``TRACKER_DEPTH``/4)
-bounds the slots that its victims and its allocating lookups in flight may hold
+slots, 8 in the RTL. Each core's share (register ``SHARE{c}``, reset
+``TRACKER_DEPTH``/4) bounds the slots that its victims and its allocating lookups in flight may hold
 in each bank, so a core that misses continuously cannot hold back the others.
 
 The snoop port of each core picks round-robin among both trackers' slots that
 still owe it a snoop, and keeps a 2-entry output buffer. The snoop tag
 ``{bank, slot}`` comes back on the ack channel and clears that core's bit.
 
-The filter is correct only with the core rules in the Zojila-SF interface,
-Rules for the cores. Two of them settle races that the filter cannot see. A
+The filter is correct only with the rules in the Zojila-SF interface, Rules
+for the cores and Rules for L2. Fills and write-back data never pass through
+the block, so these rules settle the races that it cannot see. A
 back-invalidate can reach a core before the fill that L2 was allowed to return
 for an earlier request, so a core with a request outstanding for the snooped
-line acknowledges at once and discards that fill. A dirty victim's data goes to
-L2 on the core's own write-back path before the ack, so the ack never waits for
-a request that waits on the ack.
+line acknowledges at once and discards that fill. On a snoop of either type, a
+core that holds the line dirty writes it back to L2 on its own write-back path,
+outside this block, and acknowledges only once L2 has taken the data. The ack
+then never waits for a request that waits on the ack. The snoop type is only a
+hint here, because the unique hint is cleared when another core's read shared
+commits, before L2 has downgraded the holder, and a plain invalidate can still
+find the line dirty (case P4 of the Zojila-SF protocol models). A write back
+request is sent only after its data, so L2 never waits for data on a write
+back beat. One that was already queued when the snoop arrived misses and
+completes with ``snoop`` 0.
+
+L2 handles each lane's beats in order, snoops the cores in a beat's mask
+before it sends the fill, and reads the fill data when it sends it. It does not
+act on an allocating beat of a line whose previous fill has not yet reached its
+core. A beat with ``release`` low never has an allocating beat of its line
+behind it before its release beat, because the set stays closed.
 
 ECC
 ---
@@ -183,58 +197,49 @@ of the next codeword that a lookup writes, so that both paths can be tested.
 Units
 -----
 
-The counts come from synthesizing each unit alone and the whole block flat
-(Yosys and ABC on the slow-corner library, before scan insertion) at
-``TRACKER_DEPTH`` 16. They are trial figures, and the first synthesis record in
-runs/ replaces them.
+``TRACKER_DEPTH`` is 8, the accepted depth whose synthesized count comes
+nearest to the planned 31,000 cells. The counts below are logic cells without
+buffers and ties, as the sign-off size check counts them, from the ORFS
+synthesis of run ``synth-depth`` (slow-corner mapping, before scan insertion).
 
-======================= ============= ====== ========= ===================================================
-unit                    module        copies cells     contents
-======================= ============= ====== ========= ===================================================
-ingress                 zsf_ingress   4      3,572     head register per bank, 3-entry queue
-frame table             zsf_frame     1      133       5-bit slot counter, owner and back-invalidate flag
-way slice               zsf_way       12     4,572     macro wrapper, read capture, decode, tag compare
-victim pointer          zsf_victim    2      124       macro wrapper, read capture, decode
-bank control            zsf_bank      2      8,846     issue, forwarding, select, merge, sweep
-tracker                 zsf_tracker   2      10,718    slots, matches, ages, ack retire, release pick
-snoop ports             zsf_snoop_out 4      4,496     round-robin pick over 32 slots, 2-entry buffer
-result lanes            zsf_result    2      2,630     13 entries with own, shared and release credits
-registers and ring      zsf_regs,     1 each 822       register map, counters, ring node, handshake
-                        zsf_ring_node
-sum of the units                             35,913
-whole block, flat                            36,881    with the synchronizers and the top's glue
-======================= ============= ====== ========= ===================================================
+=============== ============= ==========
+TRACKER_DEPTH   logic cells   registers
+=============== ============= ==========
+8               34,814        5,908
+12              38,643        6,588
+16              about 42,500
+=============== ============= ==========
 
-The tracker and the snoop ports grow with ``TRACKER_DEPTH``. A slot holds 62
-bits (27 victim line, 1 type, 4 awaited acks, 4 snoops to send, 2 core, 4 id,
-18 request tag, and the occupied and releasing flags), of which the victim's
-bank bit is constant, and ``TRACKER_DEPTH`` - 1 age bits. That is 76 flip-flops
-at depth 16. Each slot is matched against all four heads of its bank, because
-the slot can pass to any core in the same cycle. One slot therefore costs about
-350 cells in the tracker and about 110 in the snoop ports, far more than the
-210 planned. One more slot per bank adds about 1,100 cells at depths 8 to 16
-and about 1,240 from 16 to 24, where the age matrix and the snoop pick grow
-fastest.
+At depth 8 the block is 12% above the planned size. One more slot in each
+bank adds about 960 cells, against the 420 planned. Each slot is matched
+against all four heads of its bank, because the slot can pass to any core in
+the same cycle, and each of the four snoop ports picks over both trackers'
+slots, so a slot costs about 480 cells per bank. A slot holds 62 bits (27
+victim line, 1 type, 4 awaited acks, 4 snoops to send, 2 core, 4 id, 18 request
+tag, and the occupied and releasing flags), of which the victim's bank bit is
+constant, and ``TRACKER_DEPTH`` - 1 age bits, or 68 flip-flops at depth 8. The
+rest of the design is also larger than planned, mainly the 13-entry result
+lanes.
 
-=============== ================ ============== ================
-TRACKER_DEPTH   tracker cells    block cells    cell area (mm2)
-=============== ================ ============== ================
-8               2 x 2,548        27,790         0.52
-11                               30,754         0.57
-12              2 x 3,899        32,772         0.59
-16              2 x 5,359        36,881         0.67
-24              2 x 8,605        46,795         0.83
-=============== ================ ============== ================
+A hierarchical synthesis at depth 8, which keeps every module, gives the
+count by unit (in the record of run r01). It comes to 36,006 cells, 3% above the flat count.
 
-31,000 is the synthesized count of logic cells, without buffers and ties, as
-the sign-off size check counts them. The first synthesis sets
-``TRACKER_DEPTH`` to come nearest to it, which these figures put at 11 rather
-than the planned 16. Note that the reset share is ``TRACKER_DEPTH``/4 rounded
-down and no core holds more than its share, so at depth 11 the reset shares
-(2 each) use only 8 of the 11 slots until the ``SHARE`` registers are written.
-Depth 12 (32,772 cells) avoids this at 6% over the planned count. The
-placed count will be higher by the tie cells of about 3,400 tied macro pins,
-the clock tree and repair buffers.
+================================= ======= =========
+unit                              cells   registers
+================================= ======= =========
+two bank pipelines                12,032  1,764
+twelve way slices, two pointers   6,177   718
+two trackers                      5,092   1,090
+four ingress buffers, frame       4,443   712
+four snoop ports                  4,312   328
+two result lanes                  2,944   1,072
+registers, ring node, crossing    1,006   238
+================================= ======= =========
+
+The reset share is ``TRACKER_DEPTH``/4, which is 2 slots for each core in each
+bank at depth 8, so the reset shares use every slot. The placed database of run
+r11 holds 55,630 cells, which include a tie cell for each of the 8,335 tied
+pins and the port and repair buffers. The clock tree is not built yet.
 
 Clocks, resets and test
 -----------------------
@@ -284,7 +289,9 @@ Timing budget
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup
 uncertainty. The SRAM figures rest on the kit's Liberty tables, read at the
 tree's clock slew of about 0.3 ns. Figures marked as estimates rest on
-unplaced logic and are checked at the first placement and clock-tree runs.
+unplaced logic. Placement has checked them with ideal clocks (see Placed
+timing below). The clock-tree run will check them again and has not been made
+yet.
 
 Macro read path
 ~~~~~~~~~~~~~~~
@@ -352,7 +359,7 @@ E (select)                          3.8   gather from way slices up to 1 mm away
                                           again (0.7), hit and victim choice (0.8),
                                           merge and new entry (1.0)
 S (issue checks)                    3.6   heads to tracker and lookups in flight (0.5),
-                                          26-bit line compare (0.9), OR over 16 slots
+                                          26-bit line compare (0.9), OR over the slots
                                           (0.6), per-core go-on (0.4), owner and round-
                                           robin grant (0.5), head and issue registers (0.7)
 S (read address)                    4.4   grant as above (2.9), address select (0.4),
@@ -364,6 +371,31 @@ E keeps about 2.3 ns of margin and the S checks about 2.5 ns. The read address
 ends at a macro, whose address setup is 0.7 ns negative, but it loses the
 0.3 ns advance, so it has about 7.2 ns and keeps about 2.5 ns of margin with OCV.
 Note that the hold delay cells sit on this path.
+
+Placed timing
+~~~~~~~~~~~~~
+
+The placed database of run r11 is timed at the slow corner with ideal clocks,
+the functional constraints, 5% OCV and the uncertainties above. The clock tree,
+routing and extraction are not run yet, so these figures rest on placement
+wire estimates.
+
+=================================== =============================================
+figure                              value
+=================================== =============================================
+setup WNS, TNS                      -0.020 ns, -0.097 ns
+worst setup path                    ingress head, issue checks, grant, back into
+                                    the same core's queue (6.94 ns against 6.92)
+SRAM read address slack             0.32 ns
+``A_DOUT`` to capture flop slack    1.05 ns, without the 0.3 ns advance
+hold WNS                            -0.229 ns, at the macros' ``B_DIN`` pins
+=================================== =============================================
+
+The S stage is far tighter than its estimate, because the grant feeds back
+into the head registers and queue of the core that issued. The hold misses
+are the macro input paths of Macro input hold, where the placed timing reads a
+hold of 0.94 ns at the ideal clock edge. They are repaired once the clock tree
+is built.
 
 Ports
 ~~~~~
@@ -378,8 +410,8 @@ through little logic, so no path runs from an input port to an output port.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The tree has 6,300 to 7,200 flip-flops (depth 11 to 16), about 150 clock gates
-and 28 macro clock pins.
+The tree has 5,908 flip-flops at depth 8, about 150 clock gates and 28 macro
+clock pins.
 The clock enters at the middle of the south edge, and the farthest sinks, at the
 corners of bank 0's outer row, are about 2.7 mm away.
 
@@ -401,33 +433,30 @@ Sizes and margins
 -----------------
 
 The macros take 1.270 mm2 (twelve 256x32 at 702.83 x 136.97 um, 1.155 mm2, and
-two 256x16 at 419.95 x 136.97 um, 0.115 mm2). At depth 11 the cells take
-0.57 mm2 before scan insertion and 0.66 mm2 once every flip-flop is a scan
-flip-flop (63.5 um2 against 49.0 um2). About 3,400 tie cells add 0.025 mm2
-at the first placement.
+two 256x16 at 419.95 x 136.97 um, 0.115 mm2). At depth 8 the cells take
+0.708 mm2 at the first placement, counting every flip-flop as a scan flip-flop
+and a tie cell for each of the 8,335 tied pins (run r10).
 
 ================================ ============================================
-figure                           value at depth 11
+figure                           value at depth 8
 ================================ ============================================
-core at 53% utilization          (1.270 + 0.685) / 0.53 = 3.69 mm2
-outline at 1.5:1                 about 2355 x 1570 um (2300 x 1535 in the plan)
-width left beside a macro row    2355 - 2109 = 246 um: 80 west, 50 east,
-                                 about 58 in each inner gap
-height left beside the bands     about 100 um over the plan's 1468 um of bands
+core at 53% utilization          (1.270 + 0.708) / 0.53 = 3.73 mm2
+outline at 1.5:1                 2364.5 x 1576.3 um of core (2300 x 1535 in
+                                 the plan)
+width left beside a macro row    2364.5 - 2108.5 = 256 um: 120 west, 42.7 in
+                                 each inner gap, 50.6 east
 west edge                        320 pins (4 cores x 80: request 36, snoop 37,
-                                 ack 7), beside the 380 um centre band
-west pin pitch                   about 1.2 um, 2.5 Metal3 tracks of 0.48 um
+                                 ack 7), beside the centre band, 1.26 um apart
 east edge                        80 pins, 40 per lane beside its bank channel
-                                 (about 5.5 um a pin)
 south edge                       42 pins (ring 18, clocks and resets 4,
                                  test 20)
 ================================ ============================================
 
-The plan expected the inner gaps to shrink below 20 um at depths under 12.
-Since the cells take more area per slot than planned, the outline grows with
-them, and at depth 11 each inner gap is still about 58 um (65 um at 12, 89 um
-at 16). The first synthesis fixes the outline, which is then frozen at RTL
-freeze.
+The plan asked for a west gap of at least 80 um. At 80 um the global-route
+estimate overflowed over the inner macro rows (1,827 edges in run r06), and
+120 um halved that, so the floorplan uses 120 um. The remaining overflow of
+899 edges (run r11) is still open. The bands and their heights are given in
+Zojila-SF floorplan and clocking. The outline is frozen at RTL freeze.
 
 Verification plan
 -----------------
@@ -436,10 +465,9 @@ The testbench is self-checking. It drives the four cores, L2 and the ring
 master as models that obey the interface's rules, and checks each result beat,
 snoop and register read against a transaction-level reference model of the
 arrays, pointers and ECC counters (``tb/zsf_ref_model.sv``). Each run below is
-a plusarg of the one bench, and sign-off runs all of them. All twelve pass on
-the current RTL, with ``bench_lookups_per_cycle`` at 1.89 and
-``bench_idle_latency_cycles`` at 6. Gate-level simulation, coverage and mutants
-have not been run yet.
+a plusarg of the one bench, and sign-off runs all of them. Their latest
+results, and what has not been run yet, are given in the Zojila-SF design
+review.
 
 ====================== ======================================================================
 run                    covers
@@ -472,4 +500,5 @@ run                    covers
 The project's own scripts cover what sign-off does not measure: a scan shift
 simulation through every chain, a short four-state simulation (Icarus) in which
 no control output is unknown after reset, the hold-buffer share, and the clock
-insertion delay. The protocol models run outside CI with ``make model``.
+insertion delay. None of them has been written or run yet. The protocol models
+run outside CI with ``make model``.

@@ -4,15 +4,23 @@ Zojila-SF design review
 The plan was reviewed against the Zojila-SF requirements before any design work.
 Each finding below was shown with a concrete failing case. The fix is in the
 plan and in the Zojila-SF interface, and the last column names the bench run
-(a ``+test=`` plusarg of the testbench) or flow run that covers it. Serious
-findings break coherence, a target or the interface. Minor ones cost margin or
-clarity.
+(a ``+test=`` plusarg of the testbench) or flow run that covers it. A model
+case is the case of that name in the Zojila-SF protocol models, which the bench
+run repeats. Serious findings break coherence, a target or the interface.
+Minor ones cost margin or clarity.
 
-All twelve bench runs pass on the current RTL (``signoff run --only
-design,bench``), with ``bench_lookups_per_cycle`` at 1.89 and
-``bench_idle_latency_cycles`` at 6. Gate-level simulation, coverage and mutants
-have not been run yet. No synthesis, placement or sign-off run has been made
-yet, so every flow run below is marked as not run yet.
+A run of ``signoff run --only lock,design,bench`` on commit ``d0f41c7`` passes
+all three checks (SIGNOFF PARTIAL, since the other checks were left out). All
+twelve bench runs pass, with ``bench_lookups_per_cycle`` at 1.9277 and
+``bench_idle_latency_cycles`` at 6. In an earlier run the benches caught 27 of
+30 mutants and 18 of 20 control mutants (90% each). The RTL is synthesized at
+``TRACKER_DEPTH`` 8 (run ``synth-depth``) and placed (run r11). On the placed
+database the CI flow checks and the floorplan check pass and reject the bad
+case, ``signoff run --early`` passes (SIGNOFF PARTIAL), and the crossings and
+structure checks pass on the placed netlist, which is not the final one.
+Coverage, gate-level simulation, the scan shift and four-state reset
+simulations, the clock tree, routing, GDS and the full sign-off are not run
+yet.
 
 Plan review
 -----------
@@ -59,7 +67,8 @@ Plan review
      - serious
      - The pointer word is forwarded like the ways, and a set stays closed to
        allocation while any tracker entry of that set is occupied.
-     - ``test=victims`` (spacings of 1 to 5 slots, acks held for many frames)
+     - ``test=victims`` (spacings of 1 to 5 slots, acks held for many frames),
+       ``test=review_cases`` (model case B3)
    * - OP-5
      - Allocating lookups in flight were not counted, so a core with
        consecutive slots overran its budget.
@@ -86,12 +95,12 @@ Plan review
      - Each side sees the other's reset through a synchronizer, either reset
        clears both ends of the handshake, and an access during a ``clk`` reset
        is answered with ``done`` low.
-     - ``test=ring``, ``test=reset_ring``
+     - ``test=ring``, ``test=reset_ring``, crossings check (placed netlist)
    * - LM-2
      - The pointer word was read during its own write, as in OP-4.
      - serious
      - As OP-4.
-     - ``test=victims``
+     - ``test=victims``, ``test=review_cases`` (model case B3)
    * - LM-3
      - A freed lane entry went to whichever slot came next. With L2 taking a
        beat every second cycle, cores 1 and 3 and the releases never found an
@@ -146,25 +155,27 @@ Plan review
      - Budgets are read at the tree's clock slew, and one delay cell is planned
        on each macro input net that starts at a register (344 to 424 cells, at
        most 1% of cell area).
-     - hold-buffer share script and macro-input hold paths at the first full
-       sign-off (not run yet)
+     - hold at the macro inputs after placement (run r11: -0.229 ns at
+       ``B_DIN`` with ideal clocks, repaired after the clock tree), the
+       hold-buffer share script and the full sign-off (not run yet)
    * - BU-3
      - With core pins beside the macro rows, about 255 nets needed the 250
        vertical tracks of the 60 um west gap.
      - minor
-     - All 320 west pins stand beside the centre band, and the west gap is at
-       least 80 um.
-     - floorplan check in CI and global-route overflow of the first placement
-       run (not run yet)
+     - All 320 west pins stand beside the centre band. The west gap is 120 um,
+       since 80 um left 1,827 overflowing edges (run r06).
+     - floorplan check in CI (passes, and rejects a flipped way); global-route
+       overflow after placement, 899 edges in run r11, still open
    * - BU-4
      - Ties for about 3,400 macro pins, the clock tree and port buffers put the
        placed count 1,600 to 4,500 cells above the synthesized one, so it was
        unclear which count is 31,000.
      - minor
      - 31,000 is the synthesized count of logic cells without buffers and ties.
-       The README gives the placed count beside it, and the floorplan is derived
-       again if ``TRACKER_DEPTH`` falls below about 12.
-     - first synthesis record (not run yet)
+       ``TRACKER_DEPTH`` is 8, which gives 34,814, and the floorplan is derived
+       from that netlist. The README gives the placed count beside it.
+     - first synthesis record, run ``synth-depth`` (done); placed count in
+       run r11
 
 Second review
 -------------
@@ -189,7 +200,7 @@ settled in the Zojila-SF interface, in the section named.
      - Fixed in the design. The set check against allocating lookups in R, D
        and E applies to every opcode (Request channel, Ordering and
        acceptance).
-     - ``test=review_cases``
+     - ``test=review_cases`` (model case B2)
    * - SR-2
      - The fill of X is still on its way to a core when X is evicted. The core
        does not hold X yet and acknowledges the snoop at once, then installs X
@@ -198,23 +209,26 @@ settled in the Zojila-SF interface, in the section named.
      - Settled by a core rule. A core with a request outstanding for the
        snooped line acknowledges at once and discards the fill or grant that
        follows (Snoop and ack channels, Rules for the cores).
-     - ``test=review_cases``
+     - ``test=review_cases`` (model case P3)
    * - SR-3
      - A dirty victim's write-back request matches the pending victim and never
        issues, so the core never acks. Acking first and writing back later
        lets another core read stale data from L2.
      - serious
-     - Settled by a core rule. The data goes to L2 on the core's own write-back
-       path before the ack, and a write back already queued misses and
-       completes with ``snoop`` 0 (Snoop and ack channels, Rules for the cores).
-     - ``test=review_cases``
+     - Settled by a core rule. On a snoop of either type, a core with the line
+       dirty writes it back on its own path outside the block and acks once L2
+       has taken the data, since a plain invalidate can also find the line
+       dirty. Write back requests follow their data, and one already queued
+       misses and completes with ``snoop`` 0 (Snoop and ack channels, Rules for
+       the cores).
+     - ``test=review_cases`` (model cases P2 and P4)
    * - SR-4
      - The owner of slot 0 wins a contested set each time it reopens, so
        another core can be locked out of it indefinitely.
      - serious
      - Fixed by the fairness reservation of one core and set per bank
        (Request channel, Fairness).
-     - ``test=review_cases``
+     - ``test=review_cases`` (model case B1)
    * - SR-5
      - Two lane entries per core allow one lookup in three cycles per bank for
        a core, so two cores alternating banks reach 1.33 lookups per cycle
@@ -232,4 +246,4 @@ settled in the Zojila-SF interface, in the section named.
      - Fixed in the handshake. Each side acts on a toggle only two of its own
        cycles after seeing it and only while the other reset is unseen, and the
        held address and data have no reset (Reset).
-     - ``test=ring``, ``test=reset_ring``
+     - ``test=ring``, ``test=reset_ring``, crossings check (placed netlist)

@@ -63,7 +63,7 @@ halo away, centred under the middle column, with its pins facing the band
 (bank 0's R0, bank 1's MX).
 
 Across the core the three columns of 702.83 um ways leave 120.0 um on the west
-side, two inner gaps of 42.72 um and 50.55 um on the east side. The west gap
+side, 42.72 um in each of the two inner gaps and 50.55 um on the east side. The west gap
 carries each bank's S stage against the ingress and tracker logic, and with it
 most wires between the centre band and the channels, since the macros block
 Metal2 to Metal4. The architecture asks for at least 80 um. At 80 um the global-route

@@ -1,7 +1,7 @@
 First synthesis and tracker depth
 =================================
 
-Run ``synth-depth`` of 2026-12-24: ORFS synthesis (``flow/config.mk``: slang front end,
+Run ``synth-depth``: ORFS synthesis (``flow/config.mk``: slang front end,
 ``ABC_AREA = 1``, ``REMOVE_ABC_BUFFERS = 1``, slow-corner mapping) of the RTL at commit
 ``8d9ae32``, with ``TRACKER_DEPTH`` set on the command line, counted by
 ``signoff run --only size`` (logic cells exclude buffers and ties).

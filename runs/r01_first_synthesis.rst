@@ -23,7 +23,7 @@ registers                  7,182
 
 The count was 37% above the planned 31,000 at a tracker depth of 16. The RTL
 has since been reworked for timing and set to a depth of 8, which gives 34,814
-logic cells and 5,908 registers (run r06). The count by unit comes from a
+logic cells and 5,908 registers (run synth-depth, recorded in first_synthesis.rst, and the netlist of r06 to r11). The count by unit comes from a
 hierarchical synthesis of that RTL, which keeps every module, so it runs 3%
 above the flat figure:
 

@@ -155,7 +155,6 @@ module zsf_tb;
     int        core;
     int        accept_edge;
     bit        cached;
-    int        mark;
   } request_t;
 
   typedef struct {
@@ -286,7 +285,6 @@ module zsf_tb;
   longint latency_sum[4];
   int  latency_count[4];
   int  last_latency[4];
-  int  last_beat_mark[4];
   bit [26:0] trace_line = 0;
   bit  tracing = 0;
   int  watch_core = -1;
@@ -299,7 +297,6 @@ module zsf_tb;
   int  core_serial[4];
   int  victims_of_core[2][4];
   int  victims_of_core_max[2][4];
-  int  victims_max[2];
   int  sweep_edges = 0;
   int  reset_edges = 0;
   int  since_reset = 0;
@@ -393,7 +390,6 @@ module zsf_tb;
       latency_count[c] = 0;
     end
     for (int b = 0; b < 2; b++) begin
-      victims_max[b] = 0;
       for (int c = 0; c < 4; c++)
         victims_of_core_max[b][c] = 0;
     end
@@ -453,7 +449,7 @@ module zsf_tb;
 
   // Sending requests
 
-  function automatic void send(int core, int opcode, bit [26:0] line, bit cached = 0, int mark = 0);
+  function automatic void send(int core, int opcode, bit [26:0] line, bit cached = 0);
     request_t request;
     int index;
     request.addr = line;
@@ -462,7 +458,6 @@ module zsf_tb;
     request.core = core;
     request.accept_edge = -1;
     request.cached = cached;
-    request.mark = mark;
     next_id[core]++;
     send_queue[core].push_back(request);
     inflight[core]++;
@@ -898,7 +893,6 @@ module zsf_tb;
     beats_per_core[core]++;
     beats_per_core_bank[core][bank]++;
     last_latency[core] = loaded - request.accept_edge;
-    last_beat_mark[core] = request.mark;
     latency_sum[core] += loaded - request.accept_edge;
     latency_count[core]++;
     if (loaded - request.accept_edge > latency_max[core])
@@ -921,8 +915,6 @@ module zsf_tb;
       victims_of_core[bank][core]++;
       if (victims_of_core[bank][core] > victims_of_core_max[bank][core])
         victims_of_core_max[bank][core] = victims_of_core[bank][core];
-      if (victims[bank].size() > victims_max[bank])
-        victims_max[bank] = victims[bank].size();
       if (victims_of_core[bank][core] > share[core])
         fail($sformatf("core %0d holds %0d victims in bank %0d beyond its share %0d", core, victims_of_core[bank][core], bank, share[core]));
       if (victims[bank].size() > depth)
@@ -1367,6 +1359,7 @@ module zsf_tb;
 
   task automatic wait_edges(int count);
     repeat (count) @(posedge clk);
+    #0.1;
   endtask
 
   function automatic bit is_idle();

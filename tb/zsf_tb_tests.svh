@@ -915,10 +915,6 @@
 
   // Length in ring_clk cycles of one access, from its first byte to the last byte of its answer
   task automatic ring_access_length(output int length);
-    bit answered;
-    bit [7:0] value;
-    bit [7:0] status;
-    bit [7:0] bytes[4];
     ring_seen.delete();
     ring_send({1'b0, 1'b0, 6'(NODE)}, 8'h13, 8'h00, 8'h00);
     begin
@@ -1001,7 +997,6 @@
 
   task automatic test_ring();
     int length;
-    bit [7:0] values[20];
 
     // reset values, unmapped addresses
     check_all_registers();
@@ -1172,8 +1167,6 @@
 
   task automatic test_reset_ring();
     int length;
-    bit [7:0] bytes[4];
-    bit got;
     pool_build(1024, 0, 255);
     cache_traffic(50);
     register_write(10, 8'd3);

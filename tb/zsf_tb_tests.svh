@@ -72,6 +72,14 @@
       end
   endfunction
 
+  // Acks owed for one victim line, all due at one edge
+  function automatic void release_line_acks(bit [26:0] line, int at_edge);
+    for (int c = 0; c < 4; c++)
+      foreach (ack_queue[c][i])
+        if (snoop_log[ack_queue[c][i].index].line == line)
+          ack_queue[c][i].due = at_edge;
+  endfunction
+
   // 1. Sustained workload: lookups per cycle over whole frames
 
   task automatic test_workload();
@@ -395,6 +403,79 @@
         release_acks_by_age(0, 4 * depth);
         ticks(300);
         drain(8000);
+      end
+    end
+
+    // Full trackers again, with two of the oldest slots freed and taken by the youngest victims. Each
+    // victim is owed by one core, so that the acks of four victims can come in one cycle, and the four
+    // must then leave oldest first. The oldest goes with the three youngest, then the four between.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int b = 0; b < 2; b++) begin
+        int base;
+        int freed[2];
+        int waited;
+        int positions[2][4];
+        bit in_order;
+        bit [26:0] groups[2][$];
+        string slots;
+        base = 80 + 8 * (2 * pattern + b);
+        freed = '{0, pattern + 1};
+        positions = '{'{0, 5, 6, 7}, '{1, 2, 3, 4}};
+        for (int k = 0; k < 8; k++)
+          fill_set(b, base + k, k % 4);
+        wait_idle();
+
+        // eight victims in order, then two freed and taken again
+        for (int c = 0; c < 4; c++)
+          ack_hold[c] = 1;
+        for (int k = 0; k < 8; k++) begin
+          send(k % 4, OP_READ_UNIQUE, line_in(b, base + k));
+          wait_victims(k + 1);
+        end
+        foreach (freed[i])
+          release_line_acks(victims[b][freed[i]].line, edge_count + 2);
+        wait_victims(6);
+        foreach (freed[i]) begin
+          send(freed[i] % 4, OP_READ_UNIQUE, line_in(b, base + freed[i]));
+          wait_victims(7 + i);
+        end
+        slots = "";
+        foreach (victims[b][i])
+          for (int k = 0; k < 4; k++)
+            if (victims[b][i].owed[k] && victims[b][i].snoop_index[k] >= 0)
+              slots = {slots, $sformatf(" %0d", snoop_log[victims[b][i].snoop_index[k]].tag[4:0])};
+        $display("INFO bank %0d, tracker slots in age order%s", b, slots);
+        for (int g = 0; g < 2; g++) begin
+          groups[g].delete();
+          foreach (positions[g][i])
+            groups[g].push_back(victims[b][positions[g][i]].line);
+        end
+
+        // each group's acks at once
+        for (int g = 0; g < 2; g++) begin
+          foreach (groups[g][i])
+            release_line_acks(groups[g][i], edge_count + 2);
+          waited = 0;
+          in_order = 1;
+          while (victims[b].size() > 4 * (1 - g) && waited < 200) begin
+            bit younger_gone;
+            tick();
+            waited++;
+            younger_gone = 0;
+            for (int i = groups[g].size() - 1; i >= 0; i--)
+              if (find_victim(b, groups[g][i]) < 0)
+                younger_gone = 1;
+              else if (younger_gone && in_order) begin
+                fail($sformatf("bank %0d: a release beat passed older victim %h, whose acks came in the same cycle", b, groups[g][i]));
+                in_order = 0;
+              end
+          end
+          if (victims[b].size() != 4 * (1 - g))
+            fail($sformatf("bank %0d: %0d victims left %0d edges after the acks, expected %0d", b, victims[b].size(), waited, 4 * (1 - g)));
+        end
+        for (int c = 0; c < 4; c++)
+          ack_hold[c] = 0;
+        drain();
       end
     end
 

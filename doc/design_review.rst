@@ -12,8 +12,9 @@ Minor ones cost margin or clarity.
 A run of ``signoff run --only lock,design,bench`` on commit ``d0f41c7`` passes
 all three checks (SIGNOFF PARTIAL, since the other checks were left out). All
 twelve bench runs pass, with ``bench_lookups_per_cycle`` at 1.9277 and
-``bench_idle_latency_cycles`` at 6. In an earlier run the benches caught 27 of
-30 mutants and 18 of 20 control mutants (90% each). The RTL is synthesized at
+``bench_idle_latency_cycles`` at 6. On commit ``df0e388``, which adds an
+oldest-first release check to ``test=victims``, the benches caught 28 of 30
+mutants and 18 of 20 control mutants. The RTL is synthesized at
 ``TRACKER_DEPTH`` 8 (run ``synth-depth``) and placed (run r11). On the placed
 database the CI flow checks and the floorplan check pass and reject the bad
 case, ``signoff run --early`` passes (SIGNOFF PARTIAL), and the crossings and

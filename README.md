@@ -20,6 +20,7 @@ are later work.
 | --- | --- | --- | --- |
 | lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 | bench `test=workload`, run of d0f41c7 |
 | latency, request accepted to result, no contention | at most 6 cycles | 6 (5 without a release due) | bench `test=latency`, run of d0f41c7 |
+| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | `signoff run --only mutants`, run of df0e388 |
 | synthesized logic cells (buffers and ties out) | about 31,000 | 34,814 at `TRACKER_DEPTH` 8 | `runs/first_synthesis.rst`, 8d9ae32 |
 | placed cells | | 55,630 (incl. ties, scan and repair buffers) | r11, 2853860 |
 | setup WNS, slow corner, placed, ideal clocks | no worse than -0.375 ns at placement | -0.020 ns (TNS -0.097 ns) | r11, 2853860 |

@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl $(SDC)
 
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
+.PHONY: all synth floorplan scan pdn gpl place cts layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -37,6 +37,8 @@ $(STAMPS)/gpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl
 $(STAMPS)/dpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl
+$(STAMPS)/cts.hash: FORCE
+	@scripts/stamp.sh $@ $(COMMON) flow/cts.tcl
 
 $(LOGS):
 	mkdir -p $@
@@ -72,6 +74,11 @@ $(BUILD)/5_gpl.odb: $(BUILD)/4_pdn.odb $(STAMPS)/gpl.hash | $(LOGS)
 place: $(BUILD)/6_dpl.odb
 $(BUILD)/6_dpl.odb: $(BUILD)/5_gpl.odb $(STAMPS)/dpl.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/6_dpl.log flow/detail_place.tcl
+
+# clock trees and legalization
+cts: $(BUILD)/7_cts.odb
+$(BUILD)/7_cts.odb: $(BUILD)/6_dpl.odb $(STAMPS)/cts.hash | $(LOGS)
+	$(STAGE) -log $(LOGS)/7_cts.log flow/cts.tcl
 
 # checks on the first placement, as CI runs them
 CI_ODB := $(BUILD)/5_gpl.odb

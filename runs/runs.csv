@@ -16,4 +16,4 @@ r10,2853860,detailed placement,0.022,0.000,-0.234,912,,2165878,58,"west gap 120 
 r11,2853860,detailed placement,-0.020,-0.097,-0.229,899,,2165945,58,"electrical pass after legalization; make place 4 min 18 s, ci-flow from a clean clone 2 min 57 s"
 r12,2853860,detailed placement,-0.004,-0.006,-0.246,1932,,,,"west gap 160 um, inner gaps 22.6 um"
 r13,2853860,detailed placement,-0.077,-1.196,-0.195,4672,,,,"west gap 120 um, placement density 0.50"
-r14,2853860,clock tree,-1.557,-42.622,-0.453,,,2259740,61,"first clock trees, buffer distance 200 um, clusters of 8; clk insertion 2.61 to 3.26 ns, macros 2.79 to 2.98 ns; make cts 45 s on 8 threads (r12_first_tree.rst)"
+r14,2853860,clock tree,-1.557,-42.622,-0.453,,,2259740,61,"first clock trees, buffer distance 200 um, clusters of 8; clk insertion 2.61 to 3.26 ns, macros 2.79 to 2.98 ns; make cts 45 s on 8 threads (r14_first_tree.rst)"

@@ -27,7 +27,7 @@ are later work.
 | hold WNS, placed, ideal clocks | 0 | -0.229 ns at macro `B_DIN`, repair after the tree | r11 |
 | outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 53.1% | r11 |
 | global-route overflow after placement | 0 | 899 edges | r11 |
-| clock insertion, skew, transition | 3.0 ns, 0.6 ns, 0.5 ns | not built yet | |
+| clock insertion, skew, clock slew | 3.0 ns, 0.6 ns, 0.5 ns | first tree: 3.26 ns, 0.66 ns, 0.175 ns; macros not yet early | r14, 2853860 |
 | hold buffers | under 10% of cell area | not built yet | |
 | static IR drop | 3% per rail | not run yet | |
 | DRC, LVS, full sign-off | SIGNOFF PASS | not run yet | |
@@ -60,6 +60,7 @@ slang front end, Verilator, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and the ma
 | command | what it does |
 | --- | --- |
 | `make test` | the CI run: `signoff run --only lock,design,bench,mutants`, the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad case, and `signoff run --early` on the placed database |
+| `make cts` | the first clock-tree stage after `make place` (outside CI) |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement, each stage saving a database under `build/zojila_sf/` |
 | `make model` | both Murphi models, and one run with each rule removed that must fail (about 15 minutes, outside CI) |
 
@@ -67,7 +68,11 @@ slang front end, Verilator, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and the ma
 
 ## Open items
 
-- Clock tree, routing, antenna repair, GDS, extraction and the full sign-off in both modes.
+- Clock tree: the first tree (r14) misses insertion (3.26 ns) and skew (0.66 ns) because the
+  gated branches and the macros are not balanced against the free-running registers; the
+  macros are not yet clocked early, and its setup WNS is -1.557 ns at clock gates whose enables
+  come from `l2_res1_ready`.
+- Routing, antenna repair, GDS, extraction and the full sign-off in both modes.
 - Global-route overflow of 899 edges after placement, mostly nets across bank 1's macro rows.
 - Hold at the macros' data inputs, to be repaired after the clock tree.
 - The synthesized size is 12% above the planned 31,000 cells at the smallest accepted tracker

@@ -113,11 +113,17 @@ module zsf_result (
   logic push_direct;
   logic queue_write;
   logic queue_read;
+  logic entry_write;
 
   assign output_load = ~l2_res_valid | pop;
   assign push_direct = push_valid & output_load & queue_empty;
   assign queue_write = push_valid & ~push_direct;
   assign queue_read = output_load & ~queue_empty;
+
+  // The entry clock gates see the beat whenever the output register is busy, without
+  // l2_res_ready, which arrives late from L2. If the beat goes straight out instead, the
+  // entry under the write pointer is free and the pointer stays, so the extra write is lost.
+  assign entry_write = push_valid & (l2_res_valid | ~queue_empty);
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
     logic                  entry_clk;
@@ -125,7 +131,7 @@ module zsf_result (
 
     zsf_clock_gate u_gate (
       .clk        (clk),
-      .enable     (queue_write & (write_pointer == 4'(e))),
+      .enable     (entry_write & (write_pointer == 4'(e))),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

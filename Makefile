@@ -19,6 +19,12 @@ COMMON := flow/settings.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 
+# final layout and the full sign-off run, read by the project's own checks
+FINAL_ODB ?= $(BUILD)/final.odb
+FINAL_GDS ?= $(BUILD)/final.gds
+FINAL_V ?= $(BUILD)/final.v
+SIGNOFF_OUT ?= build/signoff/full
+
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
 .PHONY: all synth floorplan scan pdn gpl place cts layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
@@ -111,6 +117,9 @@ ci-function:
 	$(SIGNOFF) run signoff/zojila_sf.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 ci: ci-function ci-flow
+
+# the project's own checks
+include $(wildcard mk/*.mk)
 
 test: ci
 

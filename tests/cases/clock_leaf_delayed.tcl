@@ -1,0 +1,27 @@
+# Bad clock tree: the leaf clock buffer with the most sinks becomes a delay
+# cell, which makes its sinks late. check_clock_latency must reject it.
+set most 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {[llength $loads] > $most} {
+    set most [llength $loads]
+    set leaf $inst
+    set leaf_loads $loads
+  }
+}
+$leaf swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+# Timing names carry no escapes.
+puts "patch: [string map {\\ {}} [$leaf getName]] now sg13g2_dlygate4sd3_1"
+foreach load $leaf_loads { puts "patch: load [string map {\\ {}} $load]" }

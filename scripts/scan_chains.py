@@ -150,18 +150,15 @@ class Netlist:
         inside = False
         found = False
         for statement in statements(strip_comments(open(path).read())):
-            head = statement.split(None, 1)
-            if not head:
-                continue
-            word = head[0]
-            if word == "endmodule" or statement.lstrip().startswith("endmodule"):
-                rest = statement.lstrip()[len("endmodule"):]
+            # endmodule takes no ';', so it opens the statement that follows it
+            ended = re.match(r"\s*endmodule\b", statement)
+            if ended:
                 inside = False
-                head = rest.split(None, 1)
-                if not head:
-                    continue
-                word = head[0]
-                statement = rest
+                statement = statement[ended.end():]
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            word = words[0]
             if word == "module":
                 name = re.match(r"\s*module\s+(" + IDENTIFIER + ")", statement).group(1)
                 inside = name == top

@@ -40,8 +40,8 @@ check-clock-slew: | $(PHYSCHECKS_OUT)
 	  log=$(PHYSCHECKS_OUT)/clock_slew_$${corner}_$$mode.log; \
 	  rm -f $$log; \
 	  $(CLOCK_CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-	    $(PHYSCHECK_STAGE) -log $$log scripts/check_clock_slew.tcl > /dev/null 2>&1 || failed=1; \
-	  grep -q "^clock-slew: $$corner $$mode \(pass\|FAIL\)" $$log || { echo "  $$corner $$mode did not finish, see $$log"; failed=1; }; \
+	    $(PHYSCHECK_STAGE) scripts/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
+	  grep -q "^clock-slew: $$corner $$mode \(pass\|FAIL\)" $$log || { echo "  $$corner $$mode did not finish: `grep -m1 -i '^error\|^\[ERROR' $$log`"; failed=1; }; \
 	  grep '^check: .*parasitics\|pins read' $$log | sed 's/^check:/ /'; \
 	done; done; \
 	figures=`awk '/ pins read, / { pins += $$4; if ($$8 > worst) { worst = $$8; where = $$1 " " $$2 " " $$11 } } \
@@ -54,7 +54,7 @@ check-clock-slew: | $(PHYSCHECKS_OUT)
 check-clock-slew-bad: | $(PHYSCHECKS_OUT)
 	@log=$(PHYSCHECKS_OUT)/clock_slew_bad.log; \
 	if $(CLOCK_CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func CHECK_PATCH=tests/cases/clock_buffer_weak.tcl \
-	  $(PHYSCHECK_STAGE) -log $$log scripts/check_clock_slew.tcl > /dev/null 2>&1; then \
+	  $(PHYSCHECK_STAGE) scripts/check_clock_slew.tcl > $$log 2>&1; then \
 	  echo "clock-slew-bad: the weakened clock buffer passed"; exit 1; fi; \
 	buffer=`sed -n 's/^patch: \([^ ]*\) .*/\1/p' $$log`; \
 	if [ -z "$$buffer" ] || ! grep -F "FAIL slow func: $$buffer/X slew" $$log; then \
@@ -66,16 +66,16 @@ check-clock-latency: | $(PHYSCHECKS_OUT)
 	@log=$(PHYSCHECKS_OUT)/clock_latency.log; \
 	rm -f $$log; \
 	$(CLOCK_CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func \
-	  $(PHYSCHECK_STAGE) -log $$log scripts/check_clock_latency.tcl > /dev/null 2>&1; status=$$?; \
+	  $(PHYSCHECK_STAGE) scripts/check_clock_latency.tcl > $$log 2>&1; status=$$?; \
 	grep '^check: .*parasitics\|^  \|^FAIL' $$log | sed 's/^check:/ /'; \
-	grep '^clock-latency: ' $$log || echo "clock-latency: FAIL, the check did not finish, see $$log"; \
+	grep '^clock-latency: ' $$log || echo "clock-latency: FAIL, the check did not finish: `grep -m1 -i '^error\|^\[ERROR' $$log`"; \
 	[ $$status = 0 ] && grep -q '^clock-latency: pass' $$log
 
 # The latest sink must be one behind the clock buffer swapped for a delay cell.
 check-clock-latency-bad: | $(PHYSCHECKS_OUT)
 	@log=$(PHYSCHECKS_OUT)/clock_latency_bad.log; \
 	if $(CLOCK_CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func CHECK_PATCH=tests/cases/clock_leaf_delayed.tcl \
-	  $(PHYSCHECK_STAGE) -log $$log scripts/check_clock_latency.tcl > /dev/null 2>&1; then \
+	  $(PHYSCHECK_STAGE) scripts/check_clock_latency.tcl > $$log 2>&1; then \
 	  echo "clock-latency-bad: the delayed clock leaf passed"; exit 1; fi; \
 	latest=`sed -n 's/^FAIL .*insertion delay .* at \([^ ]*\), over.*/\1/p' $$log | head -1`; \
 	if [ -z "$$latest" ] || ! grep -qxF "patch: load $$latest" $$log; then \
@@ -88,16 +88,16 @@ check-hold-share: | $(PHYSCHECKS_OUT)
 	@log=$(PHYSCHECKS_OUT)/hold_share.log; \
 	rm -f $$log; \
 	CHECK_ODB=$(FINAL_ODB) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) \
-	  $(PHYSCHECK_STAGE) -log $$log scripts/check_hold_share.tcl > /dev/null 2>&1; status=$$?; \
+	  $(PHYSCHECK_STAGE) scripts/check_hold_share.tcl > $$log 2>&1; status=$$?; \
 	grep '^  ' $$log; \
-	grep '^hold-share: ' $$log || echo "hold-share: FAIL, the check did not finish, see $$log"; \
+	grep '^hold-share: ' $$log || echo "hold-share: FAIL, the check did not finish: `grep -m1 -i '^error\|^\[ERROR' $$log`"; \
 	[ $$status = 0 ] && grep -q '^hold-share: pass' $$log
 
 # The check must reject a layout whose buffers all carry hold buffers' names.
 check-hold-share-bad: | $(PHYSCHECKS_OUT)
 	@log=$(PHYSCHECKS_OUT)/hold_share_bad.log; \
 	if CHECK_ODB=$(FINAL_ODB) CHECK_PATCH=tests/cases/hold_buffers_renamed.tcl HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
-	  HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) $(PHYSCHECK_STAGE) -log $$log scripts/check_hold_share.tcl > /dev/null 2>&1; then \
+	  HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) $(PHYSCHECK_STAGE) scripts/check_hold_share.tcl > $$log 2>&1; then \
 	  echo "hold-share-bad: the renamed buffers passed"; exit 1; fi; \
 	grep '^hold-share: FAIL' $$log || { echo "hold-share-bad: the check stopped without a verdict, see $$log"; exit 1; }; \
 	echo "hold-share-bad: rejected, as it must be"

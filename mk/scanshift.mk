@@ -26,10 +26,11 @@ check-scan-shift-bad:
 	@echo "scan-shift-bad: pass, all $(words $(SCAN_SHIFT_BAD)) bad netlists rejected"
 
 # Gate netlist of a stage database, to run the checks before the final netlist
-# exists: make scan-shift-netlist, then make check-scan-shift FINAL_V=build/scanshift/stage.v.
+# exists: make scan-shift-netlist, then make check-scan-shift FINAL_V=build/scanshift/7_cts.v.
 # The database is read as it stands and never rebuilt from here.
 SCAN_SHIFT_ODB ?= $(BUILD)/7_cts.odb
 
 scan-shift-netlist:
 	@mkdir -p $(SCAN_SHIFT_OUT)
-	NETLIST_ODB=$(SCAN_SHIFT_ODB) NETLIST_V=$(SCAN_SHIFT_OUT)/stage.v $(OPENROAD) -no_splash -no_init -exit -threads 1 scripts/write_netlist.tcl
+	NETLIST_ODB=$(SCAN_SHIFT_ODB) NETLIST_V=$(SCAN_SHIFT_OUT)/$(basename $(notdir $(SCAN_SHIFT_ODB))).v \
+	  $(OPENROAD) -no_splash -no_init -exit -threads 1 scripts/write_netlist.tcl

@@ -13,10 +13,11 @@ CLOCK_LATENCY_MAX := 3.0
 CLOCK_SKEW_MAX := 0.6
 HOLD_SHARE_MAX := 10
 
-# extracted: the sign-off run's SPEF, else an own extraction; placement: estimates before routing
+# Parasitics come from the sign-off run's SPEF, else from an own extraction.
+# CHECK_PARASITICS=placement estimates them on a database that is not routed yet.
 CHECK_PARASITICS ?= extracted
 
-# repair_timing -hold names its cells holdN; an ECO that names its own adds its pattern here
+# repair_timing -hold names its cells holdN. An ECO that names its own adds its pattern here.
 HOLD_BUFFER_PATTERN ?= hold[0-9]*
 
 PHYSCHECK_STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)

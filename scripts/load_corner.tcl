@@ -39,11 +39,10 @@ foreach master $macro_masters {
 }
 
 # parasitics
-# The full sign-off run leaves its extracted SPEF per corner; it serves while
-# it is newer than the layout. Otherwise the layout is extracted here with the
-# kit's rules, at the same end of their capacitance spread, and kept for the
-# next session. CHECK_PARASITICS=placement estimates them instead, for a
-# database that is not routed yet.
+# The full sign-off run leaves an extracted SPEF for each corner, which serves
+# while it is newer than the layout. Otherwise the layout is extracted here
+# with the kit's rules, scaled to the same end of their capacitance spread as
+# sign-off, and the SPEF is kept for the next session.
 set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "extracted"}]
 set signoff_spef $::env(CHECK_SIGNOFF_OUT)/parasitics/$cell_view.spef
 set own_spef $out/parasitics/[file rootname [file tail $odb]]_$corner.spef

@@ -176,6 +176,20 @@ foreach inst [concat [dict values [dict get $ways 0]] [dict values [dict get $wa
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density 50
 }
 
+# The inner gaps of each macro row are the only way north or south across
+# the row, since the macros block Metal2 to Metal4 and Metal5 runs east-west.
+# We keep cells out of them beside the macros, so that their vertical tracks
+# serve the wires between the bands and no pins crowd them (run r15).
+foreach bank {0 1} {
+  foreach row {{0 1 2} {3 4 5}} {
+    for {set column 0} {$column < 2} {incr column} {
+      set west [[dict get $ways $bank [lindex $row $column]] getBBox]
+      set east [[dict get $ways $bank [lindex $row [expr {$column + 1}]]] getBBox]
+      create_blockage -region [list [um [$west xMax]] [um [$west yMin]] [um [$east xMin]] [um [$west yMax]]]
+    }
+  }
+}
+
 # pins
 # West: the four cores' channels beside the centre band, core 0 to the north,
 # each core's request, snoop and ack pins together on Metal3.

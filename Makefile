@@ -27,7 +27,7 @@ SIGNOFF_OUT ?= build/signoff/full
 
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place cts layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
+.PHONY: all synth floorplan scan pdn gpl place cts repair grt route final gds signoff layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -45,6 +45,14 @@ $(STAMPS)/dpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl
 $(STAMPS)/cts.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/cts.tcl
+$(STAMPS)/repair.hash: FORCE
+	@scripts/stamp.sh $@ $(COMMON) flow/cts_repair.tcl
+$(STAMPS)/grt.hash: FORCE
+	@scripts/stamp.sh $@ $(COMMON) flow/route_global.tcl
+$(STAMPS)/route.hash: FORCE
+	@scripts/stamp.sh $@ $(COMMON) flow/route_detail.tcl
+$(STAMPS)/final.hash: FORCE
+	@scripts/stamp.sh $@ $(COMMON) flow/final.tcl
 
 $(LOGS):
 	mkdir -p $@
@@ -86,6 +94,34 @@ cts: $(BUILD)/7_cts.odb
 $(BUILD)/7_cts.odb: $(BUILD)/6_dpl.odb $(STAMPS)/cts.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/7_cts.log flow/cts.tcl
 
+# timing repair on the trees
+repair: $(BUILD)/8_repair.odb
+$(BUILD)/8_repair.odb: $(BUILD)/7_cts.odb $(STAMPS)/repair.hash | $(LOGS)
+	$(STAGE) -log $(LOGS)/8_repair.log flow/cts_repair.tcl
+
+# global routing, repair and antennas
+grt: $(BUILD)/9_grt.odb
+$(BUILD)/9_grt.odb: $(BUILD)/8_repair.odb $(STAMPS)/grt.hash | $(LOGS)
+	$(STAGE) -log $(LOGS)/9_grt.log flow/route_global.tcl
+
+# fillers and detailed routing
+route: $(BUILD)/10_route.odb
+$(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(STAMPS)/route.hash | $(LOGS)
+	$(STAGE) -log $(LOGS)/10_route.log flow/route_detail.tcl
+
+# final database, DEF, netlist and SPEF
+final: $(FINAL_ODB)
+$(FINAL_ODB) $(FINAL_V) $(BUILD)/final.def: $(BUILD)/10_route.odb $(STAMPS)/final.hash | $(LOGS)
+	$(STAGE) -log $(LOGS)/11_final.log flow/final.tcl
+
+# GDS, merged with the cells' and SRAMs' layouts by the flow's KLayout script
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_ODB)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS_MAKE) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
 # checks on the first placement, as CI runs them
 CI_ODB := $(BUILD)/5_gpl.odb
 
@@ -112,14 +148,31 @@ signoff-early: $(CI_ODB) $(SDC)
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad signoff-early
 
-# specification checks on the RTL: lock, design description, testbench and mutants
+# specification checks on the RTL: lock, design description, testbench, coverage and mutants
 ci-function:
-	$(SIGNOFF) run signoff/zojila_sf.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) run signoff/zojila_sf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 ci: ci-function ci-flow
 
 # the project's own checks
 include $(wildcard mk/*.mk)
+
+# Full sign-off: the layout rebuilt from the checkout, the signoff command in
+# every mode and corner, then the project's own checks, each beside the bad
+# input that it must reject. Every part runs; the target fails if any did.
+OWN_CHECKS := check-floorplan check-floorplan-bad check-scan-shift check-scan-shift-bad \
+  check-reset-x check-reset-x-bad check-clock-slew check-clock-slew-bad \
+  check-clock-latency check-clock-latency-bad check-hold-share check-hold-share-bad \
+  check-topmetal2 check-topmetal2-bad
+
+signoff: $(FINAL_GDS) $(FINAL_V) | $(LOGS)
+	@status=0; \
+	$(SIGNOFF) run signoff/zojila_sf.toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	grep '^PASS\|^FAIL\|^OPEN\|^PENDING\|^ERROR\|^SIGNOFF\|^figures' $(LOGS)/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 test: ci
 

@@ -278,7 +278,10 @@ Reset
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a two-flop synchronizer on their own clock. With ``test_mode`` high the
-synchronizers pass the ports straight through.
+synchronizers pass the ports straight through, so each port must then rise
+clear of the recovery and removal window of its clock's rising edge (for
+example at a falling edge). A release on the rising edge may load the
+registers with other values than their reset values.
 
 =================== ===================================================================
 event               effect

@@ -1236,11 +1236,13 @@
       if (req_ready[c] !== 1'b0 || snp_valid[c] !== 1'b0)
         fail($sformatf("core %0d ports not quiet right after rst_n fell with test_mode high", c));
     #(reset_min_ns);
+
+    // The synchronizer is bypassed, so we release at a falling edge to keep
+    // clear of the flops' recovery and removal window.
+    @(negedge clk);
     rst_n = 1;
     wait_ready();
     test_mode = 0;
-    clk_reset();
-    wait_ready();
     check_all_registers();
   endtask
 

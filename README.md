@@ -43,25 +43,29 @@ figures are in `runs/runs.csv`, with a record of each run that decided something
 | `tb/` | the self-checking testbench and its transaction-level reference model |
 | `model/` | Murphi models of the message protocol and of the bank pipeline |
 | `flow/` | ORFS synthesis settings, the SDC of each mode, and the flow's own OpenROAD stages |
-| `scripts/` | the floorplan check, layout picture and stage stamps |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, clock slew, clock latency, hold-buffer share, TopMetal2), the layout picture and stage stamps |
+| `mk/` | make targets of the project's own checks |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan and clocking, protocol models, design review, integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
-| `tests/cases/` | inputs that the project's own checks read, such as the bad floorplan case |
+| `tests/cases/` | bad inputs that each of the project's own checks must reject |
 
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in
-slang front end, Verilator, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and the machine's
-`signoff` command, which is the project's sign-off. `make model` needs Debian's `rumur`.
+slang front end, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+the IHP SG13G2 kit (`$PDK_ROOT`) and the machine's `signoff` command, which is the project's
+sign-off. `make model` needs Debian's `rumur`.
 
 ## Commands
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI run: `signoff run --only lock,design,bench,mutants`, the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad case, and `signoff run --early` on the placed database |
-| `make cts` | the first clock-tree stage after `make place` (outside CI) |
+| `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad case, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement, each stage saving a database under `build/zojila_sf/` |
+| `make cts`, `repair`, `grt`, `route` | clock trees with the latency trim, timing repair on the trees, global routing with antenna repair, fillers and detailed routing |
+| `make final`, `gds` | final database, DEF, netlist and SPEF, then the GDS merged with the cells' and SRAMs' layouts |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/zojila_sf.toml` in full (both modes, slow and fast corners) and every own check beside its bad case; hours, outside CI |
 | `make model` | both Murphi models, and one run with each rule removed that must fail (about 15 minutes, outside CI) |
 
 `.ci/run` calls `make test`.

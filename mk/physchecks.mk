@@ -69,19 +69,20 @@ check-clock-latency: | $(PHYSCHECKS_OUT)
 	$(CLOCK_CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func \
 	  $(PHYSCHECK_STAGE) scripts/check_clock_latency.tcl > $$log 2>&1; status=$$?; \
 	grep '^check: .*parasitics\|^  \|^FAIL' $$log | sed 's/^check:/ /'; \
+	grep -m5 '^late: ' $$log | sed 's/^late:/    late:/'; \
 	grep '^clock-latency: ' $$log || echo "clock-latency: FAIL, the check did not finish: `grep -m1 -i '^error\|^\[ERROR' $$log`"; \
 	[ $$status = 0 ] && grep -q '^clock-latency: pass' $$log
 
-# The latest sink must be one behind the clock buffer swapped for a delay cell.
+# Sinks behind the leaf swapped for a delay cell must be named as late.
 check-clock-latency-bad: | $(PHYSCHECKS_OUT)
 	@log=$(PHYSCHECKS_OUT)/clock_latency_bad.log; \
 	if $(CLOCK_CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func CHECK_PATCH=tests/cases/clock_leaf_delayed.tcl \
 	  $(PHYSCHECK_STAGE) scripts/check_clock_latency.tcl > $$log 2>&1; then \
 	  echo "clock-latency-bad: the delayed clock leaf passed"; exit 1; fi; \
-	latest=`sed -n 's/^FAIL .*insertion delay .* at \([^ ]*\), over.*/\1/p' $$log | head -1`; \
-	if [ -z "$$latest" ] || ! grep -qxF "patch: load $$latest" $$log; then \
+	late=`sed -n 's/^patch: load \(.*\)/late: \1 /p' $$log | grep -F -f - $$log | head -3`; \
+	if [ -z "$$late" ]; then \
 	  echo "clock-latency-bad: the check failed, but not at the delayed leaf, see $$log"; exit 1; fi; \
-	grep '^FAIL' $$log; \
+	echo "$$late"; \
 	echo "clock-latency-bad: rejected, as it must be"
 
 # hold buffers' share of standard-cell area, and the utilization for information

@@ -109,7 +109,15 @@ foreach clock [all_clocks] {
       [mean $macro_latencies] [mean $register_latencies] [expr {[mean $macro_latencies] - [mean $register_latencies]}]]
   }
   if {$latest > $latency_max} {
-    fail [format "%s %s %s: insertion delay %.3f ns at %s, over %s ns" $corner $mode $clock_name $latest $latest_pin $latency_max]
+    set late 0
+    foreach record [lreverse $sorted] {
+      lassign $record -> -> latency name
+      if {$latency <= $latency_max} break
+      puts [format "late: %s %.3f ns" $name $latency]
+      incr late
+    }
+    fail [format "%s %s %s: insertion delay %.3f ns at %s, %d sinks over %s ns" \
+      $corner $mode $clock_name $latest $latest_pin $late $latency_max]
   }
   if {$skew > $skew_max} {
     fail [format "%s %s %s: skew %.3f ns from %s to %s, over %s ns" $corner $mode $clock_name $skew $earliest_pin $latest_pin $skew_max]

@@ -1,5 +1,6 @@
-# Bad clock tree: the leaf clock buffer with the most sinks becomes a delay
-# cell, which makes its sinks late. check_clock_latency must reject it.
+# Bad clock tree: the leaf clock buffer with the most sinks and the buffer
+# that drives it become delay cells, which puts its sinks far past the
+# insertion limit. check_clock_latency must reject it.
 set most 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -21,7 +22,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     set leaf_loads $loads
   }
 }
-$leaf swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    [$iterm getInst] swapMaster $delay
+  }
+}
+$leaf swapMaster $delay
+
 # Timing names carry no escapes.
-puts "patch: [string map {\\ {}} [$leaf getName]] now sg13g2_dlygate4sd3_1"
+puts "patch: [string map {\\ {}} [$leaf getName]] and its driver now sg13g2_dlygate4sd3_1"
 foreach load $leaf_loads { puts "patch: load [string map {\\ {}} $load]" }

@@ -44,10 +44,11 @@ check-clock-slew: | $(PHYSCHECKS_OUT)
 	    $(PHYSCHECK_STAGE) scripts/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
 	  grep -q "^clock-slew: $$corner $$mode \(pass\|FAIL\)" $$log || { echo "  $$corner $$mode did not finish: `grep -m1 -i '^error\|^\[ERROR' $$log`"; failed=1; }; \
 	  grep '^check: .*parasitics\|pins read' $$log | sed 's/^check:/ /'; \
+	  grep -m5 '^FAIL' $$log | sed 's/^/    /'; \
 	done; done; \
 	figures=`awk '/ pins read, / { pins += $$4; if ($$8 > worst) { worst = $$8; where = $$1 " " $$2 " " $$11 } } \
 	  /^FAIL/ { over++ } \
-	  END { printf "%d pin readings, %d over $(CLOCK_SLEW_MAX) ns, worst %.3f ns (%s)", pins, over, worst, where }' \
+	  END { printf "%d pin readings, %d misses, worst %.3f ns (%s)", pins, over, worst, where }' \
 	  $(PHYSCHECKS_OUT)/clock_slew_*_*.log`; \
 	if [ $$failed = 0 ]; then echo "clock-slew: pass, $$figures"; else echo "clock-slew: FAIL, $$figures"; exit 1; fi
 

@@ -79,6 +79,15 @@ rows) above and below it. Along each macro's pin edge a strip of four rows
 the macro inputs' hold needs and for the ECO, while the read-capture flops can
 still stand next to the pins.
 
+The two inner gaps of every macro row hold no cells at all. Over the macros
+Metal2 to Metal4 are blocked and Metal5 runs east-west, so the gaps are the
+only way north or south across a row, and every wire between the centre band
+and a bank's channel climbs through them. With cells in the gaps the
+global-route estimate after placement had 899 overflowing edges, without
+them 795 (run r15). Global routing holds back 30% of Metal2 and Metal3 for the
+detailed router but only 15% of the vertical Metal4 (and of Metal5), which
+brought the first routing from 1,530 overflowing edges to under 100.
+
 Pins
 ----
 
@@ -154,13 +163,43 @@ Clocking
 --------
 
 ``clk`` enters at the middle of the south edge, 1192.3 um from the west
-corner. Its trunk is planned to run north through the south strip and up one of
-the 42.7 um inner gaps, which is in reach of both banks' channels and the
-centre band, so the tree stays within the 3.0 ns insertion limit. The macros
-are to be clocked about 0.3 ns ahead of the register mean, inside the 0.6 ns
-skew limit. ``ring_clk`` serves only the ring node in the south strip. The
-clock tree is built at a later stage; until then all timing here uses ideal
-clocks.
+corner, where a ``sg13g2_buf_16`` drives the 800 um to the tree's root at the
+centre of the sinks. The tree builder (``clock_tree_synthesis``, buffers
+``sg13g2_buf_2`` to ``sg13g2_buf_16``, leaf clusters of eight for the
+library's fanout limit, a buffer every 200 um) makes one tree for the 612
+free-running registers, one for the 28 macro clock pins and the 132 clock
+gates, and one behind every clock gate. It pads the gate and macro tree with
+delay buffers up to the free registers' latency, so a register behind a
+large gate arrives a whole subtree later and the macros land in the middle
+of the spread.
+
+Every clock gate that drives a single buffer is then moved next to that
+buffer. The gate cell (``sg13g2_slgcp_1``) comes in one size only, and where it
+stood by its enable logic, far from its tree, a routed trial showed 0.94 to
+1.18 ns of clock slew at bank 0's M and E gates. The enable wire grows
+instead, and the timing repair after the tree buffers it.
+
+A latency trim in the clock-tree stage then moves late branches up the tree:
+a buffer or clock gate is connected to its driver's input instead of its
+output, latest first, as long as no register below it comes earlier than the
+earliest register and the driver's input net keeps at most eight loads. It
+stops once the registers fit 0.55 ns and the macros stand 0.15 to 0.45 ns
+before the registers' mean, which is the plan's early clocking of the
+macros. ``ring_clk`` serves only the ring node in the south strip.
+
+================================= =================== ==================
+figure (slow corner)              target              run r16
+================================= =================== ==================
+``clk`` insertion, registers      at most 3.0 ns      2.394 to 3.207 ns
+``clk`` skew over all sinks       within 0.6 ns       0.856 ns
+macro clock pins                  about 0.3 ns early  2.351 to 2.497 ns
+                                                      (mean 2.66 ns)
+clock slew at the sinks           at most 0.5 ns      0.204 ns
+================================= =================== ==================
+
+Insertion and skew still miss. The late registers sit behind bank 0's M and
+E clock gates, five buffer levels deep, and every net above them already
+drives eight loads, so the trim finds no room to move them.
 
 Placed timing
 -------------

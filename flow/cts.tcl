@@ -19,6 +19,31 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# clock gates beside their trees
+# A sg13g2_slgcp_1 is the only size of the gate, and the tree builder puts a
+# gate's first buffer at the centre of its registers, often far from the gate.
+# Routed, bank 0's M and E gates then drove 0.94 to 1.18 ns of slew. Each gate
+# that drives one buffer is moved next to it, and its enable wire grows
+# instead, which the timing repair buffers.
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1} continue
+  set first [lindex $loads 0]
+  if {![string match sg13g2_buf* [[$first getMaster] getName]]} continue
+  lassign [$first getLocation] first_x first_y
+  $inst setLocation [expr {$first_x - [[$inst getMaster] getWidth]}] $first_y
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved beside their first buffer"
+
 # clock entry
 # The tree's root buffer stands at the centre of its sinks, about 800 um from
 # the clk pin, and the port alone drove that wire with 0.5 ns of delay in run

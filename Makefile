@@ -160,6 +160,7 @@ include $(wildcard mk/*.mk)
 # Full sign-off: the layout rebuilt from the checkout, the signoff command in
 # every mode and corner, then the project's own checks, each beside the bad
 # input that it must reject. Every part runs; the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan-shift check-scan-shift-bad \
   check-reset-x check-reset-x-bad check-clock-slew check-clock-slew-bad \
   check-clock-latency check-clock-latency-bad check-hold-share check-hold-share-bad \
@@ -167,7 +168,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan-shift check-scan-sh
 
 signoff: $(FINAL_GDS) $(FINAL_V) | $(LOGS)
 	@status=0; \
-	$(SIGNOFF) run signoff/zojila_sf.toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/zojila_sf.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep '^PASS\|^FAIL\|^OPEN\|^PENDING\|^ERROR\|^SIGNOFF\|^figures' $(LOGS)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
@@ -180,7 +181,9 @@ test: ci
 model:
 	model/run.sh
 
-# placement picture for runs/, made by scripts/layout_image.tcl
-layout-image: $(BUILD)/6_dpl.odb
-	IMAGE_ODB=$< IMAGE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit scripts/layout_image.tcl
+# layout pictures for runs/, made by scripts/layout_image.tcl
+layout-image: $(BUILD)/6_dpl.odb $(FINAL_ODB)
+	IMAGE_ODB=$(BUILD)/6_dpl.odb IMAGE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD)/placement.png -resize 900x -colors 32 runs/placement.png
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_ROUTES=1 IMAGE_PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit scripts/layout_image.tcl
+	convert $(BUILD)/routed.png -resize 900x -colors 32 runs/routed.png

@@ -14,14 +14,11 @@ all three checks (SIGNOFF PARTIAL, since the other checks were left out). All
 twelve bench runs pass, with ``bench_lookups_per_cycle`` at 1.9277 and
 ``bench_idle_latency_cycles`` at 6. On commit ``df0e388``, which adds an
 oldest-first release check to ``test=victims``, the benches caught 28 of 30
-mutants and 18 of 20 control mutants. The RTL is synthesized at
-``TRACKER_DEPTH`` 8 (run ``synth-depth``) and placed (run r11). On the placed
-database the CI flow checks and the floorplan check pass and reject the bad
-case, ``signoff run --early`` passes (SIGNOFF PARTIAL), and the crossings and
-structure checks pass on the placed netlist, which is not the final one.
-Coverage, gate-level simulation, the scan shift and four-state reset
-simulations, the clock tree, routing, GDS and the full sign-off are not run
-yet.
+mutants and 18 of 20 control mutants; line coverage is 100% and branch
+coverage 98.8% (``make test``). The RTL is synthesized at ``TRACKER_DEPTH`` 8
+(run ``synth-depth``), placed (runs r11 and r15), given its clock tree (r16)
+and routed to GDS (r17). The full sign-off of the routed layout is run r18;
+its verdict and every miss are in the README and in ``signoff/pending``.
 
 Plan review
 -----------
@@ -140,7 +137,9 @@ Plan review
      - ``ready`` was high during reset and the sweep.
      - minor
      - ``ready`` resets low and rises when the sweep ends.
-     - ``test=reset_clk``, and the four-state reset simulation (not run yet)
+     - ``test=reset_clk``, and the four-state reset simulation
+       (``make check-reset-x``, passes on the synthesized and final
+       netlists)
    * - BU-1
      - Seven slots per core in a 32-slot frame leave gaps of five, so an idle
        filter answered after up to nine cycles.
@@ -157,8 +156,9 @@ Plan review
        on each macro input net that starts at a register (344 to 424 cells, at
        most 1% of cell area).
      - hold at the macro inputs after placement (run r11: -0.229 ns at
-       ``B_DIN`` with ideal clocks, repaired after the clock tree), the
-       hold-buffer share script and the full sign-off (not run yet)
+       ``B_DIN`` with ideal clocks), repaired after the clock tree with 402
+       hold buffers (run r16: +0.036 ns), the hold-buffer share script and
+       the full sign-off (run r18)
    * - BU-3
      - With core pins beside the macro rows, about 255 nets needed the 250
        vertical tracks of the 60 um west gap.
@@ -166,7 +166,9 @@ Plan review
      - All 320 west pins stand beside the centre band. The west gap is 120 um,
        since 80 um left 1,827 overflowing edges (run r06).
      - floorplan check in CI (passes, and rejects a flipped way); global-route
-       overflow after placement, 899 edges in run r11, still open
+       overflow after placement 899 edges in run r11, 795 with no cells in the
+       inner gaps (r15), 86 at the first global route (r17), which the
+       detailed router cleared
    * - BU-4
      - Ties for about 3,400 macro pins, the clock tree and port buffers put the
        placed count 1,600 to 4,500 cells above the synthesized one, so it was

@@ -20,3 +20,4 @@ r14,2853860,clock tree,-1.557,-42.622,-0.453,,,2259740,61,"first clock trees, bu
 r15,55ccf17,detailed placement,-0.054,-0.118,-0.192,795,,2163212,58,"no cells in the macro rows' inner gaps; tracker fence stopped global placement (RSZ-2008); global route on the repaired tree: 1,530 edges with 30% held back everywhere, 97 with 15% on Metal4 and Metal5 (r15_routing_channels.rst)"
 r16,55ccf17,timing repair on the tree,-0.191,-0.191,0.040,93,,2265332,61,"clock entry buffers and latency trim (50 moves); clk registers 2.394 to 3.207 ns, macros 2.351 to 2.497 ns; 402 hold buffers; worst setup a reset recovery path (r16_tree_trim.rst)"
 r17,55ccf17,detailed route and GDS,-3.790,-1327.374,-1.423,86,0,2266689,61,"clock gates beside their first buffer; no repair at global route; router clean after 8 iterations, 401 antenna diodes in three rounds; OpenRCX timing in make final; detours across the macro rows break slew and clock skew (r17_first_route.rst)"
+r18,55ccf17,full sign-off,-4.648,-1784,-1.588,,0,2266689,61,"SIGNOFF FAIL: slack, clocks, electrical (OPEN with signoff/pending); DRC and LVS clean; own checks: clock slew 1.364 ns and clock latency 5.266 ns miss, the rest pass (r18_first_signoff.rst)"

@@ -8,32 +8,44 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Placement of zojila_sf, run r11](runs/placement.png)
+![Routed layout of zojila_sf, run r17](runs/routed.png)
 
-The block is not signed off. This revision is the trial netlist: the full RTL passes its
-testbench, and the design is placed. The clock tree, routing, GDS and the full sign-off run
-are later work.
+The block is not signed off. The first full pass is done: the design is routed to GDS
+(run r17) and signed off in both modes at the slow, typical and fast corners (run r18),
+with SIGNOFF FAIL on timing, clocks and electrical limits and every miss listed in
+`signoff/pending`. DRC, LVS, antennas, equivalence, the RTL proof, crossings, IR drop and
+the gate-level benches pass. The misses come from wires and clock branches that cross a
+macro row and detour through the row gaps (`runs/r17_first_route.rst`).
+
+RTL freeze: the RTL is frozen at commit 55ccf17. From there on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
 | target | specification | result | run and commit |
 | --- | --- | --- | --- |
-| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 | bench `test=workload`, run of d0f41c7 |
-| latency, request accepted to result, no contention | at most 6 cycles | 6 (5 without a release due) | bench `test=latency`, run of d0f41c7 |
-| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | `signoff run --only mutants`, run of df0e388 |
-| synthesized logic cells (buffers and ties out) | about 31,000 | 34,814 at `TRACKER_DEPTH` 8 | `runs/first_synthesis.rst`, 8d9ae32 |
-| placed cells | | 55,630 (incl. ties, scan and repair buffers) | r11, 2853860 |
-| setup WNS, slow corner, placed, ideal clocks | no worse than -0.375 ns at placement | -0.020 ns (TNS -0.097 ns) | r11, 2853860 |
-| hold WNS, placed, ideal clocks | 0 | -0.229 ns at macro `B_DIN`, repair after the tree | r11 |
-| outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 53.1% | r11 |
-| global-route overflow after placement | 0 | 899 edges | r11 |
-| clock insertion, skew, clock slew | 3.0 ns, 0.6 ns, 0.5 ns | first tree: 3.26 ns, 0.66 ns, 0.175 ns; macros not yet early | r14, 2853860 |
-| hold buffers | under 10% of cell area | not built yet | |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS, full sign-off | SIGNOFF PASS | not run yet | |
+| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 | r18, sign-off bench `test=workload` |
+| latency, request accepted to result, no contention | at most 6 cycles | 6 (5 without a release due) | r18, bench `test=latency` |
+| coverage, lines and branches | at least 90% | 100%, 98.8% | r18 |
+| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93% (28 of 30), 90% (18 of 20) | r18 |
+| synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8 | r18 size check, 55ccf17 |
+| outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 1.500:1, 52.9% | r18 floorplan check |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | -4.648 ns (932 endpoints) | r18, func mode |
+| hold WNS, 40 ps uncertainty | 0 | -1.588 ns slow, -1.176 ns fast | r18 |
+| data transition | at most 1.2 ns | 3.411 ns, 309 pins over | r18 |
+| clock transition, every clock-tree pin | at most 0.5 ns | 1.364 ns, 110 of 46,312 readings over | r18, `make check-clock-slew` |
+| clock insertion and skew, registers and macros | 3.0 ns, 0.6 ns | 5.266 ns, 2.661 ns routed (2.39 to 3.21 ns placed, r16) | r18, `make check-clock-latency` |
+| macros clocked early | about 0.3 ns before the register mean | 0.16 to 0.31 ns early, placed | r16 |
+| hold buffers | under 10% of cell area | 0.59% | r18, `make check-hold-share` |
+| static IR drop | 3% per rail | 0.127% VDD, 0.128% VSS | r18 |
+| DRC, LVS, antennas | clean | clean, clean, clean (DRC density not checked) | r18 |
+| scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | r18, own checks |
+| routed area | | 0.996 mm2 of standard cells, 2.267 mm2 with the macros (61% of the core) | r17, r18 |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks, electrical), OPEN with `signoff/pending` | r18 |
 
-Figures of the bench come from `signoff run --only lock,design,bench,mutants`; the flow's
-figures are in `runs/runs.csv`, with a record of each run that decided something.
+Figures of runs r16 to r18 come from RTL 55ccf17 with the flow scripts of commit 3d0001d.
+The flow's figures are in `runs/runs.csv`, the sign-off figures in `runs/signoff.csv`
+(written by `signoff run --record`), with a record of each run that decided something.
 
 ## Layout of the repository
 
@@ -72,14 +84,15 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-- Clock tree: the first tree (r14) misses insertion (3.26 ns) and skew (0.66 ns) because the
-  gated branches and the macros are not balanced against the free-running registers; the
-  macros are not yet clocked early, and its setup WNS is -1.557 ns at clock gates whose enables
-  come from `l2_res1_ready`.
-- Routing, antenna repair, GDS, extraction and the full sign-off in both modes.
-- Global-route overflow of 899 edges after placement, mostly nets across bank 1's macro rows.
-- Hold at the macros' data inputs, to be repaired after the clock tree.
-- The synthesized size is 12% above the planned 31,000 cells at the smallest accepted tracker
+- Timing, clock skew and slew after routing (see `signoff/pending`): nets and gated clock
+  branches that cross a macro row detour through the gaps. Next: keep each gated group and
+  each tracker on one side of a row, route the clock on upper layers with a non-default rule,
+  repair at global route and on the extracted layout.
+- The clock tree misses insertion and skew even before routing (r16): the registers behind
+  bank 0's M and E clock gates sit five buffer levels deep under nets that already drive
+  eight loads.
+- A fence for the trackers stops timing-driven global placement (RSZ-2008, run r15).
+- DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
+- The synthesized size is 10% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).
-- Coverage, gate-level simulation, the scan shift simulation, the four-state reset simulation
-  and the project's clock, utilization and hold-buffer scripts are not written or run yet.
+- The hold and transition ECO and the hand-off views are later work.

@@ -224,3 +224,16 @@ global-route overflow            899 of 1.9 million edges
 The hold misses are at the macros' data inputs, whose hold is about 0.94 ns,
 and are left for repair once the clock tree is built. The global-route
 overflow lies mostly over the rows of bank 1 and is still open.
+
+Routed layout
+-------------
+
+The first routing (run r17) is clean for the router and for antennas, and the
+first full sign-off (run r18) passes DRC, LVS and IR drop (0.13% on each
+rail). Timing does not close after routing. The placement estimate takes
+every net straight across the macros, while the routes have to go through
+the row gaps, so nets between the centre band and a channel, and clock
+branches whose registers lie on both sides of a row, come out much longer
+than the tree and the repairs assumed. The routed clock reaches 5.27 ns with
+2.66 ns of skew, and the worst setup slack is -4.65 ns. The figures and the
+next steps are in the run records and in ``signoff/pending``.

@@ -222,8 +222,10 @@ global-route overflow            899 of 1.9 million edges
 ================================ ==========================
 
 The hold misses are at the macros' data inputs, whose hold is about 0.94 ns,
-and are left for repair once the clock tree is built. The global-route
-overflow lies mostly over the rows of bank 1 and is still open.
+and are repaired after the clock tree (run r16). The global-route overflow
+lay mostly over the rows of bank 1; the empty inner gaps and the smaller
+reserve on Metal4 brought it under 100 edges, which the detailed router
+cleared (runs r15 and r17).
 
 Routed layout
 -------------

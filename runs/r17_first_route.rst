@@ -57,6 +57,20 @@ parasitics took 24 s and brought the global-route setup estimate from
 -5.963 to -3.945 ns; hold stayed at -2.825 ns, a clock-skew miss that no
 data repair should chase.
 
+Trials after the run
+--------------------
+
+Two trials on copies of the databases, neither kept in the flow:
+
+- ``repair_design`` and ``repair_timing -setup`` on the extracted final
+  layout, without rerouting, took about 80 s and moved setup from -3.790 to
+  -2.188 ns; 158 pins stayed over their slew or capacitance limit and hold
+  stayed at -1.423 ns.
+- An inclusive fence for both trackers, applied after placement and
+  legalized by ``detailed_placement``, failed with DPL-0017 even with a
+  maximum displacement of 396 rows, as the same fence had stopped global
+  placement (run r15).
+
 Next
 ----
 

@@ -43,7 +43,7 @@ from a report, a review or a failing test, written in its commit.
 | routed area | | 0.996 mm2 of standard cells, 2.267 mm2 with the macros (61% of the core) | r17, r18 |
 | full sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks, electrical), OPEN with `signoff/pending` | r18 |
 
-Figures of runs r16 to r18 come from RTL 55ccf17 with the flow scripts of commit 3d0001d.
+Runs r16 to r18 use RTL 55ccf17; r16 ran the clock-tree stage of commit 1698052, and r17 and r18 the flow scripts of commit 3d0001d.
 The flow's figures are in `runs/runs.csv`, the sign-off figures in `runs/signoff.csv`
 (written by `signoff run --record`), with a record of each run that decided something.
 

@@ -147,24 +147,26 @@ check-floorplan: $(CI_ODB) | $(LOGS)
 check-floorplan-bad: $(CI_ODB) | $(LOGS)
 	@if CHECK_ODB=$(CI_ODB) CHECK_PATCH=tests/cases/floorplan_way_flipped.tcl $(STAGE) -log $(LOGS)/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
 	  echo "check-floorplan-bad: the flipped way passed"; exit 1; fi
-	@grep '^FAIL' $(LOGS)/check_floorplan_bad.log
+	@grep -q '^check_floorplan: ' $(LOGS)/check_floorplan_bad.log || { echo "check-floorplan-bad: the check did not finish"; exit 1; }
+	@grep '^FAIL way03 .* is R0, MX expected' $(LOGS)/check_floorplan_bad.log || { echo "check-floorplan-bad: the flipped way was not named"; exit 1; }
 	@echo "check-floorplan-bad: rejected, as it must be"
 
-# nets across the macro rows, judged
+# nets across the stacks, judged
 check-floorplan-crossing: $(CI_ODB) | $(LOGS)
 	@CHECK_ODB=$(CI_ODB) CHECK_CROSSINGS=1 CHECK_EXAMPLES=10 $(STAGE) -log $(LOGS)/check_floorplan_crossing.log scripts/check_floorplan.tcl > /dev/null || true
+	@grep -q '^check_floorplan: ' $(LOGS)/check_floorplan_crossing.log || { echo "floorplan_crossing: the check did not finish"; exit 1; }
 	@grep '^check: ' $(LOGS)/check_floorplan_crossing.log | grep -v applying
 	@if grep -q '^FAIL' $(LOGS)/check_floorplan_crossing.log; then \
 	  grep '^FAIL' $(LOGS)/check_floorplan_crossing.log; echo "floorplan_crossing: FAIL"; exit 1; fi
 	@echo "floorplan_crossing: pass"
 
-# The count of nets across the macro rows must fail with the macros moved back
-# to the first floorplan's rows.
+# The count of nets across the stacks must fail with the two banks' stacks
+# swapped.
 check-floorplan-crossing-bad: $(CI_ODB) | $(LOGS)
-	@CHECK_ODB=$(CI_ODB) CHECK_CROSSINGS=1 CHECK_PATCH=tests/cases/floorplan_revision1.tcl CHECK_EXAMPLES=3 $(STAGE) -log $(LOGS)/check_floorplan_crossing_bad.log scripts/check_floorplan.tcl > /dev/null || true
-	@grep '^check: nets across' $(LOGS)/check_floorplan_crossing_bad.log
-	@if ! grep -q '^FAIL .* data nets cross a macro row' $(LOGS)/check_floorplan_crossing_bad.log; then \
-	  echo "check-floorplan-crossing-bad: the first floorplan's rows passed the count"; exit 1; fi
+	@CHECK_ODB=$(CI_ODB) CHECK_CROSSINGS=1 CHECK_PATCH=tests/cases/floorplan_stacks_swapped.tcl CHECK_EXAMPLES=3 $(STAGE) -log $(LOGS)/check_floorplan_crossing_bad.log scripts/check_floorplan.tcl > /dev/null || true
+	@grep '^check: nets at the stacks' $(LOGS)/check_floorplan_crossing_bad.log
+	@grep '^FAIL .* data nets cross a stack' $(LOGS)/check_floorplan_crossing_bad.log || { \
+	  echo "check-floorplan-crossing-bad: the swapped stacks passed the count"; exit 1; }
 	@echo "check-floorplan-crossing-bad: rejected, as it must be"
 
 signoff-early: $(CI_ODB) $(SDC)

@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed database: outline, macros, keep-outs, pins, chains, layers
+# Floorplan and scan check of a placed database: outline, bank stacks, keep-outs, pins, chains, layers
 
 source flow/settings.tcl
 set odb $::env(CHECK_ODB)
@@ -45,58 +45,89 @@ if {$utilization > $util_max} {
 }
 if {abs($aspect - 1.5) > 0.03} { fail [format "aspect ratio %.3f, not 1.5" $aspect] } else { pass [format "aspect ratio %.3f" $aspect] }
 
-# macros: bands, orientation, grid
-set way_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set victim_master RM_IHPSG13_2P_256x16_c2_bm_bist
+# macros by query
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  regexp {bank[^0-9.]{0,3}(\d)} $name -> bank
-  if {[[$inst getMaster] getName] eq $victim_master} {
-    set key "victim$bank"
+  if {![regexp {bank[^0-9.]{0,3}(\d)} $name -> bank]} { fail "no bank index in $name"; continue }
+  if {[regexp {way[^0-9.]{0,3}(\d)} $name -> way]} {
+    dict set macros way$bank$way $inst
   } else {
-    regexp {way[^0-9.]{0,3}(\d)} $name -> way
-    set key "way$bank$way"
+    dict set macros victim$bank $inst
   }
-  dict set macros $key $inst
 }
-if {[dict size $macros] != 14} { fail "[dict size $macros] macros found, 14 expected" }
+foreach bank {0 1} {
+  foreach key [concat [lmap way {0 1 2 3 4 5} { string cat way$bank $way }] victim$bank] {
+    if {![dict exists $macros $key]} { fail "macro $key not found" }
+  }
+}
+if {[dict size $macros] != 14} {
+  puts "check_floorplan: [dict size $macros] macros in $odb, 14 expected"
+  exit 1
+}
 
+# stacks
+# Each bank's six ways stand in a column at its die edge, bank 0 west and
+# bank 1 east, as three pairs from the core's top: an R0 way over an MX way
+# with a pin channel of about 100 um between their pin edges. The victim
+# pointer stands R0 right under the pairs, at the logic region's end of its
+# row. Places are derived from the core, the sites and the macro sizes.
+proc box_of {key} { return [[dict get $::macros $key] getBBox] }
 proc expect_orient {key orient} {
   set inst [dict get $::macros $key]
-  if {[$inst getOrient] ne $orient} {
-    fail "$key ([$inst getName]) is [$inst getOrient], $orient expected"
-  }
+  if {[$inst getOrient] ne $orient} { fail "$key ([$inst getName]) is [$inst getOrient], $orient expected" }
 }
-foreach way {0 1 2} {
-  expect_orient way0$way R0
-  expect_orient way1$way R0
-}
-foreach way {3 4 5} {
-  expect_orient way0$way MX
-  expect_orient way1$way MX
-}
-expect_orient victim0 R0
-expect_orient victim1 MX
-
-proc bottom {key} { return [[[dict get $::macros $key] getBBox] yMin] }
-set bands {way00 victim0 way03 way10 victim1 way13}
-foreach upper [lrange $bands 0 end-1] lower [lrange $bands 1 end] {
-  if {[bottom $upper] <= [bottom $lower]} { fail "$upper is not north of $lower" }
-}
-foreach row {{way00 way01 way02} {way03 way04 way05} {way10 way11 way12} {way13 way14 way15}} {
-  set y [bottom [lindex $row 0]]
-  set x -1
-  foreach key $row {
-    set box [[dict get $macros $key] getBBox]
-    if {[$box yMin] != $y} { fail "$key is out of its row" }
-    if {[$box xMin] <= $x} { fail "$key is not east of the way before it" }
-    set x [$box xMin]
-  }
-}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set grid [[ord::get_db_tech] getManufacturingGrid]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set channel_min [expr {90 * $dbu}]
+set channel_max [expr {120 * $dbu}]
+set stacks {}
+set channels {}
+set before $failures
+foreach bank {0 1} {
+  set x0 [[box_of way${bank}0] xMin]
+  set x1 [[box_of way${bank}0] xMax]
+  for {set way 1} {$way < 6} {incr way} {
+    if {[[box_of way$bank$way] xMin] != $x0} { fail "way$bank$way is out of bank $bank's stack column" }
+  }
+  if {$bank == 0 && $x0 != [$core xMin]} {
+    fail [format "bank 0's stack starts %.2f um east of the core's west edge" [um [expr {$x0 - [$core xMin]}]]]
+  }
+  if {$bank == 1 && ([$core xMax] - $x1 < 0 || [$core xMax] - $x1 >= $site_width)} {
+    fail [format "bank 1's stack ends %.2f um from the core's east edge" [um [expr {[$core xMax] - $x1}]]]
+  }
+  set above [$core yMax]
+  for {set pair 0} {$pair < 3} {incr pair} {
+    set upper way$bank[expr {2 * $pair}]
+    set lower way$bank[expr {2 * $pair + 1}]
+    expect_orient $upper R0
+    expect_orient $lower MX
+    set gap [expr {$above - [[box_of $upper] yMax]}]
+    if {$gap < 0 || $gap >= $row_height} { fail [format "%s stands %.2f um below its place" $upper [um $gap]] }
+    set channel [expr {[[box_of $upper] yMin] - [[box_of $lower] yMax]}]
+    if {$channel < $channel_min || $channel > $channel_max} {
+      fail [format "pin channel of %.2f um between %s and %s" [um $channel] $upper $lower]
+    }
+    lappend channels [list $bank $pair $x0 [[box_of $lower] yMax] $x1 [[box_of $upper] yMin]]
+    set above [[box_of $lower] yMin]
+  }
+  expect_orient victim$bank R0
+  set victim [box_of victim$bank]
+  set gap [expr {$above - [$victim yMax]}]
+  if {$gap < 0 || $gap >= $row_height} { fail [format "victim$bank stands %.2f um below the pairs" [um $gap]] }
+  set logic_end [expr {$bank ? [$victim xMin] - $x0 : $x1 - [$victim xMax]}]
+  if {$logic_end < 0 || $logic_end >= $site_width} { fail "victim$bank is not at the logic region's end of its row" }
+  dict set stacks $bank [list $x0 [$victim yMin] $x1 [[box_of way${bank}0] yMax]]
+}
+set west_bank [expr {[lindex [dict get $stacks 0] 0] < [lindex [dict get $stacks 1] 0] ? 0 : 1}]
+set east_bank [expr {1 - $west_bank}]
+if {$west_bank != 0} { fail "bank 0's stack is not west of bank 1's" }
+set logic_x0 [lindex [dict get $stacks $west_bank] 2]
+set logic_x1 [lindex [dict get $stacks $east_bank] 0]
+
 dict for {key inst} $macros {
   set box [$inst getBBox]
   if {[$box xMin] % $grid || [$box yMin] % $grid} { fail "$key is off the manufacturing grid" }
@@ -106,26 +137,21 @@ dict for {key inst} $macros {
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$key is not fixed" }
 }
-set spine [um [expr {[[[dict get $macros way00] getBBox] xMin] - [$core xMin]}]]
-set east_gap [um [expr {[$core xMax] - [[[dict get $macros way02] getBBox] xMax]}]]
-if {$spine < 200.0} { fail "west spine $spine um is under 200 um" }
-foreach row {{way00 way01 way02} {way03 way04 way05} {way10 way11 way12} {way13 way14 way15}} {
-  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-    set gap [um [expr {[[[dict get $macros $east] getBBox] xMin] - [[[dict get $macros $west] getBBox] xMax]}]]
-    if {$gap < 15.0} { fail [format "gap of %.2f um between %s and %s, under 15 um" $gap $west $east] }
-  }
-}
-if {[bottom way03] - [[[dict get $macros way10] getBBox] yMax] > [expr {10 * $dbu}]} { fail "the inner rows do not stand back to back" }
-pass [format "macro rows and orientation, spine %.1f um, east gap %.1f um" $spine $east_gap]
+set widths [lmap channel $channels { format %.2f [um [expr {[lindex $channel 5] - [lindex $channel 3]}]] }]
+if {$failures == $before} { pass [format "bank stacks, logic region %.2f um wide, pin channels %s um" [um [expr {$logic_x1 - $logic_x0}]] [join [lsort -unique $widths] {, }]] }
 
 # keep-outs: no cell within the halo, and a half-density strip on every pin edge
 set halo_x [expr {21 * $site_width}]
-set halo_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set halo_y [expr {2 * $row_height}]
+# A macro edge off the site grid gets its halo to the nearest site, since
+# rows can only be cut there.
+proc to_site {x} { return [expr {$::core_x0 + $::site_width * round(double($x - $::core_x0) / $::site_width)}] }
+set core_x0 [$core xMin]
 set keepouts {}
 dict for {key inst} $macros {
   set box [$inst getBBox]
-  lappend keepouts [list $key [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  lappend keepouts [list $key [to_site [expr {[$box xMin] - $halo_x}]] [expr {[$box yMin] - $halo_y}] \
+    [to_site [expr {[$box xMax] + $halo_x}]] [expr {[$box yMax] + $halo_y}]]
 }
 # Rows must stay out of every keep-out; legalized cells are checked too, while
 # global placement alone still leaves cells between rows.
@@ -160,6 +186,30 @@ foreach blockage [$block getBlockages] {
 if {$strips < 14} { fail "$strips pin-edge strips, 14 expected" }
 if {$intruders == 0 && $strips >= 14} { pass "keep-outs clear, $strips pin-edge strips" }
 
+# supply shapes on Metal5
+set straps {}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} { fail "no $supply net"; continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "Metal5"} { lappend straps [list $supply [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "Metal5"} continue
+        lappend straps [list $supply [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+      }
+    }
+  }
+}
+if {![llength $straps]} { fail "no supply shape on Metal5" }
+
 # pin sides
 set die [$block getDieArea]
 proc pin_box {name} {
@@ -170,50 +220,129 @@ proc pin_box {name} {
   set box [lindex [[lindex $pins 0] getBoxes] 0]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
 }
-set channel0 [list [[[dict get $macros way03] getBBox] yMax] [bottom way00]]
-set channel1 [list [[[dict get $macros way13] getBBox] yMax] [bottom way10]]
+
+# A west or east pin's wire runs on its own Metal5 track straight across its
+# bank's stack, so no supply shape may come within the spacing that the
+# layer's table gives it (0.24 um beside a strap) between the die edge and
+# the stack's logic side.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bank {0 1} {
+  lassign [dict get $stacks $bank] x0 - x1
+  set span [expr {$bank == $west_bank ? [list [$die xMin] $x1] : [list $x0 [$die xMax]]}]
+  set near {}
+  foreach strap $straps {
+    lassign $strap supply sx0 sy0 sx1 sy1
+    if {$sx1 <= [lindex $span 0] || $sx0 >= [lindex $span 1]} continue
+    set spacing [$metal5 findV55Spacing [expr {min($sx1 - $sx0, $sy1 - $sy0)}] [expr {$sx1 - $sx0}]]
+    lappend near [list [expr {$sy0 - $spacing}] [expr {$sy1 + $spacing}] $supply $sx0]
+  }
+  dict set stack_straps $bank $near
+}
+proc track_blocked {bank y0 y1} {
+  foreach strap [dict get $::stack_straps $bank] {
+    lassign $strap low high supply x
+    if {$high > $y0 && $low < $y1} {
+      return [format "track at y %.2f um meets a %s shape at x %.2f um" [um [expr {($y0 + $y1) / 2}]] $supply [um $x]]
+    }
+  }
+  return ""
+}
+
 set wrong 0
+set blocked 0
 set core_top {}
+set lane_top {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   lassign [pin_box $name] x0 y0 x1 y1 layer
   if {$x0 eq ""} continue
-  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fail "$name is on $layer" }
   if {[regexp {^(req|snp|ack)(\d)_} $name -> kind core]} {
-    if {$x0 != [$die xMin] || $y0 < [lindex $channel1 0] || $y1 > [lindex $channel0 1]} {
-      fail "$name is not on the west edge beside the channels"
+    if {$x0 != [$die xMin] || $layer ne "Metal5"} {
+      fail "$name is not on the west edge on Metal5"
       incr wrong
+    }
+    set blocker [track_blocked $west_bank $y0 $y1]
+    if {$blocker ne ""} {
+      if {$blocked < 5} { fail "$name's $blocker" }
+      incr blocked
     }
     dict lappend core_top $core $y0
-  } elseif {[regexp {^l2_res(\d)_} $name -> bank]} {
-    lassign [expr {$bank ? $channel1 : $channel0}] low high
-    if {$x1 != [$die xMax] || $y0 < $low || $y1 > $high} {
-      fail "$name is not on the east edge beside bank $bank's channel"
+  } elseif {[regexp {^l2_res(\d)_} $name -> lane]} {
+    if {$x1 != [$die xMax] || $layer ne "Metal5"} {
+      fail "$name is not on the east edge on Metal5"
       incr wrong
     }
-  } else {
-    if {$y0 != [$die yMin]} {
-      fail "$name is not on the south edge"
-      incr wrong
+    set blocker [track_blocked $east_bank $y0 $y1]
+    if {$blocker ne ""} {
+      if {$blocked < 5} { fail "$name's $blocker" }
+      incr blocked
     }
+    dict lappend lane_top $lane $y0
+  } elseif {$y0 != [$die yMin] || $layer ni {Metal2 Metal3 Metal4 Metal5}} {
+    fail "$name is not on the south edge on Metal2 to Metal5"
+    incr wrong
   }
 }
+if {$blocked >= 5} { fail "$blocked west and east pins on tracks that meet a supply shape" }
 for {set core 1} {$core < 4} {incr core} {
+  if {![dict exists $core_top $core] || ![dict exists $core_top [expr {$core - 1}]]} {
+    fail "core $core's pins missing"
+    incr wrong
+    continue
+  }
   set above [tcl::mathfunc::min {*}[dict get $core_top [expr {$core - 1}]]]
   set here [tcl::mathfunc::max {*}[dict get $core_top $core]]
   if {$here >= $above} { fail "core $core's pins are not south of core [expr {$core - 1}]'s"; incr wrong }
 }
-lassign [pin_box clk] x0 y0 x1 y1
-set clock_x [expr {($x0 + $x1) / 2}]
-set below_gap 0
-foreach west {way00 way01} east {way01 way02} {
-  if {$clock_x > [[[dict get $macros $west] getBBox] xMax] && $clock_x < [[[dict get $macros $east] getBBox] xMin]} { set below_gap 1 }
+if {![dict exists $lane_top 0] || ![dict exists $lane_top 1]} {
+  fail "result lane pins missing"
+  incr wrong
+} elseif {[tcl::mathfunc::max {*}[dict get $lane_top 1]] >= [tcl::mathfunc::min {*}[dict get $lane_top 0]]} {
+  fail "lane 1's pins are not south of lane 0's"
+  incr wrong
 }
-if {!$below_gap} { fail "clk is not below a gap column"; incr wrong }
-if {$wrong == 0} { pass "pin sides and groups" }
+lassign [pin_box clk] x0 y0 x1 y1 layer
+if {$layer ne "Metal2" || $x0 < $logic_x0 || $x1 > $logic_x1} {
+  fail "clk is not on Metal2 between the stacks"
+  incr wrong
+}
+if {$wrong == 0 && $blocked == 0} {
+  pass [format "pin sides and groups, west and east tracks clear of %d supply shapes" \
+    [expr {[llength [dict get $stack_straps 0]] + [llength [dict get $stack_straps 1]]}]]
+}
 
 # scan chains
+# Placement puts port and repair buffers on some chain nets, so the walk
+# passes through buffers.
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+  }
+  foreach output [buffer_outputs $net] {
+    set next [scan_next $output]
+    if {$next ne ""} { return $next }
+  }
+  return ""
+}
+proc buffer_outputs {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend outputs [$output getNet] }
+  }
+  return $outputs
+}
+proc drives {net target} {
+  if {$net eq $target} { return 1 }
+  foreach output [buffer_outputs $net] {
+    if {[drives $output $target]} { return 1 }
+  }
+  return 0
+}
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} { dict set flops $inst 0 }
@@ -227,10 +356,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set last ""
   set clocks {}
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-    }
+    set next [scan_next $net]
     if {$next eq ""} break
     if {[dict get $flops $next]} { fail "chain $chain passes [$next getName] twice"; break }
     dict set flops $next 1
@@ -239,7 +365,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     incr length
     set net [[$next findITerm Q] getNet]
   }
-  if {$length == 0 || $net ne [$scan_out getNet]} {
+  if {$length == 0 || $net eq "NULL" || ![drives $net [$scan_out getNet]]} {
     fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
     continue
   }
@@ -256,10 +382,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set mixed 0
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-    }
+    set next [scan_next $net]
     if {$next eq ""} break
     if {[clock_port [[$next findITerm CLK] getNet]] ne $expected} { incr mixed }
     set net [[$next findITerm Q] getNet]
@@ -267,57 +390,43 @@ for {set chain 0} {$chain < 9} {incr chain} {
   if {$mixed} { fail "chain $chain holds $mixed flops off $expected" }
 }
 
-# bank registers in their own channel
-# Only registers keep their RTL names after flat synthesis. East of the spine,
-# a register of one bank must not stand in the other bank's channel.
-set spine_x [[[dict get $macros way00] getBBox] xMin]
+# bank registers out of the other bank's stack
+# Only registers keep their RTL names after flat synthesis. A register of one
+# bank must not stand in the other bank's stack span, its pin channels and
+# the rows beside its victim pointer.
+proc in_stack {bank x y} {
+  lassign [dict get $::stacks $bank] x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
 set strays 0
 foreach inst [$block getInsts] {
   if {![regexp {^g_bank\\?\[(\d)} [$inst getName] -> bank]} continue
   if {[$inst findITerm CLK] eq "NULL"} continue
   lassign [$inst getLocation] x y
-  if {$x < $spine_x} continue
-  lassign [expr {$bank ? $channel0 : $channel1}] low high
-  if {$y >= $low && $y <= $high} {
-    if {$strays < 5} { puts "check: [$inst getName] stands in the other bank's channel" }
+  if {[in_stack [expr {1 - $bank}] $x $y]} {
+    if {$strays < 5} { puts "check: [$inst getName] stands in the other bank's stack" }
     incr strays
   }
 }
 set judge [expr {[info exists ::env(CHECK_CROSSINGS)] && $::env(CHECK_CROSSINGS)}]
 if {!$strays} {
-  pass "bank registers in their own channels"
+  pass "bank registers out of the other bank's stack"
 } elseif {$judge} {
-  fail "$strays bank registers in the other bank's channel"
+  fail "$strays bank registers in the other bank's stack"
 } else {
-  puts "check: $strays bank registers in the other bank's channel, not judged here"
+  puts "check: $strays bank registers in the other bank's stack, not judged here"
 }
 
-# nets across the macro rows
-# Nothing but the clock trunk, the resets and scan may cross a row of
-# macros, since only the gap columns pass Metal2 and Metal4 through it. A net
-# with pins on both sides of a row can join its two sides round the row's
-# west end through the spine, at the cost of its nearest pin on each side's
-# distance east of that end, or straight through the row, at the cost of the
-# nearest pair of pins' horizontal distance. A net with a pin in the spine
-# must still reach the nearer side from there. The net crosses when going
-# round costs over 400 um more, about 0.2 ns at the slow corner. Nets that
-# the spine sends to both channels, such as the error-injection mask to the
-# way slices of both banks, go round by design, one branch along each
-# channel, and are counted apart. Scan data pins do not count, and nets that reach
-# only reset or scan enable pins, directly or through buffers, are counted
-# apart.
-set detour_limit [expr {400 * $dbu}]
-set row_boxes {}
-foreach row {{way00 way01 way02} {way03 way04 way05} {way10 way11 way12} {way13 way14 way15}} {
-  set boxes [lmap key $row { [dict get $macros $key] getBBox }]
-  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-  lappend row_boxes [list [lindex $row 0] $x0 [expr {($y0 + $y1) / 2}]]
-}
-
-# reset and scan enable networks
-proc control_kind {net} {
+# nets across the stacks
+# Only Metal5 crosses a stack, and its free tracks belong to the west and
+# east pins, so port nets aside no net may have pins both on a stack's die
+# edge side and on its logic side. A net driven from inside one stack that
+# reaches into the other connects one bank's pin channels with the other's.
+# Both count as data crossings. A net driven from the logic region into both
+# stacks, such as a shared register, branches there and is counted apart as
+# shared, as are a bank's own buses to two or more of its pin channels, and
+# clock, reset and scan nets. Scan data pins do not count.
+proc reset_scan_kind {net} {
   if {[dict exists $::control_of $net]} { return [dict get $::control_of $net] }
   dict set ::control_of $net ""
   set kinds {}
@@ -331,7 +440,7 @@ proc control_kind {net} {
       dict set kinds scan 1
     } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
       set output [$inst getFirstOutput]
-      set below [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? "" : [control_kind [$output getNet]]}]
+      set below [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? "" : [reset_scan_kind [$output getNet]]}]
       if {$below eq ""} { dict set kinds data 1 } else { dict set kinds $below 1 }
     } else {
       dict set kinds data 1
@@ -341,83 +450,90 @@ proc control_kind {net} {
   dict set ::control_of $net $kind
   return $kind
 }
+proc channel_of {bank x y} {
+  foreach channel $::channels {
+    lassign $channel channel_bank pair x0 y0 x1 y1
+    if {$channel_bank == $bank && $x >= $x0 && $x <= $x1 && $y >= $y0 - $::row_height && $y <= $y1 + $::row_height} {
+      return $pair
+    }
+  }
+  return ""
+}
 set control_of {}
-set crossings {}
+set counts {}
 set examples {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getBTerms]]} continue
   set points {}
+  set driver {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} continue
     if {![[$iterm getInst] isPlaced]} continue
     lassign [$iterm getAvgXY] found x y
-    if {$found} { lappend points $x $y }
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {$found} { lappend points $x $y }
+    if {!$found} continue
+    lappend points $x $y
+    if {[$iterm isOutputSignal]} { set driver [list $x $y] }
   }
   if {[llength $points] < 4} continue
-  foreach row $row_boxes {
-    lassign $row name row_x row_y
-    set north {}
-    set south {}
+
+  set kind ""
+  set stacks_reached {}
+  set channels_reached {}
+  foreach {x y} $points {
+    foreach bank {0 1} {
+      if {[in_stack $bank $x $y]} { dict set stacks_reached $bank 1 }
+      set pair [channel_of $bank $x $y]
+      if {$pair ne ""} { dict set channels_reached "$bank $pair" 1 }
+    }
+  }
+  foreach bank {0 1} {
+    lassign [dict get $stacks $bank] x0 - x1
+    set outside 0
+    set inside 0
+    set west [expr {$bank == $west_bank}]
     foreach {x y} $points {
-      if {$y > $row_y} { lappend north $x } else { lappend south $x }
+      if {$west ? $x < $x0 : $x > $x1} { set outside 1 }
+      if {$west ? $x > $x1 : $x < $x0} { set inside 1 }
     }
-    if {![llength $north] || ![llength $south]} continue
-    set north_reach [expr {max(0, [tcl::mathfunc::min {*}$north] - $row_x)}]
-    set south_reach [expr {max(0, [tcl::mathfunc::min {*}$south] - $row_x)}]
-    set around [expr {$north_reach + $south_reach}]
-    if {$around <= $detour_limit} continue
-    set through ""
-    foreach x_north [lrange [lsort -integer $north] 0 49] {
-      foreach x_south [lrange [lsort -integer $south] 0 49] {
-        set distance [expr {abs($x_north - $x_south)}]
-        if {$through eq "" || $distance < $through} { set through $distance }
-      }
-    }
-    set from_spine [expr {$north_reach == 0 || $south_reach == 0}]
-    if {$from_spine} {
-      set through [expr {$through + min($north_reach, $south_reach)}]
-    }
-    set detour [expr {$around - $through}]
-    if {$detour <= $detour_limit} continue
-    if {[clock_port $net] ne ""} {
-      set kind clock
-    } else {
-      set kind [control_kind $net]
-      if {$kind eq "" && $from_spine} { set kind spine }
-      if {$kind eq ""} { set kind data }
-    }
-    dict incr crossings "$name $kind"
-    if {$kind eq "data"} { lappend examples [list $detour "[$net getName] across the row of $name"] }
+    if {$outside && $inside} { set kind "across $bank" }
+  }
+  if {$kind eq "" && [dict size $stacks_reached] == 2} {
+    set kind shared
+    if {[llength $driver] && ([in_stack 0 {*}$driver] || [in_stack 1 {*}$driver])} { set kind "between" }
+  }
+  if {$kind eq "" && [dict size $channels_reached] >= 2} { set kind own }
+  if {$kind eq ""} continue
+
+  if {[clock_port $net] ne ""} {
+    set kind clock
+  } elseif {[reset_scan_kind $net] ne ""} {
+    set kind [reset_scan_kind $net]
+  }
+  dict incr counts $kind
+  if {[string match across* $kind] || $kind eq "between"} {
+    set xs [lmap {x y} $points { set x }]
+    lappend examples [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [$net getName] $kind]
   }
 }
-foreach row $row_boxes {
-  set name [lindex $row 0]
-  set counts {}
-  foreach kind {data spine clock reset scan} {
-    set count [expr {[dict exists $crossings "$name $kind"] ? [dict get $crossings "$name $kind"] : 0}]
-    lappend counts "$count $kind"
-  }
-  puts "check: nets across the row of $name: [join $counts {, }]"
-}
-set data_crossings 0
-dict for {key count} $crossings { if {[lindex $key 1] eq "data"} { incr data_crossings $count } }
+proc count {kind} { return [expr {[dict exists $::counts $kind] ? [dict get $::counts $kind] : 0}] }
+set data_crossings [expr {[count "across 0"] + [count "across 1"] + [count between]}]
+puts [format "check: nets at the stacks: %d across bank 0's, %d across bank 1's, %d from one stack into the other; %d shared, %d own pin channels, %d clock, %d reset, %d scan" \
+  [count "across 0"] [count "across 1"] [count between] [count shared] [count own] [count clock] [count reset] [count scan]]
 set shown [expr {[info exists ::env(CHECK_EXAMPLES)] ? $::env(CHECK_EXAMPLES) : 10}]
 foreach example [lrange [lsort -integer -decreasing -index 0 $examples] 0 [expr {$shown - 1}]] {
-  puts [format "check: %s, %.0f um round the row" [lindex $example 1] [expr {[lindex $example 0] / $dbu}]]
+  lassign $example extent name kind
+  set what [expr {$kind eq "between" ? "from one stack into the other" : "across bank [lindex $kind 1]'s stack"}]
+  puts [format "check: %s %s, %.0f um east to west" $name $what [um $extent]]
 }
 # The strays and the count are judged only where asked for
-# (CHECK_CROSSINGS=1), since the placement misses them (run r19) and the rest
-# of the check gates every landing.
+# (CHECK_CROSSINGS=1), since the rest of the check gates every landing.
 if {!$data_crossings} {
-  pass "no data net crosses a macro row"
+  pass "no data net crosses a stack"
 } elseif {$judge} {
-  fail "$data_crossings data nets cross a macro row"
+  fail "$data_crossings data nets cross a stack"
 } else {
-  puts "check: $data_crossings data nets cross a macro row, not judged here"
+  puts "check: $data_crossings data nets cross a stack, not judged here"
 }
 
 # routing layers

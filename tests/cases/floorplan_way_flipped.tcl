@@ -1,5 +1,5 @@
-# Bad floorplan: bank 0 way 3 turned to R0, so its pins face the centre band
-# instead of the bank's channel. check_floorplan must reject it.
+# Bad floorplan: bank 0 way 3 turned to R0, so its pins face the back of way 4
+# instead of its pin channel. check_floorplan must reject it.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {bank[^0-9.]{0,3}0.*way[^0-9.]{0,3}3} [$inst getName]]} { set way $inst }
 }

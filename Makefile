@@ -48,11 +48,11 @@ $(STAMPS)/cts.hash: FORCE
 $(STAMPS)/repair.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/cts_repair.tcl flow/issue_loop.tcl
 $(STAMPS)/grt.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/route_global.tcl flow/issue_loop.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/route_global.tcl flow/routing_layers.tcl flow/issue_loop.tcl
 $(STAMPS)/route.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/route_detail.tcl
 $(STAMPS)/route_repair.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/route_repair.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/route_repair.tcl flow/routing_layers.tcl
 $(STAMPS)/final.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/final.tcl flow/issue_loop.tcl
 

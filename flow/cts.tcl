@@ -27,38 +27,39 @@ proc entry_net {port} {
 set entry_net [entry_net clk]
 
 # floorplan geometry, by query
-# Ways are told apart by the generate indices in their names, as in the
-# floorplan. Each bank's channel lies between its outer and inner rows.
-set way_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set macros {}
+# The logic region lies between the two stacks, bank 0's on the west edge
+# and bank 1's on the east; the south bands under the stacks end at the
+# lowest victim-pointer row.
+set logic_x0 0
+set logic_x1 1e9
+set band_top 1e9
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  regexp {bank[^0-9.]{0,3}(\d)} [$inst getName] -> bank
-  if {[[$inst getMaster] getName] eq $way_master} {
-    regexp {way[^0-9.]{0,3}(\d)} [$inst getName] -> way
-    dict set macros way$bank$way $inst
+  set box [$inst getBBox]
+  if {[$box xMin] + [$box xMax] < [[$block getDieArea] xMax]} {
+    set logic_x0 [expr {max($logic_x0, [um [$box xMax]])}]
   } else {
-    dict set macros victim$bank $inst
+    set logic_x1 [expr {min($logic_x1, [um [$box xMin]])}]
   }
+  set band_top [expr {min($band_top, [um [$box yMin]])}]
 }
-proc box_of {key} { return [[dict get $::macros $key] getBBox] }
 set core [$block getCoreArea]
-set spine_x1 [um [[box_of way00] xMin]]
-set channel_x0 $spine_x1
-set channel_x1 [um [$core xMax]]
-set channel0 [list [um [[box_of way03] yMax]] [um [[box_of way00] yMin]]]
-set channel1 [list [um [[box_of way13] yMax]] [um [[box_of way10] yMin]]]
-set gap_x [expr {([um [[box_of way00] xMax]] + [um [[box_of way01] xMin]]) / 2}]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
 
 # clk trunk
-# The trunk is built by hand so that no clock wire crosses a macro row except
-# in the gap column above the clk pin. Three root buffers at the top of bank
-# 1's channel feed bank 0's channel through the gap column, bank 1's channel
-# and the spine. Each channel's driver stands at its middle and feeds taps at
-# its quarter points; the spine's driver feeds taps level with the two
-# channels. The tree builder then builds only the leaf trees below the taps.
-# Every trunk buffer is a sg13g2_buf_16, and the trunk nets get a double
-# width and spacing rule on Metal3 to Metal5.
+# The trunk is built by hand up the middle of the logic region. From the
+# entry buffer one root climbs to the region's centre and one runs along the
+# south edge. The centre feeds a driver at a quarter and at three quarters
+# of the region's width, and each of these feeds three taps up its column,
+# at a sixth, a half and five sixths of the height. The south root feeds a
+# tap in the middle of each south band through a driver on each side, so
+# that every tap is three buffers below the entry. The tree builder then
+# builds only the leaf trees below the taps. Every trunk buffer is a
+# sg13g2_buf_16, and the trunk nets get a double width and spacing rule on
+# Metal3 to Metal5.
 proc trunk_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -73,32 +74,30 @@ proc trunk_buffer {name x y input_net} {
   return $output_net
 }
 set trunk_nets [list $entry_net]
-set root_y [expr {[lindex $channel1 1] - 12.0}]
-set channel_mid_x [expr {($channel_x0 + $channel_x1) / 2}]
-set quarter [expr {($channel_x1 - $channel_x0) / 4}]
-set spine_mid_x [expr {([um [$core xMin]] + $spine_x1) / 2}]
 set taps {}
-foreach branch {0 1} channel [list $channel0 $channel1] {
-  set mid_y [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
-  set root_net [trunk_buffer clk_root_bank$branch $gap_x $root_y $entry_net]
-  set middle_net [trunk_buffer clk_trunk_bank$branch $channel_mid_x $mid_y $root_net]
-  foreach side {west east} x [list [expr {$channel_mid_x - $quarter}] [expr {$channel_mid_x + $quarter}]] {
-    dict set taps bank${branch}_$side [list $x $mid_y [trunk_buffer clk_tap_bank${branch}_$side $x $mid_y $middle_net]]
+set centre_x [expr {($logic_x0 + $logic_x1) / 2}]
+set centre_y [expr {($core_y0 + $core_y1) / 2}]
+set width [expr {$logic_x1 - $logic_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set centre_net [trunk_buffer clk_root_centre $centre_x $centre_y $entry_net]
+foreach side {west east} x [list [expr {$logic_x0 + $width / 4}] [expr {$logic_x0 + 3 * $width / 4}]] {
+  set column_net [trunk_buffer clk_trunk_$side $x $centre_y $centre_net]
+  foreach level {south middle north} fraction {0.1667 0.5 0.8333} {
+    set y [expr {$core_y0 + $fraction * $height}]
+    dict set taps ${side}_$level [list $x $y [trunk_buffer clk_tap_${side}_$level $x $y $column_net]]
   }
 }
-set spine_y [expr {([lindex $channel1 1] + [lindex $channel0 0]) / 2}]
-set root_net [trunk_buffer clk_root_spine $gap_x $root_y $entry_net]
-set middle_net [trunk_buffer clk_trunk_spine $spine_mid_x $spine_y $root_net]
-foreach side {north south} channel [list $channel0 $channel1] {
-  set y [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
-  dict set taps spine_$side [list $spine_mid_x $y [trunk_buffer clk_tap_spine_$side $spine_mid_x $y $middle_net]]
+set band_y [expr {($core_y0 + $band_top) / 2}]
+set south_net [trunk_buffer clk_root_south $centre_x $band_y $entry_net]
+foreach side {west east} x [list [expr {($core_x0 + $logic_x0) / 2}] [expr {($logic_x1 + $core_x1) / 2}]] {
+  set band_net [trunk_buffer clk_trunk_band_$side [expr {($centre_x + $x) / 2}] $band_y $south_net]
+  dict set taps band_$side [list $x $band_y [trunk_buffer clk_tap_band_$side $x $band_y $band_net]]
 }
 
 # sinks to taps
-# A sink east of the spine and within a channel's height goes to the nearer
-# tap of that channel, every other sink to the nearer spine tap. The macros'
-# clock pins are taken off the clock for now and hung on the finished tree at
-# the registers' latency.
+# Every register clock pin goes to its nearest tap. The macros' clock pins
+# are taken off the clock for now and hung on the finished tree at the
+# registers' latency.
 set macro_clock_pins {}
 set moved {}
 foreach iterm [$entry_net getITerms] {
@@ -113,14 +112,9 @@ foreach iterm [$entry_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   set x [um $x]
   set y [um $y]
-  set choices {spine_north spine_south}
-  if {$x > $channel_x0} {
-    if {$y >= [lindex $channel0 0] && $y <= [lindex $channel0 1]} { set choices {bank0_west bank0_east} }
-    if {$y >= [lindex $channel1 0] && $y <= [lindex $channel1 1]} { set choices {bank1_west bank1_east} }
-  }
   set best ""
-  foreach choice $choices {
-    lassign [dict get $taps $choice] tap_x tap_y tap_net
+  dict for {choice tap} $taps {
+    lassign $tap tap_x tap_y tap_net
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
@@ -462,13 +456,13 @@ dict for {macro pins} $macro_pins {
   }
   set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set pin_y [lindex $ys 0]
-  # toward the channel, outside the halo
+  # toward the pin channel, outside the halo
   set box [$macro getBBox]
   set step [expr {abs($pin_y - [um [$box yMin]]) < 1.0 ? -10.0 : 10.0}]
   set best ""
   foreach candidate $candidates {
     lassign $candidate net x y arrival
-    if {abs($x - $pin_x) + abs($y - $pin_y) > 300.0} continue
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 500.0} continue
     if {[llength [$net getITerms]] > 8} continue
     set score [expr {abs($arrival + $buffer_delay - $mean)}]
     if {$best eq "" || $score < $best} {
@@ -476,7 +470,7 @@ dict for {macro pins} $macro_pins {
       set chosen $net
     }
   }
-  if {$best eq ""} { error "cts: no clock net within 300 um of [$macro getName]'s clock pins" }
+  if {$best eq ""} { error "cts: no clock net within 500 um of [$macro getName]'s clock pins" }
   set name "clk_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
   $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round(($pin_y + $step) * $dbu)}]

@@ -11,6 +11,56 @@ file mkdir $build/reports
 # sg13g2_buf_1 cells and cost about 6 ns on the issue paths.
 estimate_parasitics -placement
 buffer_ports
+
+# port buffers at the stacks' inner edges
+# A west or east pin's wire crosses its stack on one Metal5 track, so its
+# port buffer stands where that track meets the logic region, not over the
+# macros where buffer_ports puts it. Each input gets an antenna diode
+# beside its buffer, since 700 um of Metal5 on one gate breaks the antenna
+# ratio.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set logic_x0 0
+set logic_x1 [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] + [$box xMax] < [[$block getDieArea] xMax]} {
+    set logic_x0 [expr {max($logic_x0, [$box xMax])}]
+  } else {
+    set logic_x1 [expr {min($logic_x1, [$box xMin])}]
+  }
+}
+set halo [expr {round(12.0 * $dbu)}]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set moved 0
+foreach bterm [$block getBTerms] {
+  set pin_box [$bterm getBBox]
+  if {[$pin_box xMin] <= 0} {
+    set x [expr {$logic_x0 + $halo}]
+  } elseif {[$pin_box xMax] >= [[$block getDieArea] xMax]} {
+    set x [expr {$logic_x1 - $halo - round(10.0 * $dbu)}]
+  } else {
+    continue
+  }
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    $buffer setLocation $x $y
+    incr moved
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set diode [odb::dbInst_create $block $diode_master port_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]]
+    $diode setLocation [expr {$x + round(4.0 * $dbu)}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+global_connect
+puts "place: $moved port buffers moved to the stacks' inner edges, $diodes antenna diodes"
+
 repair_design -buffer_gain 4.0 -verbose
 
 # Timing is repaired on legal positions: legalizing the placement with its

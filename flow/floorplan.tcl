@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macro rows around two bank channels, pins and tracks
+# Floorplan: outline from the synthesized area, bank stacks at the west and east edges, pins and tracks
 
 source flow/settings.tcl
 foreach lef $lefs { read_lef $lef }
@@ -93,42 +93,30 @@ foreach bank {0 1} {
   if {![dict exists $victims $bank]} { error "floorplan: bank $bank victim pointer not found" }
 }
 
-# bands, north to south
-# Every macro row takes 37 placement rows. The two inner rows stand back to
-# back in the middle, so each bank's channel lies between its own two rows and
-# every way faces its bank's logic. The south strip takes about 110 um and the
-# two channels share the rest.
+# stacks
+# Each bank's six ways stand in a stack at its die edge, bank 0 west and bank
+# 1 east, as three pairs: an R0 way above an MX way, so that both pin edges
+# face the pin channel between them, which opens toward the logic. The victim
+# pointer has a row of its own under the pairs, at the logic's end, and the
+# rows left under each stack join the logic region as a south band.
 set way_width [um [[$db findMaster $way_master] getWidth]]
 set macro_height [um [[$db findMaster $way_master] getHeight]]
 set victim_width [um [[$db findMaster $victim_master] getWidth]]
 set row_rows [expr {int(ceil($macro_height / $row_height))}]
 set row_span [expr {$row_rows * $row_height}]
-set core_rows [expr {int(round($core_height / $row_height))}]
-set south_rows [expr {int(round(110.0 / $row_height))}]
-set channel_rows [expr {($core_rows - 4 * $row_rows - $south_rows) / 2}]
-set south_rows [expr {$core_rows - 4 * $row_rows - 2 * $channel_rows}]
-set south_strip [expr {$south_rows * $row_height}]
-set channel [expr {$channel_rows * $row_height}]
+set pin_channel [expr {27 * $row_height}]
+set pair_span [expr {2 * $row_span + $pin_channel}]
 
 set core_x $margin_x
 set core_y $margin_y
-set bank1_outer_y [expr {$core_y + $south_strip}]
-set bank1_channel_y [expr {$bank1_outer_y + $row_span}]
-set bank1_inner_y [expr {$bank1_channel_y + $channel}]
-set bank0_inner_y [expr {$bank1_inner_y + $row_span}]
-set bank0_channel_y [expr {$bank0_inner_y + $row_span}]
-set bank0_outer_y [expr {$bank0_channel_y + $channel}]
-puts [format "floorplan: south strip %.2f, channels %.2f, macro rows %.2f um" $south_strip $channel $row_span]
-
-# columns
-# The west spine takes what the three columns leave after gaps of at least
-# 15 um between them and about 10 um at the east edge. The gaps line up
-# through all four rows and carry only the clock trunk and a few slow nets.
-set column_pitch [expr {$site_width * ceil(($way_width + 15.0) / $site_width)}]
-set spine [expr {$site_width * floor(($core_width - 2 * $column_pitch - $way_width - 9.0) / $site_width)}]
-set column_gap [expr {$column_pitch - $way_width}]
-set east_gap [expr {$core_width - $spine - 2 * $column_pitch - $way_width}]
-puts [format "floorplan: spine %.2f um, column gaps %.2f um, east gap %.2f um" $spine $column_gap $east_gap]
+set core_top [expr {$core_y + $core_height}]
+set stack_x [dict create 0 $core_x 1 [expr {$core_x + $site_width * floor(($core_width - $way_width) / $site_width)}]]
+set victim_y [expr {$core_top - 3 * $pair_span - $row_span}]
+set south_band [expr {$victim_y - $core_y}]
+set logic_x0 [expr {[dict get $stack_x 0] + $way_width}]
+set logic_x1 [dict get $stack_x 1]
+puts [format "floorplan: stacks at %.2f and %.2f um, logic region %.2f um wide, pin channels %.2f um, south bands %.2f um" \
+  [dict get $stack_x 0] [dict get $stack_x 1] [expr {$logic_x1 - $logic_x0}] $pin_channel $south_band]
 
 proc place_on_grid {inst x y orient} {
   $inst setOrient $orient
@@ -139,30 +127,24 @@ proc place_on_grid {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Ways that face north (MX) stand at the top of their row span and ways that
-# face south (R0) at its bottom, so the pin edges lie on the channel's edge.
 set top_offset [expr {$row_span - $macro_height}]
-for {set column 0} {$column < 3} {incr column} {
-  set x [expr {$core_x + $spine + $column * $column_pitch}]
-  place_on_grid [dict get $ways 0 $column] $x [expr {$bank0_outer_y + $top_offset}] R0
-  place_on_grid [dict get $ways 0 [expr {$column + 3}]] $x [expr {$bank0_inner_y + $top_offset}] MX
-  place_on_grid [dict get $ways 1 $column] $x $bank1_inner_y R0
-  place_on_grid [dict get $ways 1 [expr {$column + 3}]] $x [expr {$bank1_outer_y + $top_offset}] MX
+foreach bank {0 1} {
+  set x [dict get $stack_x $bank]
+  for {set pair 0} {$pair < 3} {incr pair} {
+    set pair_top [expr {$core_top - $pair * $pair_span}]
+    place_on_grid [dict get $ways $bank [expr {2 * $pair}]] $x [expr {$pair_top - $row_span + $top_offset}] R0
+    place_on_grid [dict get $ways $bank [expr {2 * $pair + 1}]] $x [expr {$pair_top - $pair_span}] MX
+  }
+  if {$bank == 0} {
+    set x [expr {$logic_x0 - $victim_width}]
+  }
+  place_on_grid [dict get $victims $bank] $x [expr {$victim_y + $top_offset}] R0
 }
 
-# Each victim pointer is an island midway along its channel, with its pins
-# facing the inner rows, where its read capture and the pick stand.
-set victim_x [expr {$core_x + $spine + ($core_width - $spine - $victim_width) / 2}]
-set island_offset [expr {$row_height * round(($channel - $row_span) / 2 / $row_height)}]
-place_on_grid [dict get $victims 0] $victim_x [expr {$bank0_channel_y + $island_offset}] R0
-place_on_grid [dict get $victims 1] $victim_x [expr {$bank1_channel_y + $island_offset + $top_offset}] MX
-
 # keep-outs
-# Rows are cut under every macro and a halo around it. The halo's 10 um
-# clears the column gaps and the east gap of rows, since their vertical
-# tracks are the only way across a row and a row fragment there would get no
-# grid strap. Along each pin edge a strip at half density keeps room for the
-# delay cells that the macro inputs' hold needs and for the ECO.
+# Rows are cut under every macro and a halo around it. Along each pin edge a
+# strip at half density keeps room for the delay cells that the macro
+# inputs' hold needs and for the ECO.
 set halo_x [expr {21 * $site_width}]
 set halo_y [expr {2 * $row_height}]
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
@@ -195,39 +177,79 @@ proc bus {name width} {
   return $bits
 }
 
-# West: the four cores' channels on Metal3, centred on the back-to-back inner
-# rows three tracks apart, core 0 to the north, so that each core's buses
-# reach the west ends of both channels.
+# Metal5 tracks across a stack
+# Over a macro the grid runs a VSS strap 3 um and a VDD strap 11 um above
+# the macro's lower edge and every 16 um after, each 2 um wide (power grid
+# script), and between the macros every rail has a via stack to TopMetal1.
+# A west or east pin sits on a Metal5 track that misses all of them, so its
+# wire crosses the stack straight, 700 um on one track.
+set track 0.42
+proc stack_tracks {bank y0 y1} {
+  set macros [concat [dict values [dict get $::ways $bank]] [list [dict get $::victims $bank]]]
+  set tracks {}
+  set last -1e9
+  for {set y [expr {$::track * ceil($y0 / $::track)}]} {$y <= $y1} {set y [expr {$y + $::track}]} {
+    set clear 1
+    set full_width 0
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set bottom [um [$box yMin]]
+      set top [um [$box yMax]]
+      if {$y < $bottom - 0.6 || $y > $top + 0.6} continue
+      if {[[$inst getMaster] getName] eq $::way_master} { set full_width 1 }
+      set offset [expr {fmod($y - $bottom + 32.0, 16.0)}]
+      foreach strap {3.0 11.0} {
+        if {$offset > $strap - 0.6 && $offset < $strap + 2.6} { set clear 0 }
+      }
+    }
+    # Rows stand beside the narrower victim pointer, so its row has rails too.
+    if {!$full_width} {
+      set rail [expr {fmod($y - $::core_y + 100 * $::row_height, $::row_height)}]
+      if {$rail < 0.7 || $rail > $::row_height - 0.7} { set clear 0 }
+    }
+    if {$clear && $y - $last >= 0.84 - 1e-6} {
+      lappend tracks $y
+      set last $y
+    }
+  }
+  return $tracks
+}
+
+# Spread a list of pins evenly over the free tracks of a span, from its top.
+proc place_across_stack {pins bank side_x y0 y1} {
+  set tracks [lreverse [stack_tracks $bank $y0 $y1]]
+  set count [llength $pins]
+  if {[llength $tracks] < $count} { error "floorplan: [llength $tracks] free Metal5 tracks for $count pins" }
+  set step [expr {double([llength $tracks]) / $count}]
+  set index 0
+  foreach pin $pins {
+    pin_at $pin Metal5 $side_x [lindex $tracks [expr {int($index * $step)}]]
+    incr index
+  }
+}
+
+# West: the four cores, core 0 to the north, over about 960 um centred on the
+# middle of the logic region, where the ingress queues stand.
 proc core_pins {core} {
   return [concat req${core}_valid req${core}_ready [bus req${core}_addr 27] [bus req${core}_opcode 3] \
     [bus req${core}_id 4] snp${core}_valid snp${core}_ready [bus snp${core}_addr 27] \
     [bus snp${core}_type 2] [bus snp${core}_tag 6] ack${core}_valid [bus ack${core}_tag 6]]
 }
+set middle_y [expr {$core_y + $core_height / 2}]
 set west_pins [concat [core_pins 0] [core_pins 1] [core_pins 2] [core_pins 3]]
-set track 0.42
-set pitch [expr {3 * $track}]
-set y [expr {$track * round(($bank0_inner_y + $pitch * ([llength $west_pins] - 1) / 2.0) / $track)}]
-foreach pin $west_pins {
-  pin_at $pin Metal3 0 $y
-  set y [expr {$y - $pitch}]
-}
+place_across_stack $west_pins 0 0 [expr {$middle_y - 480.0}] [expr {$middle_y + 480.0}]
 
-# East: each result lane beside its own bank's channel.
-foreach bank {0 1} channel_y [list $bank0_channel_y $bank1_channel_y] {
+# East: result lane 0 above lane 1, over about 300 um at the same height.
+set east_pins {}
+foreach bank {0 1} {
   set lane l2_res$bank
-  set pins [concat ${lane}_valid ${lane}_ready [bus ${lane}_addr 27] [bus ${lane}_snoop 4] [bus ${lane}_id 6] ${lane}_release]
-  set pitch [expr {$track * floor(($channel - 20.0) / [llength $pins] / $track)}]
-  set y [expr {$track * round(($channel_y + $channel - 10.0) / $track)}]
-  foreach pin $pins {
-    pin_at $pin Metal3 $die_x1 $y
-    set y [expr {$y - $pitch}]
-  }
+  set east_pins [concat $east_pins ${lane}_valid ${lane}_ready [bus ${lane}_addr 27] [bus ${lane}_snoop 4] [bus ${lane}_id 6] ${lane}_release]
 }
+place_across_stack $east_pins 1 $die_x1 [expr {$middle_y - 150.0}] [expr {$middle_y + 150.0}]
 
-# South: clk below the gap between the first two columns, where the trunk
-# climbs; resets, test and chain inputs west of it, the ring and the chain
-# outputs east of it.
-set clock_x [expr {$site_width * round(($core_x + $spine + $way_width + $column_gap / 2) / $site_width)}]
+# South: clk at the middle of the edge, below the trunk; resets, test and
+# chain inputs west of it, the ring and the chain outputs east of it.
+set clock_x [expr {$core_x + $site_width * round($core_width / 2 / $site_width)}]
 set south_west [concat [bus scan_in 9] scan_en test_mode rst_n]
 set south_east [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8] [bus scan_out 9]]
 set south_pitch [expr {$site_width * 20}]

@@ -26,6 +26,66 @@ puts [format "place: utilization at first placement %.3f" $start_utilization]
 # 3,000 edges, at the cost of the nets that the floorplan check counts
 # across the inner rows.
 
+# stacks and pin channels, by query
+# Ways are told apart by the generate indices in their names. Ways 2k and
+# 2k+1 of a bank face pin channel k; the victim pointer faces the south band.
+set dbu [$block getDbUnitsPerMicron]
+set die_x1 [[$block getDieArea] xMax]
+set logic_x0 0
+set logic_x1 $die_x1
+set channel_of {}
+set channel_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  regexp {bank[^0-9.]{0,3}(\d)} [$inst getName] -> bank
+  if {[regexp {way[^0-9.]{0,3}(\d)} [$inst getName] -> way]} {
+    set channel [expr {$way / 2}]
+  } else {
+    set channel victim
+  }
+  dict set channel_of $inst $bank/$channel
+  set edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+  dict lappend channel_edges $bank/$channel $edge
+  if {$bank == 0} {
+    set logic_x0 [expr {max($logic_x0, [$box xMax])}]
+  } else {
+    set logic_x1 [expr {min($logic_x1, [$box xMin])}]
+  }
+}
+
+# one buffer per pin channel
+# A net that reaches the ways of more than one pin channel, such as the
+# broadcast read and write addresses, would run straight over the ways
+# between, where Metal2 and Metal4 are blocked. Each channel's macro pins get
+# a buffer of their own at the channel's mouth, so the net branches in the
+# logic region and runs into every channel along it.
+set split_nets 0
+set channel_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    dict lappend groups [dict get $channel_of $inst] "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[dict size $groups] < 2} continue
+  dict for {key pins} $groups {
+    lassign [split $key /] bank channel
+    set edges [dict get $channel_edges $key]
+    set y [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
+    if {$channel eq "victim"} { set y [expr {$y - 12.0}] }
+    set x [expr {$bank == 0 ? $logic_x0 / double($dbu) - 20.0 : $logic_x1 / double($dbu) + 20.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name channel_buffer -net_name channel_net
+    incr channel_buffers
+  }
+  incr split_nets
+}
+puts "place: $split_nets nets split at the pin channels' mouths, $channel_buffers buffers"
+
 # Tie cells of macro pins stay beside the pins that they tie.
 set ties {}
 foreach inst [$block getInsts] {
@@ -41,8 +101,40 @@ foreach inst [$block getInsts] {
 
 # Timing-driven placement keeps its repair_design buffers. The chains are
 # stitched only afterwards, so their data pins weigh nothing here.
+# West and east pins stand in for placement at the stacks' inner edges.
+# Their wires cross the stacks on one Metal5 track whatever the placement,
+# and at the die edge they would pull port logic into the pin channels.
+set moved_pins {}
+foreach bterm [$block getBTerms] {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  if {[$box xMin] <= 0} {
+    set x $logic_x0
+  } elseif {[$box xMax] >= $die_x1} {
+    set x [expr {$logic_x1 - ([$box xMax] - [$box xMin])}]
+  } else {
+    continue
+  }
+  set saved [list $bterm [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]]
+  lappend moved_pins $saved
+  lassign $saved bterm layer x0 y0 x1 y1
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x $y0 [expr {$x + $x1 - $x0}] $y1
+  $bpin setPlacementStatus PLACED
+}
+
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 foreach inst $ties { $inst setPlacementStatus PLACED }
+
+foreach saved $moved_pins {
+  lassign $saved bterm layer x0 y0 x1 y1 status
+  odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus $status
+}
+puts "place: [llength $moved_pins] pins placed at the stacks' inner edges during global placement"
 
 source flow/scan_stitch.tcl
 

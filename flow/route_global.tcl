@@ -1,6 +1,7 @@
 # Global routing, and timing repair on its parasitics
 
 source flow/settings.tcl
+source flow/routing_layers.tcl
 source flow/issue_loop.tcl
 set ::clock_tree_built 1
 open_stage $build/8_repair.odb
@@ -10,6 +11,7 @@ file mkdir $build/reports
 # Metal2 and Metal4 are the only vertical layers, and over the macros neither
 # is free. Metal2 keeps 30% of its tracks back for the router's pin access,
 # Metal4 and Metal5 15% (run r15).
+set_global_routing_layers
 set_global_routing_layer_adjustment Metal2-Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access

@@ -1,6 +1,7 @@
 # Timing repair on the extracted layout, with incremental routing
 
 source flow/settings.tcl
+source flow/routing_layers.tcl
 set ::clock_tree_built 1
 open_stage $build/10_route.odb
 set_dont_use $dont_use
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_global_routing_layers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 300 -verbose
@@ -58,13 +60,13 @@ global_route -end_incremental -congestion_report_file $build/reports/11_repair_c
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $build/reports/11_repair_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/11_repair_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/reports/11_repair_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/11_repair_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/11_repair_antennas.rpt
 

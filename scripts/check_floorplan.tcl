@@ -72,7 +72,9 @@ if {[dict size $macros] != 14} {
 # bank 1 east, as three pairs from the core's top: an R0 way over an MX way
 # with a pin channel of about 100 um between their pin edges. The victim
 # pointer stands R0 right under the pairs, at the logic region's end of its
-# row. Places are derived from the core, the sites and the macro sizes.
+# row. Each macro sits at the pin channel's end of its 37-row span, so two
+# macros back to back may stand up to two rows apart. Places are derived
+# from the core, the sites and the macro sizes.
 proc box_of {key} { return [[dict get $::macros $key] getBBox] }
 proc expect_orient {key orient} {
   set inst [dict get $::macros $key]
@@ -106,7 +108,7 @@ foreach bank {0 1} {
     expect_orient $upper R0
     expect_orient $lower MX
     set gap [expr {$above - [[box_of $upper] yMax]}]
-    if {$gap < 0 || $gap >= $row_height} { fail [format "%s stands %.2f um below its place" $upper [um $gap]] }
+    if {$gap < 0 || $gap >= 2 * $row_height} { fail [format "%s stands %.2f um below its place" $upper [um $gap]] }
     set channel [expr {[[box_of $upper] yMin] - [[box_of $lower] yMax]}]
     if {$channel < $channel_min || $channel > $channel_max} {
       fail [format "pin channel of %.2f um between %s and %s" [um $channel] $upper $lower]
@@ -117,7 +119,7 @@ foreach bank {0 1} {
   expect_orient victim$bank R0
   set victim [box_of victim$bank]
   set gap [expr {$above - [$victim yMax]}]
-  if {$gap < 0 || $gap >= $row_height} { fail [format "victim$bank stands %.2f um below the pairs" [um $gap]] }
+  if {$gap < 0 || $gap >= 2 * $row_height} { fail [format "victim$bank stands %.2f um below the pairs" [um $gap]] }
   set logic_end [expr {$bank ? [$victim xMin] - $x0 : $x1 - [$victim xMax]}]
   if {$logic_end < 0 || $logic_end >= $site_width} { fail "victim$bank is not at the logic region's end of its row" }
   dict set stacks $bank [list $x0 [$victim yMin] $x1 [[box_of way${bank}0] yMax]]

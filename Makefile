@@ -42,7 +42,7 @@ $(STAMPS)/pdn.hash: FORCE
 $(STAMPS)/gpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl
 $(STAMPS)/dpl.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl flow/issue_loop.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl flow/routing_layers.tcl flow/issue_loop.tcl
 $(STAMPS)/cts.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/cts.tcl flow/issue_loop.tcl
 $(STAMPS)/repair.hash: FORCE

@@ -1,6 +1,7 @@
 # Hold and transition ECO on the routed base database
 
 source flow/settings.tcl
+source flow/routing_layers.tcl
 set base_odb $::env(ECO_BASE_ODB)
 set out $::env(ECO_BUILD)
 file mkdir $out/reports $out/parasitics
@@ -189,6 +190,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [dict size $clock_nets] clock nets and [dict size $tree_cells] tree cells frozen"
 
+set_global_routing_layers
 global_route -start_incremental
 
 # transition and capacitance at the 0.8 ns limit
@@ -335,7 +337,7 @@ puts "eco: [dict size $rerouted] nets to reroute"
 
 # The incremental global router also takes up wires of untouched nets that
 # cross overflowing edges, clock nets among them, which we count here.
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set taken 0
 set clocks_taken 0
 foreach net [$block getNets] {
@@ -345,7 +347,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { incr clocks_taken }
 }
 puts "eco: the global router took up $taken more nets, $clocks_taken of them clock nets"
-detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
 
 # Antenna diodes need free sites, so the fillers stay out until the last
 # round of repair has been routed. The diodes' legalization may not move base
@@ -354,7 +356,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set locked [lock_unchanged]
   repair_antennas -ratio_margin 10
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out/reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $out/reports/eco_antennas.rpt
 

@@ -6,25 +6,22 @@ open_stage $build/6_dpl.odb
 set_dont_use $dont_use
 file mkdir $build/reports
 
-# clock entry
-# A strong buffer beside each clock pin drives the climb to the root.
+# clk entry
+# A strong buffer beside the clk pin drives the climb to the trunk. The
+# ring_clk tree is left to the tree builder from its port, which skips a net
+# that a buffer of ours already drives and would leave it at a fanout of 30.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
-foreach clock_port {clk ring_clk} {
-  set pin_box [[$block findBTerm $clock_port] getBBox]
-  set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set entry_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net $clock_port -location [list $entry_x $entry_y] \
-    -buffer_name ${clock_port}_entry_buffer -net_name ${clock_port}_entry
-}
-# insert_buffer numbers the names that it is given, so the entry nets are
-# found from the ports.
-proc entry_net {port} {
-  set buffer [[lindex [[[$::block findBTerm $port] getNet] getITerms] 0] getInst]
-  return [[$buffer getFirstOutput] getNet]
-}
-set entry_net [entry_net clk]
+set pin_box [[$block findBTerm clk] getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set entry_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net clk -location [list $entry_x $entry_y] \
+  -buffer_name clk_entry_buffer -net_name clk_entry
+# insert_buffer numbers the names that it is given, so the entry net is
+# found from the port.
+set entry_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set entry_net [[$entry_buffer getFirstOutput] getNet]
 
 # floorplan geometry, by query
 # The logic region lies between the two stacks, bank 0's on the west edge
@@ -57,11 +54,15 @@ set core_y1 [um [$core yMax]]
 # at a sixth, a half and five sixths of the height. The south root feeds a
 # tap in the middle of each south band through a driver on each side, so
 # that every tap is three buffers below the entry. The tree builder then
-# builds only the leaf trees below the taps. Every trunk buffer is a
+# builds only the leaf trees below the taps, and it moves each tap toward
+# the centre of its sinks. Held in place, the taps gave 0.94 ns of register
+# skew against 0.58 ns moved (run r22). Every trunk buffer is a
 # sg13g2_buf_16, and the trunk nets get a double width and spacing rule on
 # Metal3 to Metal5.
 proc trunk_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set x [expr {$::core_x0 + 0.48 * round(($x - $::core_x0) / 0.48)}]
+  set y [expr {$::core_y0 + 3.78 * round(($y - $::core_y0) / 3.78)}]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
@@ -149,7 +150,7 @@ foreach inst [$block getInsts] {
   set gated_net [[$inst findITerm GCLK] getNet]
   if {$gated_net ne "NULL"} { lappend leaf_nets [$gated_net getName] }
 }
-lappend leaf_nets [[entry_net ring_clk] getName]
+lappend leaf_nets ring_clk
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -401,6 +402,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     [$buffer findITerm VSS] connect [$block findNet VSS]
     incr padded
   }
+  # A pad at its driver's place can be legalized far away (340 um in run
+  # r22), so each pass is legalized before it is measured.
+  detailed_placement
   set arrivals [register_arrivals]
 }
 puts "cts: $padded padding buffers ahead of early branches"
@@ -414,9 +418,12 @@ for {set pass 0} {$pass < 20} {incr pass} {
 puts "cts: $moves branches moved up the tree"
 
 # macro clock pins
-# Each macro's two clock pins get a sg13g2_buf_4 of their own at the pin
-# edge, driven from the tree net nearby whose arrival, plus the buffer, comes
-# nearest the registers' mean. Clocked at the mean, the macros take none of
+# Each macro's two clock pins get a sg13g2_buf_8 of their own, driven from
+# the tree net within 500 um whose arrival, plus the buffer, comes nearest
+# the registers' mean. The buffer stands beside that net's driver and drives
+# the wire into the pin channel itself: hung at the pins, the wire loaded
+# the small leaf buffer above and the macros came 0.09 to 0.16 ns late
+# (run r22). Clocked at the mean, the macros take none of
 # the skew limit, and the issue loop keeps its whole cycle up to A_ADDR.
 proc register_mean {} {
   estimate_parasitics -placement
@@ -441,11 +448,11 @@ foreach net [subtree_nets $entry_net] {
   if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
   if {[llength [$net getITerms]] > 8} continue
   lassign [$driver getLocation] x y
-  lappend candidates [list $net [um $x] [um $y] [clock_arrival [get_pins [$driver getName]/X]]]
+  lappend candidates [list $net [um $x] [um $y] [clock_arrival [get_pins [$driver getName]/X]] $x $y]
 }
 set macro_pins {}
 foreach iterm $macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
-set buffer_delay 0.12
+set buffer_delay 0.15
 dict for {macro pins} $macro_pins {
   set xs {}
   set ys {}
@@ -456,24 +463,22 @@ dict for {macro pins} $macro_pins {
   }
   set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set pin_y [lindex $ys 0]
-  # toward the pin channel, outside the halo
-  set box [$macro getBBox]
-  set step [expr {abs($pin_y - [um [$box yMin]]) < 1.0 ? -10.0 : 10.0}]
   set best ""
   foreach candidate $candidates {
-    lassign $candidate net x y arrival
+    lassign $candidate net x y arrival db_x db_y
     if {abs($x - $pin_x) + abs($y - $pin_y) > 500.0} continue
     if {[llength [$net getITerms]] > 8} continue
     set score [expr {abs($arrival + $buffer_delay - $mean)}]
     if {$best eq "" || $score < $best} {
       set best $score
       set chosen $net
+      set chosen_location [list $db_x $db_y]
     }
   }
   if {$best eq ""} { error "cts: no clock net within 500 um of [$macro getName]'s clock pins" }
   set name "clk_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round(($pin_y + $step) * $dbu)}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $inst setLocation {*}$chosen_location
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $chosen
   set net [odb::dbNet_create $block ${name}_clock]

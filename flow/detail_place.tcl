@@ -1,6 +1,7 @@
 # Electrical repair, detailed placement and the placed timing
 
 source flow/settings.tcl
+source flow/routing_layers.tcl
 source flow/issue_loop.tcl
 open_stage $build/5_gpl.odb
 set_dont_use $dont_use
@@ -110,6 +111,7 @@ save_stage $build/6_dpl.odb
 # congestion estimate
 # The routes are not kept; this global route only reports the overflow of the
 # placement, with 30% of each layer's tracks held back for detailed routing.
+set_global_routing_layers
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 if {[catch {global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/6_dpl_congestion.rpt -verbose} message]} {
   puts "place: no congestion estimate, global routing stopped: $message"

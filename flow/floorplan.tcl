@@ -127,18 +127,19 @@ proc place_on_grid {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# Each way stands at the pin channel's end of its row span.
 set top_offset [expr {$row_span - $macro_height}]
 foreach bank {0 1} {
   set x [dict get $stack_x $bank]
   for {set pair 0} {$pair < 3} {incr pair} {
     set pair_top [expr {$core_top - $pair * $pair_span}]
-    place_on_grid [dict get $ways $bank [expr {2 * $pair}]] $x [expr {$pair_top - $row_span + $top_offset}] R0
-    place_on_grid [dict get $ways $bank [expr {2 * $pair + 1}]] $x [expr {$pair_top - $pair_span}] MX
+    place_on_grid [dict get $ways $bank [expr {2 * $pair}]] $x [expr {$pair_top - $row_span}] R0
+    place_on_grid [dict get $ways $bank [expr {2 * $pair + 1}]] $x [expr {$pair_top - $pair_span + $top_offset}] MX
   }
   if {$bank == 0} {
     set x [expr {$logic_x0 - $victim_width}]
   }
-  place_on_grid [dict get $victims $bank] $x [expr {$victim_y + $top_offset}] R0
+  place_on_grid [dict get $victims $bank] $x $victim_y R0
 }
 
 # keep-outs

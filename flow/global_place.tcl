@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 # broadcast read and write addresses, would run straight over the ways
 # between, where Metal2 and Metal4 are blocked. Each channel's macro pins get
 # a buffer of their own at the channel's mouth, so the net branches in the
-# logic region and runs into every channel along it.
+# logic region and runs into every channel along it. The clock is left to
+# the tree.
 set split_nets 0
 set channel_buffers 0
 foreach net [$block getNets] {
@@ -70,6 +71,7 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} continue
     dict lappend groups [dict get $channel_of $inst] "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[string match *_CLK [[$iterm getMTerm] getName]]} { set groups {} ; break }
   }
   if {[dict size $groups] < 2} continue
   dict for {key pins} $groups {
@@ -78,7 +80,7 @@ foreach net [$block getNets] {
     set y [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
     if {$channel eq "victim"} { set y [expr {$y - 12.0}] }
     set x [expr {$bank == 0 ? $logic_x0 / double($dbu) - 20.0 : $logic_x1 / double($dbu) + 20.0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { get_pins $pin }] -location [list $x $y] \
       -buffer_name channel_buffer -net_name channel_net
     incr channel_buffers
   }

@@ -258,8 +258,9 @@ Floorplan revision 2 review
 The first routed layout (runs r17 and r18) showed that wires between the
 centre band and the bank channels detoured through the row gaps. The
 floorplan was redrawn with both inner rows back to back and each bank's logic
-between its own two rows (Zojila-SF floorplan and clocking, Floorplan), and
-the redrawn plan was read once more by one independent reader. Its findings:
+between its own two rows (Zojila-SF floorplan and clocking, Earlier
+floorplans), and the redrawn plan was read once more by one independent
+reader. Its findings:
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +327,7 @@ Floorplan revision 3 review
 ---------------------------
 
 Runs r19 and r20 showed that the second floorplan does not route, and a third
-was proposed (Zojila-SF floorplan and clocking, Revision 3). It changes the
+was proposed (Zojila-SF floorplan and clocking, Stacks). It changes the
 macro arrangement and orientation, so it was read by one independent reviewer
 before any build, given the requirements, the plan, the floorplan document
 and the run records. The reviewer found no fault that blocks it; the findings
@@ -341,7 +342,7 @@ built.
      - failing case
      - severity
      - fix
-     - to be covered by
+     - covered by
    * - FP3-1
      - Every ingress queue gate's enable depends on both banks' head take.
        With the ingress at the region's west side and bank 1's logic at its
@@ -350,7 +351,15 @@ built.
      - serious
      - Both banks' trackers, S stages, head registers and compared registers
        with the four ingress queues in one cluster at the region's middle.
-     - issue-loop report of every stage
+     - The cluster was not placed as a group. The loop stands where the
+       timing-driven placer left it and meets timing there after the repair
+       on the tree (Zojila-SF floorplan and clocking, Issue loop). Run r22,
+       worst ``A_ADDR`` and gate enable: +1.147 and +0.528 ns placed,
+       +1.122 and -0.079 ns on the tree, +1.276 and +0.209 ns repaired on
+       the tree, -0.071 and +0.053 ns at global route after repair. The
+       ``A_ADDR`` miss lies on a read-address net that reaches two pin
+       channels from one buffer. Issue-loop report of every stage
+       (``*_issue_loop.rpt``).
    * - FP3-2
      - The pin channels are dead-end pockets that can usefully hold only
        about 0.11 mm2, which leaves the logic region at about 57% after
@@ -358,7 +367,10 @@ built.
      - minor
      - Pin channels of about 100 um; the freed height becomes a south band
        under each stack, joined to the region; densities derived again.
-     - floorplan stage figures, global-route overflow
+     - Pin channels of 27 rows and south bands of 77 rows (Stacks). The logic
+       region reaches 50.5% after repair on the tree, 0.5 points over the
+       bar (Regions). Global route overflows on 3 edges (run r22, Timing by
+       stage).
    * - FP3-3
      - A VDD and a VSS Metal5 strap every 16 um leave about 218 of 326
        tracks over a way row, not three quarters; the west pins then span
@@ -366,31 +378,41 @@ built.
      - minor
      - Text corrected; pin plan per core and the integration notes' pin
        spans to follow.
-     - floorplan check (pin sides and spans)
+     - Floorplan check (pin sides and groups, west and east tracks clear of
+       every supply shape), passing in run r22. Pin plan per core (Pins),
+       and the integration notes' pin table.
    * - FP3-4
      - A 700 um Metal5 wire gives a cumulative antenna ratio of about 450 to
        660 at a port buffer's input, against 200.
      - minor
      - A diode beside each crossing input's port buffer, about 180 in all.
-     - sign-off ``antenna`` and DRC
+     - 174 diodes placed in run r22 (Port buffers and pin channels).
+       Sign-off ``antenna`` and DRC once the floorplan is routed (run
+       records).
    * - FP3-5
      - 2364.48 - 702.83 um is off the 0.48 um site grid; rounding up puts
        bank 1's stack 0.11 um outside the core.
      - minor
      - East stack rounded down, to 1661.28 um.
-     - floorplan check (site grid, core)
+     - Floorplan check (bank stacks on the site grid and inside the core),
+       passing in run r22 (Stacks).
    * - FP3-6
      - Each bank's shared buses reach all three of its pin channels, so the
        present crossing count would flag about 70 nets by design.
      - minor
      - The count restated for stacks: nets across a stack other than pin
        nets, and channels reached by the other bank.
-     - floorplan check and its bad case
+     - Floorplan check and its bad case. In run r22 no data net crosses a
+       stack, and the nets into a bank's own pin channels are counted
+       apart (Placement).
    * - FP3-7
      - The victim-pointer macro's place in its row, the trunk's length and
        the quoted congestion figures were unset or misquoted.
      - minor
      - Victim macro at the logic region's end of its row; trunk about
        2.6 mm to the farthest sink; figures of r19 and r20 quoted.
-     - clock latency check, floorplan check
+     - Floorplan check (victim macro's place, run r22). Trunk of 1.70 mm to
+       the farthest tap as built, registers at 1.590 to 2.228 ns placed
+       (Clocking, run r22). Clock latency check on the routed layout (run
+       records). Figures of r19 and r20 in Earlier floorplans and run r21.
 

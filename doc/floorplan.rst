@@ -13,8 +13,9 @@ ports by query, so the numbers move with the netlist. The runs named
 are recorded in ``runs/``. This is the third floorplan. The first two
 and why they were left are summarized at the end.
 
-The figures cover the placement and the clock tree only (run r22). Routing of
-this floorplan is not part of them.
+The figures are those of the second build in run r22 and cover the floorplan,
+placement, clock tree and global routing. Detailed routing and sign-off
+figures are kept in the run records, not here.
 
 Outline
 -------
@@ -47,13 +48,15 @@ Stacks
 A way (702.83 x 136.97 um) takes a macro row of 37 placement rows (139.86 um).
 A pair is an R0 way above an MX way, so both pin edges face the pin channel of
 27 rows (102.06 um) between them, and one pair spans 37 + 27 + 37 = 101 rows
-(381.78 um). Each way stands at the far end of its row span from the channel,
-so the pin edges are 107.84 um apart and the MX way of one pair sits back to
-back with the R0 way of the next. Three pairs take 303 rows from the top of the
-core. The victim-pointer macro (419.95 x 136.97 um, R0, pins facing south)
-takes a macro row of its own under the pairs, at the logic region's end of that
-row. That leaves 417 - 303 - 37 = 77 rows (291.06 um) under each stack as a
-south band, joined to the logic region.
+(381.78 um). Each way stands at the pin channel's end of its row span, so its
+pin edge lies exactly on the channel's edge and the two pin edges of a pair are
+102.06 um apart. The 2.89 um that a macro row has to spare lie at its far end,
+so the MX way of one pair and the R0 way of the next stand back to back, 5.78
+um apart. Three pairs take 303 rows from the top of the core. The
+victim-pointer macro (419.95 x 136.97 um, R0, pins facing south) takes a macro
+row of its own under the pairs, at the logic region's end and the bottom of
+that row. That leaves 417 - 303 - 37 = 77 rows (291.06 um) under each stack as
+a south band, joined to the logic region.
 
 Bank 0's stack starts at the core's west edge (x = 10.08 um). Bank 1's would
 start at 2364.48 - 702.83 = 1661.65 um into the core, which is off the site
@@ -64,16 +67,17 @@ coordinates:
 ========================= ====================== ==============================
 band                      y (um)                 contents
 ========================= ====================== ==============================
-way 0, R0                 1446.85 to 1583.82     against the north edge
-pin channel 0             1339.01 to 1446.85     ways 0 and 1 face it
-way 1, MX                 1202.04 to 1339.01
-way 2, R0                 1065.07 to 1202.04     back to back with way 1
-pin channel 1             957.23 to 1065.07      ways 2 and 3 face it
-way 3, MX                 820.26 to 957.23
-way 4, R0                 683.29 to 820.26
-pin channel 2             575.45 to 683.29       ways 4 and 5 face it
-way 5, MX                 438.48 to 575.45
-victim pointer, R0        301.51 to 438.48       bank 0's at x 292.80 to
+way 0, R0                 1443.96 to 1580.93     2.89 um under the core's north
+                                                 edge
+pin channel 0             1341.90 to 1443.96     ways 0 and 1 face it
+way 1, MX                 1204.93 to 1341.90
+way 2, R0                 1062.18 to 1199.15     back to back with way 1
+pin channel 1             960.12 to 1062.18      ways 2 and 3 face it
+way 3, MX                 823.15 to 960.12
+way 4, R0                 680.40 to 817.37
+pin channel 2             578.34 to 680.40       ways 4 and 5 face it
+way 5, MX                 441.37 to 578.34
+victim pointer, R0        298.62 to 435.59       bank 0's at x 292.80 to
                                                  712.75, bank 1's at 1671.36
                                                  to 2091.31
 south band                7.56 to 298.62         rows under the stack
@@ -85,9 +89,9 @@ Regions
 The logic region runs from bank 0's stack (x = 712.91 um) to bank 1's (x =
 1671.36 um), 958.45 um wide, over the full height, which is 958.45 x 1576.26 =
 1.511 mm2 and 1.490 mm2 of rows once the halos are cut. The pin channels hold
-23 rows each (86.94 um), since the halos take the rest of the 107.84 um. The
-parts of the victim-pointer rows beside the macros (272 um wide) hold rows too
-but stay empty.
+23 rows each (86.94 um), since the halos take the rest of the 102.06 um. The
+parts of the victim-pointer rows beside the macros (about 273 um wide) hold
+rows too, but the placer leaves them nearly empty.
 
 The densities are taken from the databases, with each cell counted in the
 region that holds its centre.
@@ -96,25 +100,27 @@ region that holds its centre.
 region              rows          first placement       after repair on the
                                                         tree
 =================== ============= ===================== =====================
-logic region        1.490 mm2     39.4%                 51.1%
-south band, west    0.202 mm2     9.1%                  11.8%
-south band, east    0.202 mm2     18.6%                 24.0%
-pin channels, west  0.061 mm2     18.4%, 35.3%, 32.1%   24.8%, 46.1%, 43.3%
+logic region        1.490 mm2     39.0%                 50.5%
+south band, west    0.201 mm2     10.9%                 14.1%
+south band, east    0.201 mm2     19.4%                 24.7%
+pin channels, west  0.061 mm2     16.6%, 34.9%, 32.1%   23.1%, 45.7%, 43.7%
                     each
-pin channels, east  0.061 mm2     15.8%, 32.9%, 30.2%   22.4%, 44.2%, 40.5%
+pin channels, east  0.061 mm2     16.1%, 32.2%, 30.1%   22.8%, 43.4%, 40.1%
                     each
-beside the victim   0.035 mm2     0%                    0.1%
+beside the victim   0.036 mm2     0%, 0.1%              0.3%, 0.4%
 pointers            each
-all rows            2.331 mm2     32.5%                 41.5%
+all rows            2.331 mm2     32.3%                 41.4%
 =================== ============= ===================== =====================
 
 The figures of run r22 are taken after global placement (``5_gpl.odb``) and
-after the repair on the tree (``8_repair.odb``). After repair the logic region
-stands 1.1 points over the bar of 50% (Zojila-SF design review, FP3-2), while
-the south bands stay far below it. The pin channels hold each way's read
-capture and decode registers, the tie cells of the macro pins, repair buffers
-and the first hold delay cells, 0.135 mm2 in the six after repair. Pin channels
-0, at the north end, are the emptiest.
+after the repair on the tree (``8_repair.odb``). At first placement 1,836 tie
+cells (0.013 mm2) still stand on the pin edges of the R0 ways and victim
+pointers, outside every region, and count only in the total. After repair the
+logic region stands 0.5 points over the bar of 50% (Zojila-SF design review,
+FP3-2), while the south bands stay far below it. The pin channels hold each
+way's read capture and decode registers, the tie cells of the macro pins,
+repair buffers and the first hold delay cells, 0.134 mm2 in the six after
+repair. Pin channels 0, at the north end, are the emptiest.
 
 Keep-outs
 ---------
@@ -124,7 +130,7 @@ rows) above and below it. Along each macro's pin edge a strip of four rows
 (15.12 um) is limited to 50% density, 14 strips in all. It leaves room for the
 delay cells that the macro inputs' hold needs and for the ECO, while the
 read-capture flops can still stand next to the pins. In a pin channel the two
-strips take about 8 of its 23 rows.
+strips take 8 of its 23 rows.
 
 Pins
 ----
@@ -134,9 +140,9 @@ crosses its stack on Metal5, about 700 um on one track. The power grid runs a
 Metal5 strap every 8 um over the macros (see Power grid), so the floorplan puts
 each such pin on a Metal5 track (0.42 um pitch) that keeps 0.6 um from every
 strap, and between the macros from every rail's via stack, with at least 0.84
-um between pins. Over a way row (about 326 tracks) the 17 straps leave 200 free
-tracks, so at most 103 pins, and in every 16 um 22 of 38 tracks are free, room
-for 12 pins.
+um between pins. Over a macro row (326 or 327 tracks) the 17 straps leave 199
+or 200 free tracks, room for 103 or 104 pins, and in every 16 um 22 of 38
+tracks are free, room for 12 pins.
 
 =============================== ======= =======================================
 ports                           edge    placement (run r22)
@@ -144,12 +150,12 @@ ports                           edge    placement (run r22)
 core channels (320)             west    ``req*``, ``snp*`` and ``ack*``, Metal5,
                                         spread evenly over the free tracks
                                         within 480 um of the core's middle (y
-                                        318.36 to 1275.12 um), about 5.3 pins
+                                        320.46 to 1275.54 um), about 5.4 pins
                                         per 16 um, core 0 to the north
-result lane 0 (40)              east    ``l2_res0_*``, Metal5, y 796.32 to
-                                        942.48 um
+result lane 0 (40)              east    ``l2_res0_*``, Metal5, y 800.10 to
+                                        945.00 um
 result lane 1 (40)              east    ``l2_res1_*``, Metal5, y 648.90 to
-                                        793.80 um
+                                        794.22 um
 clock                           south   ``clk``, Metal2, x = 1192.32 um, the
                                         middle of the core
 test and reset inputs (12)      south   ``scan_in``, ``scan_en``,
@@ -162,15 +168,16 @@ ring ports, chain outputs (29)  south   ``ring_clk``, ``ring_rst_n``,
                                         1201.92 to 1470.72 um)
 =============================== ======= =======================================
 
-Each core's 80 pins keep their request, snoop and ack pins together:
+Each core's 80 pins keep their request, snoop and ack pins together, with the
+ack pins southmost:
 
 ====== =================== =========
 core   y (um)              span
 ====== =================== =========
-0      1045.80 to 1275.12  229 um
-1      817.74 to 1042.02   224 um
-2      587.58 to 812.28    225 um
-3      318.36 to 583.80    265 um
+0      1045.80 to 1275.54  230 um
+1      817.74 to 1044.12   226 um
+2      587.58 to 816.06    228 um
+3      320.46 to 584.64    264 um
 ====== =================== =========
 
 Core 3's span is the longest because it crosses the victim-pointer row, where
@@ -187,20 +194,26 @@ switch (``snp*_tag[3]`` and ``snp*_tag[4]`` at a tracker depth of 8, and
 ``snp*_type[1]``) and keep their tie cells. Each of the 400 port cells, 388
 buffers and those 12 tie cells, is moved to where its pin's track meets the
 logic region, 12 um east of bank 0's stack on the west and 22 um west of bank
-1's on the east. After legalization they stand at x 713.8 to 735.4 um and
-1640.2 to 1657.0 um, within 23 um of their pins' heights. A 700 um Metal5 wire
+1's on the east. After legalization they stand at x 717.6 to 737.8 um and
+1642.1 to 1659.4 um, within 12 um of their pins' heights. A 700 um Metal5 wire
 breaks the antenna ratio at its first gate, so every input that crosses a stack
 gets an ``sg13g2_antennanp`` 4 um beside its buffer. That makes 174 diodes, 43
 for each core and one for each ``l2_res*_ready``.
 
 Inside a stack, each bank's read and write addresses and read enable reach all
-three pin channels and the victim pointer. The global placement stage is meant
-to give each channel's macro pins a buffer of their own at the channel's mouth,
-so that these nets branch in the logic region rather than run over the ways
-between channels. In run r22 the stage reports 35 nets and 144 buffers, but
-none of those buffers is in the database, since the macro pins were not found
-by name (STA-0363 for each pin). These nets were buffered by the placement's
-own repair instead.
+three pin channels and the victim pointer (34 nets of macro inputs). Before
+global placement each channel's pins of such a net get an ``sg13g2_buf_4`` of
+their own at the channel's mouth, 136 buffers, so that the net branches in the
+logic region rather than over the ways between channels. Clock pins are left
+to the tree. These buffers do not survive global placement, since its
+timing-driven repair takes out the existing buffers and buffers each net
+afresh (5,582 removed and 6,306 inserted in its first pass). After global
+placement 54 nets of macro inputs again reach more than one pin channel of
+their bank from one buffer, and 34 still do at global route. After the repair
+on global-route parasitics, 31 SRAM input pins are over their 0.38 ns slew
+limit. The worst are the ``A_ADDR[4]`` pins of bank 1's ways 0 to 3, at up to
+1.63 ns, on one net that reaches pin channels 0 and 1 from a single buffer.
+Keeping one buffer per channel through placement is still open.
 
 Power grid
 ----------
@@ -226,6 +239,18 @@ The grid stage fails on an unconnected supply pin or on a ``check_power_grid``
 error, and the placement stage checks the grid again once every cell stands on
 a rail. Signals route on Metal2 to Metal5, and Metal1 is used only inside the
 cells.
+
+Routing layers
+--------------
+
+The global router treats the layer above a macro's top obstruction as blocked
+when that layer is the top routing layer. With Metal5 on top it gave Metal5 no
+capacity over the SRAMs, where every west and east pin wire runs, although the
+SRAMs' obstructions stop at Metal4 (run r22). TopMetal1 is therefore added as
+the top layer for global routing, at no capacity, so that nothing is routed on
+it. The placement's congestion estimate, global routing, the route repair and
+the ECO take these layers from ``flow/routing_layers.tcl``. Detailed routing
+stays on Metal2 to Metal5.
 
 Scan
 ----
@@ -265,69 +290,78 @@ double width and spacing on Metal3 to Metal5. Each register and clock gate goes
 to its nearest tap by the planned positions.
 
 The tree builder moves each tap toward the centre of the tree that it builds
-below it, so the taps end 75 to 295 um from where the script puts them. The
-west middle tap ends at the region's west edge and the band taps at the top of
-their bands, under the victim pointers.
+below it, so the taps end 77 to 238 um from where the script puts them. Held in
+place, they gave 0.94 ns of register skew. Both west taps above the south one
+end at the region's west edge, and the band taps at the top of their bands,
+under the victim pointers.
 
 ======================== ==================== ==================== ===== =======
 buffer                   planned (um)         built, r22 (um)      sinks arrival
 ======================== ==================== ==================== ===== =======
-``clk`` entry            1192.3, 9.6          1194.5, 13.2
+``clk`` entry            1192.3, 9.6          1198.3, 9.4
 ``clk_root_centre``      1192.1, 795.7        1198.3, 799.5
-``clk_trunk_west``       952.5, 795.7         958.3, 803.3
-``clk_trunk_east``       1431.7, 795.7        1434.5, 795.7
-``clk_root_south``       1192.1, 154.5        1198.3, 156.9
-``clk_trunk_band_west``  776.8, 154.5         782.6, 153.1
-``clk_trunk_band_east``  1607.5, 154.5        1613.5, 160.7
-tap west, south          952.5, 270.3         1029.8, 361.0        394   0.973
-tap west, middle         952.5, 795.7         729.4, 761.7         49    0.942
-tap west, north          952.5, 1321.1        840.7, 1272.0        9     0.998
-tap east, south          1431.7, 270.3        1482.0, 497.1        123   0.933
-tap east, middle         1431.7, 795.7        1510.8, 799.5        115   0.902
-tap east, north          1431.7, 1321.1       1542.5, 1275.8       6     0.986
-tap band, west           361.5, 154.5         544.6, 274.1         19    0.769
-tap band, east           2023.0, 154.5        1936.1, 270.3        29    0.802
+``clk_trunk_west``       952.5, 795.7         958.3, 803.2
+``clk_trunk_east``       1431.7, 795.7        1437.8, 791.9
+``clk_root_south``       1192.1, 153.1        1198.3, 156.9
+``clk_trunk_band_west``  776.8, 153.1         782.6, 156.9
+``clk_trunk_band_east``  1607.5, 153.1        1613.5, 160.6
+tap west, south          952.5, 270.3         1024.6, 364.8        378   0.970
+tap west, middle         952.5, 795.7         729.4, 791.9         48    0.979
+tap west, north          952.5, 1321.1        729.4, 1237.9        5     1.011
+tap east, south          1431.7, 270.3        1382.6, 406.4        124   0.951
+tap east, middle         1431.7, 795.7        1508.4, 799.5        126   0.920
+tap east, north          1431.7, 1321.1       1553.5, 1294.7       11    0.998
+tap band, west           361.5, 153.1         534.5, 266.5         25    0.771
+tap band, east           2023.0, 153.1        1928.9, 266.5        27    0.798
 ======================== ==================== ==================== ===== =======
 
 Planned positions are the points that the script gives, built ones the cell
 centres after legalization. Arrivals are in ns at the tap's output. The sinks
 are register clock pins and clock gates, 744 in all. From the entry buffer the
-trunk reaches its farthest tap, the north tap of the west column, over 786 +
-240 + 525 = 1,551 um as planned (1.55 mm) and over 790 + 244 + 586 = 1,620 um
-between the built cells (1.62 mm).
+trunk reaches its farthest tap, the north tap of either column, over 786 + 240
++ 525 = 1,551 um as planned (1.55 mm). Between the built cells the farthest is
+the north tap of the west column, over 790 + 244 + 664 = 1,698 um (1.70 mm).
+At global route the router dropped the trunk rule on one tap net
+(``clk_tap_west_middle_clock``) to relieve congestion.
 
-The tree builder builds the tree below each tap and below every clock gate
-(``sg13g2_buf_2`` to ``sg13g2_buf_16``, clusters of eight for the library's
-fanout limit, a buffer every 200 um). Every clock gate that drives a single
-buffer is moved next to it, since the gate (``sg13g2_slgcp_1``) comes in one
-size only. Each branch whose registers all lie more than 0.55 ns before the
-late end of the spread gets one ``sg13g2_buf_2`` ahead of it, pass by pass, and
-a trim then moves the few latest branches one level up, never onto a gate's
-output. Last, each macro's two clock pins get a ``sg13g2_buf_4`` of their own
-at the pin edge, driven from the tree net nearby whose arrival plus 0.12 ns
-comes nearest the registers' mean. ``ring_clk`` serves only the ring node. In
-run r22 its entry buffer drives all 30 loads of its net directly, since the
-tree builder skips a net that a buffer already drives (CTS-0105).
+The tree builder builds the tree below each tap and below every clock gate, in
+clusters of eight for the library's fanout limit with a buffer every 200 um.
+Of the buffers that it is given (``sg13g2_buf_2`` to ``sg13g2_buf_16``) it
+uses ``sg13g2_buf_16`` throughout, 1,618 of them, and it adds 788 dummy loads
+to balance its branches. Every clock gate that drives a single buffer is moved
+next to it, since the gate (``sg13g2_slgcp_1``) comes in one size only. Each
+branch whose registers all lie more than 0.55 ns before the late end of the
+spread gets one ``sg13g2_buf_2`` ahead of it, pass by pass. Each pass is
+legalized before it is measured, because a padding buffer placed on its driver
+was once legalized 340 um away and made 240 registers 0.3 ns late (run r22). A
+trim then moves the few latest branches one level up, never onto a gate's
+output. Last, each macro's two clock pins get a ``sg13g2_buf_8`` of their own,
+driven from the tree net within 500 um whose arrival plus 0.15 ns comes nearest
+the registers' mean. The buffer stands beside that net's driver and drives the
+wire into the pin channel itself, 139 to 522 um long. ``ring_clk`` serves only
+the ring node, and the tree builder builds its tree from the port.
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
 ================================= =================== ==================
-trunk arrival at the taps                             0.769 to 0.998 ns
-``clk`` insertion, registers      at most 3.0 ns      1.614 to 2.190 ns
-``clk`` skew, registers, macros   within 0.6 ns       0.576 ns
-macro clock pins                  at the mean,        2.104 to 2.180 ns
-                                  within 0.1 ns       (mean 2.017 ns)
-clock slew at the sinks           about 0.23 ns       0.146 ns
-``ring_clk`` insertion                                0.246 to 0.769 ns
+trunk arrival at the taps                             0.771 to 1.011 ns
+``clk`` insertion, registers      at most 3.0 ns      1.590 to 2.228 ns
+``clk`` skew, registers, macros   within 0.6 ns       0.638 ns
+macro clock pins                  at the mean,        1.973 to 2.077 ns
+                                  within 0.1 ns       (mean 1.998 ns)
+clock slew at the sinks           about 0.23 ns       0.176 ns
+``ring_clk`` insertion                                0.810 to 0.870 ns
 clock gates moved                                     135
-padding buffers, trim moves                           68, 8
+padding buffers, trim moves                           69, 33
 ================================= =================== ==================
 
 The insertion figures are late arrivals and include the 5% late derate. With
 the early derate on the earliest register, ``report_clock_latency`` gives a
-window of 1.460 to 2.190 ns (0.729 ns). The macros come 0.087 to 0.163 ns after
-the registers' mean, so the latest ones miss the aim by up to 63 ps. The mean
-was read before the last legalization.
+window of 1.438 to 2.228 ns (0.790 ns). The macros come from 0.025 ns before
+to 0.079 ns after the registers' mean, which is the same 1.998 ns on the
+legalized tree. The register skew of 0.638 ns misses the 0.6 ns target on the
+placement estimate. The worst clock slew is at the macros' clock pins, and the
+registers see at most 0.121 ns.
 
 Placement
 ---------
@@ -338,64 +372,110 @@ inner edges. Ports are then buffered and moved, ``repair_design`` runs with
 gain buffering, the placement is legalized, and ``repair_timing`` repairs setup
 on the legal placement. No unit is held in a region.
 
+The floorplan check finds no data net across a stack and no bank register in
+the other bank's stack. The nets that a bank's logic sends into two or more of
+its own pin channels (93 after global placement) are counted apart, as they
+branch in the logic region by design.
+
 Issue loop
 ~~~~~~~~~~
 
 The design review (FP3-1) asks for both banks' trackers, S stages, head
 registers and the registers that S compares against to stand with the four
 ingress queues in one cluster at the middle of the logic region, whose centre
-is at (1192, 796) um. Left free, the placer puts them lower and spreads bank
-0's tracker over half the height. Positions are the mean of each group's
-registers, with the range that holds the middle 80% of them, after the repair
-on the tree:
+is at (1192, 796) um. They are not placed as a group. The timing-driven placer
+puts them lower and spreads bank 0's tracker over more than half the height.
+Positions are the mean of each group's registers, with the range that holds
+the middle 80% of them, after the repair on the tree:
 
 ============================== ========== ============ ============ ==========
 registers                      count      mean (um)    x range      y range
 ============================== ========== ============ ============ ==========
-bank 0 tracker                 537        1082, 618    822 to 1366  193 to 1036
-bank 1 tracker                 537        1305, 282    950 to 1605  147 to 416
-bank 0 R stage (loaded by S)   42         1154, 749    1071 to 1247 639 to 869
-bank 1 R stage                 42         1496, 337    1454 to 1529 132 to 461
-ingress heads                  280        996, 567     722 to 1250  231 to 854
-ingress queues                 408        890, 704     468 to 1274  189 to 1225
-bank 0 E and M stages          419        949, 1008    798 to 1182  722 to 1228
-bank 1 E and M stages          419        1554, 807    1460 to 1637 321 to 1202
-result lane 0                  536        1326, 1000   1215 to 1440 869 to 1160
-result lane 1                  536        1761, 160    1597 to 1946 68 to 249
+bank 0 tracker                 537        1063, 624    782 to 1345  170 to 1066
+bank 1 tracker                 537        1288, 277    884 to 1619  140 to 435
+bank 0 R stage (loaded by S)   42         1129, 749    1059 to 1213 643 to 873
+bank 1 R stage                 42         1502, 343    1466 to 1548 163 to 495
+ingress heads                  280        1001, 597    677 to 1324  238 to 850
+ingress queues                 408        878, 711     416 to 1291  200 to 1240
+bank 0 E and M stages          419        947, 1008    804 to 1139  730 to 1217
+bank 1 E and M stages          419        1552, 797    1460 to 1638 268 to 1187
+result lane 0                  536        1330, 994    1228 to 1427 850 to 1153
+result lane 1                  536        1783, 169    1588 to 1980 87 to 257
 ============================== ========== ============ ============ ==========
 
 Each bank's E and M stages stand on its own side of the region, as planned, and
 the ring node and registers in the middle of the south edge. Bank 1's tracker
-and R stage lie in the south-east quarter, and 165 of the 704 ingress registers
-stand west of the region, in the west south band and pin channel 2. Result lane
-1 sits in the east south band, 400 to 730 um below its pins.
+and R stage lie in the south-east quarter, and 197 of the 704 ingress registers
+stand west of the region, 143 in the west south band and 54 in pin channel 2.
+Result lane 1 sits in the east south band, 400 to 700 um below its pins.
 
 The loop's endpoints are the ``A_ADDR``, ``A_MEN`` and ``A_REN`` pins of all 14
-macros and the enables of the R, head and queue clock gates. The worst
-``A_ADDR`` is at bank 0's way 0, the north end of the west stack, and the worst
-enables are those of the ingress queue gates.
+macros (140 pins) and the enables of the R, head and queue clock gates (22).
+The loop meets timing where the placer left it at placement and after the
+repair on the tree. Its gate enables miss on the tree before that repair, and
+its ``A_ADDR`` misses at global route after repair (Timing by stage). At every
+stage the worst ``A_ADDR`` is at way 0 or 1 of one bank, at the north end of a
+stack, and the worst enables are those of core 2's queue gates.
 
-Placed timing
-~~~~~~~~~~~~~
+Timing by stage
+~~~~~~~~~~~~~~~
 
 At the slow corner, with the functional SDC, scan flops, clock gates, OCV
 derates and uncertainty (run r22):
 
-================================ ============== ============== ==============
-figure                           placed         on the tree    repaired on
-                                                               the tree
-================================ ============== ============== ==============
-setup WNS, TNS                   +0.043 ns, 0   -0.206 ns,     +0.121 ns, 0
-                                                -1.247 ns
-hold WNS                         -0.108 ns      -0.698 ns      +0.029 ns
-issue loop, ``A_ADDR``           +1.179 ns      +1.218 ns      +1.410 ns
-issue loop, gate enables         +0.710 ns      -0.206 ns      +0.156 ns
-================================ ============== ============== ==============
+.. list-table::
+   :header-rows: 1
 
-The floorplan check finds no data net across a stack and no bank register in
-the other bank's stack. The nets that a bank's logic sends into two or more of
-its own pin channels (85 after global placement) are counted apart, as they
-branch in the logic region by design.
+   * - figure
+     - placed
+     - on the tree
+     - repaired on the tree
+     - global route
+     - global route, repaired
+   * - setup WNS
+     - +0.053 ns
+     - -0.374 ns
+     - -0.068 ns
+     - -0.222 ns
+     - -0.071 ns
+   * - setup TNS
+     - 0
+     - -0.985 ns
+     - -0.097 ns
+     - -2.435 ns
+     - -0.133 ns
+   * - hold WNS
+     - -0.168 ns
+     - -0.713 ns
+     - +0.019 ns
+     - -0.211 ns
+     - +0.050 ns
+   * - issue loop, ``A_ADDR``
+     - +1.147 ns
+     - +1.122 ns
+     - +1.276 ns
+     -
+     - -0.071 ns
+   * - issue loop, gate enables
+     - +0.528 ns
+     - -0.079 ns
+     - +0.209 ns
+     -
+     - +0.053 ns
+   * - overflowing edges
+     - 196
+     -
+     -
+     - 3
+     -
+
+The placed overflow is the stage's congestion estimate, which holds back 30%
+of every layer. On the tree and after its repair, the worst setup path runs
+from ``l2_res1_ready`` to result lane 1's queue count, which stands far below
+its pin. After the repair on global-route parasitics, the worst path is the
+issue loop from core 0's head to ``A_ADDR[4]`` of bank 1's way 1, a pin of a
+read-address net that reaches two pin channels from one buffer (see Port
+buffers and pin channels).
 
 Earlier floorplans
 ------------------
@@ -410,16 +490,19 @@ against -0.02 ns placed, and no repair could recover wire that the floorplan
 forced.
 
 Revision 2 (runs r19, r20) put both inner rows back to back, each bank's logic
-in a channel between its own rows and the shared units in a 216 um spine along
-the west edge. No data net had to cross a row, but the spine and the gaps were
-the only north-south passages. Placed freely, 262 data nets crossed each inner
-row and the global route overflowed on 4,847 edges, with setup at -4.080 ns on
-its parasitics (run r20). Held in regions, the spine's own nets crossed its
-middle 1,200 times and the route overflowed on 53,790 edges (run r19). Its
-trunk of 2.11 mm reached the taps at 1.02 to 1.37 ns, with 0.666 ns of skew.
+in a channel between its own rows and the units that serve both banks in a
+216 um spine along the west edge. No data net had to cross a row, but the
+spine and the gaps were the only north-south passages. Placed freely, 262 data
+nets crossed each inner row and the global route overflowed on 4,847 edges,
+with setup at -4.080 ns on its parasitics (run r20). Held in regions, the
+spine's own nets crossed its middle 1,200 times and the route overflowed on
+53,790 edges (run r19). Its trunk of 2.11 mm reached the taps at 1.02 to 1.37
+ns, with 0.666 ns of skew.
 
 A trial of the stacks alone (run r21), with a simpler pin plan and no south
 bands, cut the overflow after global placement from 4,479 to 1,351 edges and
 the total negative slack on global-route parasitics from 1,252 ns to 24 ns.
 What overflow remained lay where its pins crossed the west stack beside the
-grid straps. The pins now stand on strap-free tracks.
+grid straps. The pins now stand on strap-free tracks. The first build of this
+floorplan (run r22) stood each way at the far end of its row span, with the
+pin edges 107.84 um apart.

@@ -80,20 +80,22 @@ the block the path from each to its registers is bounded to 7.5 ns.
 Pins
 ----
 
-The signal pins are 0.28 um wide and 0.8 um deep, on Metal3 at a pitch of
-1.26 um on the west and east edges and on Metal2 at a pitch of 9.6 um on the
-south edge. The north edge has no pins. Positions are pin centres along the
-edge, measured from the die's south-west corner.
+The signal pins are 0.28 um wide and 0.8 um deep. On the west and east edges
+they are on Metal5, each on a track clear of the block's Metal5 supply straps
+and at least 0.84 um from the next, so their spacing is not regular. On the
+south edge they are on Metal2 at a pitch of 9.6 um. The north edge has no
+pins. Positions are pin centres along the edge, measured from the die's
+south-west corner.
 
 ================================================== ====== ====== ==== ===================
 interface                                          edge   layer  pins span (um)
 ================================================== ====== ====== ==== ===================
-core 0 (``req0``, ``snp0``, ``ack0``)              west   Metal3 80   952.14 to 1051.68
-core 1                                             west   Metal3 80   851.34 to 950.88
-core 2                                             west   Metal3 80   750.54 to 850.08
-core 3                                             west   Metal3 80   649.74 to 749.28
-result lane 0                                      east   Metal3 40   1220.94 to 1433.88
-result lane 1                                      east   Metal3 40   275.94 to 488.88
+core 0 (``req0``, ``snp0``, ``ack0``)              west   Metal5 80   1045.80 to 1275.54
+core 1                                             west   Metal5 80   817.74 to 1044.12
+core 2                                             west   Metal5 80   587.58 to 816.06
+core 3                                             west   Metal5 80   320.46 to 584.64
+result lane 0                                      east   Metal5 40   800.10 to 945.00
+result lane 1                                      east   Metal5 40   648.90 to 794.22
 ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n`` south  Metal2 12   1077.12 to 1182.72
 ``clk``, ``ring_clk``, ``ring_rst_n``              south  Metal2 3    1192.32 to 1211.52
 ``ring_in_*``, ``ring_out_*``                      south  Metal2 18   1221.12 to 1384.32
@@ -101,10 +103,10 @@ result lane 1                                      east   Metal3 40   275.94 to 
 ================================================== ====== ====== ==== ===================
 
 Within each core the ack pins are southmost, then the snoop and the request
-pins. This table is the first floorplan's. Its second revision keeps every
-interface on its edge and layer and moves the pins: the core groups stand
-beside the two inner macro rows, each result lane beside its bank's channel,
-and the clock pin below a gap column. The LEF view gives the exact positions.
+pins. The table gives the third floorplan as placed in run r22 (Zojila-SF
+floorplan and clocking, Pins), and the LEF view gives the exact positions.
+``clk`` enters at the middle of the south edge, right below the block's clock
+trunk, and ``ring_clk`` one pin to its east.
 
 Power
 -----

@@ -363,7 +363,7 @@ S (issue checks)                    3.6   heads to tracker and lookups in flight
                                           (0.6), per-core go-on (0.4), owner and round-
                                           robin grant (0.5), head and issue registers (0.7)
 S (read address)                    4.4   grant as above (2.9), address select (0.4),
-                                          fan-out along the 2.1 mm macro row (0.8),
+                                          fan-out to the bank's seven macros (0.8),
                                           hold delay cell (0.3)
 =================================== ===== ==============================================
 
@@ -412,14 +412,15 @@ Clock insertion
 
 The tree has 5,908 flip-flops at depth 8, about 150 clock gates and 28 macro
 clock pins.
-The clock enters at the middle of the south edge, and the farthest sinks, at the
-corners of bank 0's outer row, are about 2.7 mm away.
+The clock enters at the middle of the south edge and climbs a buffered trunk
+up the middle of the logic region, between the two bank stacks, to eight taps
+(Zojila-SF floorplan and clocking, Clocking).
 
 =================================== =========================
 part                                ns (estimate)
 =================================== =========================
 port and root buffer                0.2
-2.7 mm of buffered trunk and spine  0.8
+buffered trunk to the taps          0.8
 two distribution levels             0.5
 clock gate                          0.35
 leaf buffer                         0.25
@@ -443,20 +444,22 @@ figure                           value at depth 8
 core at 53% utilization          (1.270 + 0.708) / 0.53 = 3.73 mm2
 outline at 1.5:1                 2364.5 x 1576.3 um of core (2300 x 1535 in
                                  the plan)
-width left beside a macro row    2364.5 - 2108.5 = 256 um: 120 west, 42.7 in
-                                 each inner gap, 50.6 east
+bank stacks                      3 x (37 + 27 + 37) + 37 = 340 of 417 rows,
+                                 77 rows under each stack as a south band
+logic region between the stacks  2364.5 - 2 x 702.8 = 958.8 um, 958.45 um on
+                                 the site grid
 west edge                        320 pins (4 cores x 80: request 36, snoop 37,
-                                 ack 7), beside the centre band, 1.26 um apart
-east edge                        80 pins, 40 per lane beside its bank channel
+                                 ack 7), on Metal5 tracks clear of the supply
+                                 straps, over the middle of the west stack
+east edge                        80 pins, 40 per lane, on Metal5 tracks at the
+                                 middle of the east stack
 south edge                       42 pins (ring 18, clocks and resets 4,
                                  test 20)
 ================================ ============================================
 
-The plan asked for a west gap of at least 80 um. At 80 um the global-route
-estimate overflowed over the inner macro rows (1,827 edges in run r06), and
-120 um halved that, so the floorplan uses 120 um. The remaining overflow of
-899 edges (run r11) is still open. The bands and their heights are given in
-Zojila-SF floorplan and clocking. The outline is frozen at RTL freeze.
+The stacks, pin channels and south bands are derived in Zojila-SF floorplan
+and clocking, which also gives the two earlier floorplans and why they were
+left. The outline is frozen at RTL freeze.
 
 Verification plan
 -----------------

@@ -3,7 +3,7 @@
 BUILD := build/zojila_sf
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-THREADS ?= 6
+THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad

@@ -347,7 +347,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { incr clocks_taken }
 }
 puts "eco: the global router took up $taken more nets, $clocks_taken of them clock nets"
-detailed_route -output_drc $out/reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna diodes need free sites, so the fillers stay out until the last
 # round of repair has been routed. The diodes' legalization may not move base
@@ -356,7 +357,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set locked [lock_unchanged]
   repair_antennas -ratio_margin 10
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  detailed_route -output_drc $out/reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $out/reports/eco_antennas.rpt
 

@@ -418,12 +418,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
 puts "cts: $moves branches moved up the tree"
 
 # macro clock pins
-# Each macro's two clock pins get a sg13g2_buf_8 of their own, driven from
+# Each macro's two clock pins get a sg13g2_buf_16 of their own, driven from
 # the tree net within 500 um whose arrival, plus the buffer, comes nearest
 # the registers' mean. The buffer stands beside that net's driver and drives
 # the wire into the pin channel itself: hung at the pins, the wire loaded
 # the small leaf buffer above and the macros came 0.09 to 0.16 ns late
-# (run r22). Clocked at the mean, the macros take none of
+# (run r22), and a sg13g2_buf_8 left 0.51 ns of slew at the pins against
+# their 0.38 ns limit. Clocked at the mean, the macros take none of
 # the skew limit, and the issue loop keeps its whole cycle up to A_ADDR.
 proc register_mean {} {
   estimate_parasitics -placement
@@ -477,7 +478,7 @@ dict for {macro pins} $macro_pins {
   }
   if {$best eq ""} { error "cts: no clock net within 500 um of [$macro getName]'s clock pins" }
   set name "clk_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   $inst setLocation {*}$chosen_location
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $chosen

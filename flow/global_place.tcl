@@ -58,11 +58,12 @@ foreach inst [$block getInsts] {
 # A net that reaches the ways of more than one pin channel, such as the
 # broadcast read and write addresses, would run straight over the ways
 # between, where Metal2 and Metal4 are blocked. Each channel's macro pins get
-# a buffer of their own at the channel's mouth, so the net branches in the
-# logic region and runs into every channel along it. The clock is left to
-# the tree.
+# a buffer of their own at the channel's mouth, held there during global
+# placement, so the net branches in the logic region and runs into every
+# channel along it. The clock is left to the tree.
 set split_nets 0
 set channel_buffers 0
+set channel_insts {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set groups {}
@@ -80,13 +81,23 @@ foreach net [$block getNets] {
     set y [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
     if {$channel eq "victim"} { set y [expr {$y - 12.0}] }
     set x [expr {$bank == 0 ? $logic_x0 / double($dbu) - 20.0 : $logic_x1 / double($dbu) + 20.0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { get_pins $pin }] -location [list $x $y] \
-      -buffer_name channel_buffer -net_name channel_net
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap pin $pins { get_pins $pin }] -location [list $x $y] \
+      -buffer_name channel_buffer -net_name channel_net]
+    lappend channel_insts [sta::sta_to_db_inst $buffer]
     incr channel_buffers
   }
   incr split_nets
 }
 puts "place: $split_nets nets split at the pin channels' mouths, $channel_buffers buffers"
+
+# The nets from the channel buffers are kept from buffer removal in every
+# later repair, which took all the buffers out during timing-driven
+# placement (run r22). Held on the buffers themselves, they stop the
+# placement's repair from buffering the nets that feed them (RSZ-3006).
+foreach inst $channel_insts {
+  [[$inst getFirstOutput] getNet] setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+}
 
 # Tie cells of macro pins stay beside the pins that they tie.
 set ties {}
@@ -127,7 +138,7 @@ foreach bterm [$block getBTerms] {
 }
 
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
-foreach inst $ties { $inst setPlacementStatus PLACED }
+foreach inst [concat $ties $channel_insts] { $inst setPlacementStatus PLACED }
 
 foreach saved $moved_pins {
   lassign $saved bterm layer x0 y0 x1 y1 status

@@ -11,7 +11,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna diodes need free sites, so the fillers come out for each round of
 # repair and go back before the router runs again.
@@ -20,7 +20,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/10_route_antennas.rpt
 

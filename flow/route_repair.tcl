@@ -56,17 +56,18 @@ foreach net [dict keys $rerouted] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "route repair: $changed cells added, resized or moved, [dict size $rerouted] nets rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/11_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_repair_congestion.rpt
 
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $build/reports/11_repair_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/11_repair_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/reports/11_repair_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/11_repair_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/11_repair_antennas.rpt
 

@@ -7,6 +7,16 @@ open_stage $build/7_cts.odb
 set_dont_use $dont_use
 file mkdir $build/reports
 
+# Port nets stay as they are, a straight Metal5 run to the port buffer at
+# the stack's inner edge. Hold repair put a delay cell on an input port
+# net, legalized far from its buffer, and it drove the 700 um wire at 2 ns
+# of slew (run r22).
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+}
+
 estimate_parasitics -placement
 repair_design -verbose
 

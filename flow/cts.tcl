@@ -424,7 +424,8 @@ puts "cts: $moves branches moved up the tree"
 # the wire into the pin channel itself: hung at the pins, the wire loaded
 # the small leaf buffer above and the macros came 0.09 to 0.16 ns late
 # (run r22), and a sg13g2_buf_8 left 0.51 ns of slew at the pins against
-# their 0.38 ns limit. Clocked at the mean, the macros take none of
+# their 0.38 ns limit. A driver in another pin channel gave a 1.1 mm detour
+# and 0.50 ns at the pins even with a sg13g2_buf_16. Clocked at the mean, the macros take none of
 # the skew limit, and the issue loop keeps its whole cycle up to A_ADDR.
 proc register_mean {} {
   estimate_parasitics -placement
@@ -468,6 +469,9 @@ dict for {macro pins} $macro_pins {
   foreach candidate $candidates {
     lassign $candidate net x y arrival db_x db_y
     if {abs($x - $pin_x) + abs($y - $pin_y) > 500.0} continue
+    # A driver in a stack must stand in the macro's own pin channel, since
+    # the way rows between channels block every north-south wire.
+    if {($x < $logic_x0 || $x > $logic_x1) && abs($y - $pin_y) > 60.0} continue
     if {[llength [$net getITerms]] > 8} continue
     set score [expr {abs($arrival + $buffer_delay - $mean)}]
     if {$best eq "" || $score < $best} {

@@ -2,19 +2,19 @@ r22: floorplan revision 3 built, through global routing
 ========================================================
 
 The third floorplan (Zojila-SF floorplan and clocking) in the flow, RTL
-55ccf17, flow of commit 21ccc2f, eight threads: each bank's seven SRAMs in a
+55ccf17, eight threads: each bank's seven SRAMs in a
 stack at its die edge, three pairs of ways around pin channels of 27 rows,
 the victim pointer in a row under them, one logic region over the full
 height between the stacks and a south band under each stack. The west and
 east pins stand on Metal5 tracks that miss the grid's straps, so their wires
 cross the stacks straight. This record covers the first build of the
-floorplan, the faults that it showed, and the build after their fixes up to
-global routing.
+floorplan, the faults that it and the builds after it showed, and the final
+build up to global routing.
 
 .. image:: placement_r22.png
    :width: 600
 
-The repaired placement of the second build (``8_repair.odb``).
+The repaired placement of the final build (``8_repair.odb``).
 
 First build
 -----------
@@ -69,8 +69,40 @@ them with 360 um of wire. ``ring_clk`` got no tree: the tree builder skips
 a net that one of our buffers drives (CTS-0105), and the entry buffer drove
 30 registers against the fanout limit of 8.
 
-Second build
+Later builds
 ------------
+
+Three more faults showed in the builds that followed, each at its stage:
+
+- Timing-driven global placement removed all 136 channel buffers with its
+  own buffering, and when kept they were placed mid-channel behind one
+  driver, which again reached four channels (``A_ADDR[4]`` of bank 1's
+  ways 0 to 3 at 1.63 ns of slew against 0.38 ns after repair at global
+  route). The buffers now stand fixed at the channels' mouths during global
+  placement and their output nets are kept from buffer removal.
+- Hold repair at global route put a delay cell on the input port net of
+  ``req2_addr[21]``; legalized far from the port buffer, it drove the
+  700 um wire at 2.0 ns of slew and setup read -0.744 ns::
+
+    0.530  0.447  5.486 ^ req2_addr[21] (in)
+    1.999  1.983  7.469 ^ hold33409/X (sg13g2_dlygate4sd3_1)
+
+  Port nets are kept out of every repair from the tree on.
+- A macro's clock buffer took a tree driver in the next pin channel and
+  routed 1.1 mm round the way row between, 0.50 ns of slew at the SRAM
+  clock pins (limit 0.38 ns), even as a ``sg13g2_buf_16``. The driver must
+  now stand in the logic region or in the macro's own pin channel.
+
+In one try the tree builder's taps were held in place: register skew rose
+to 0.94 ns against 0.58 ns with the taps free, so they stay free. In another,
+a padding buffer placed on its driver was legalized 340 um away and made
+240 ingress-queue registers 0.3 ns late; the padding passes are now
+legalized before they are measured.
+
+Final build
+-----------
+
+Flow of commit cedbc70, eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -84,39 +116,45 @@ Second build
      -
      -
      -
-     - logic region 958.45 um wide, pin channels 102.06 um, south bands
-       291.06 um
+     - logic region 958.45 um wide, pin channels 102.06 um between pin
+       edges, south bands 291.06 um
+   * - global placement
+     -
+     -
+     -
+     - 34 nets split at the pin channels' mouths, 136 buffers
    * - placement
-     - +0.053 ns
-     - 0
-     - -0.168 ns
+     - -0.042 ns
+     - -0.145 ns
+     - -0.140 ns
      - 400 port buffers at the stacks' inner edges, 174 antenna diodes;
-       estimate 196 overflowing edges
+       congestion estimate 202 edges
    * - clock tree
-     - -0.374 ns
-     - -0.985 ns
-     - -0.713 ns
-     - clk registers 1.590 to 2.228 ns, macros 1.973 to 2.077 ns (mean
-       1.998 ns), taps 0.771 to 1.011 ns, clock slew 0.176 ns; ring_clk
-       0.810 to 0.870 ns
+     - -0.236 ns
+     - -1.269 ns
+     - -0.233 ns
+     - clk registers 1.597 to 2.230 ns, macros 1.913 to 2.052 ns (mean
+       1.983 ns), taps 0.794 to 0.997 ns, clock slew 0.131 ns; ring_clk
+       0.855 to 0.926 ns; 55 padding buffers, 39 branches moved up
    * - repair on the tree
-     - -0.068 ns
-     - -0.097 ns
-     - +0.019 ns
-     - issue loop: ``A_ADDR`` +1.276 ns, gate enables +0.209 ns
+     - +0.005 ns
+     - 0
+     - +0.033 ns
+     - issue loop: ``A_ADDR`` +1.604 ns, gate enables +0.143 ns
    * - global route, before repair
-     - -0.222 ns
-     - -2.435 ns
-     - -0.211 ns
-     - 3 overflowing edges
+     - -0.188 ns
+     - -1.029 ns
+     - -0.126 ns
+     - 0 overflowing edges
+   * - global route, after repair
+     - +0.002 ns
+     - 0
+     - +0.050 ns
+     - no slew, capacitance or fanout violation; issue loop ``A_ADDR``
+       +1.310 ns, gate enables +0.002 ns
 
-The tree builder moves each tap toward the centre of its sinks. Held in
-place, the taps gave 0.94 ns of register skew, so they are left free. In
-one try a padding buffer, placed on its driver, was legalized 340 um away
-and made 240 ingress-queue registers 0.3 ns late; the padding passes are
-now legalized before they are measured. The register skew of 0.638 ns on
-the placement estimate is over the 0.6 ns target.
-
-Not checked here: detailed routing and sign-off, which follow in the next
-runs; the issue-loop cluster of FP3-1 was not placed as a group, and the
-loop meets timing where the timing-driven placer left it.
+The register skew of 0.633 ns on the placement estimate is over the 0.6 ns
+target, and the macros come up to 0.07 ns before the register mean, where
+the plan asks for none early. The issue-loop cluster of FP3-1 was not
+placed as a group; the loop meets timing where the timing-driven placer
+left it. Detailed routing and sign-off follow in run r23.

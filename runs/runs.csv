@@ -24,4 +24,4 @@ r18,55ccf17,full sign-off,-4.648,-1784,-1.588,,0,2266689,61,"SIGNOFF FAIL: slack
 r19,55ccf17,detailed placement,0.063,0.000,-0.222,5201,,,,"floorplan revision 2, no unit regions (they overflowed on 53,790 edges in the spine); 570 data nets across the inner rows, 60 stray bank registers (r19_floorplan_revision2.rst)"
 r20,55ccf17,global route (stopped in repair),-4.080,-1722.512,-0.711,4847,,,,"hand-built clk trunk, leaf trees, padding and trim: 1.900 to 2.566 ns placed, skew 0.666 ns, macros at the mean; repaired on the tree -0.051 ns; global route overflows across the inner rows (r20_clock_structure.rst)"
 r21,55ccf17,global route of a trial floorplan,-2.583,-23.9,0.020,1351,,,,"floorplan revision 3 trial (bank stacks at the west and east edges) against revision 2 at the same stage: -2.378 ns, TNS -1251.7, 4,479 overflowing edges; not in the flow (r21_floorplan_revision3_trial.rst)"
-r22,55ccf17,global route (floorplan revision 3),-0.222,-2.435,-0.211,3,,,,"bank stacks at the west and east edges; first build: Metal5 over the SRAMs had no global-route capacity until TopMetal1 was added as an empty top layer (8,128 to 10 edges), pins stood in at the stacks during placement, per-channel buffers; second build repaired on the tree -0.068 ns, hold +0.019 ns, clk 1.590 to 2.228 ns, macros 1.973 to 2.077 ns (r22_floorplan_revision3.rst)"
+r22,55ccf17,global route (floorplan revision 3),0.002,0.000,0.050,0,,,,"bank stacks at the west and east edges; Metal5 over the SRAMs got global-route capacity only with TopMetal1 as an empty top layer (8,128 to 10 edges on the first build); pins stand in at the stacks during placement; channel buffers fixed at the pin channels' mouths; port nets out of repair; clk 1.597 to 2.230 ns, macros 1.913 to 2.052 ns placed (r22_floorplan_revision3.rst)"

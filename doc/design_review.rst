@@ -352,14 +352,13 @@ built.
      - Both banks' trackers, S stages, head registers and compared registers
        with the four ingress queues in one cluster at the region's middle.
      - The cluster was not placed as a group. The loop stands where the
-       timing-driven placer left it and meets timing there after the repair
-       on the tree (Zojila-SF floorplan and clocking, Issue loop). Run r22,
-       worst ``A_ADDR`` and gate enable: +1.147 and +0.528 ns placed,
-       +1.122 and -0.079 ns on the tree, +1.276 and +0.209 ns repaired on
-       the tree, -0.071 and +0.053 ns at global route after repair. The
-       ``A_ADDR`` miss lies on a read-address net that reaches two pin
-       channels from one buffer. Issue-loop report of every stage
-       (``*_issue_loop.rpt``).
+       timing-driven placer left it and meets timing there at every stage
+       but the tree before its repair (Zojila-SF floorplan and clocking,
+       Issue loop). Run r22,
+       worst ``A_ADDR`` and gate enable: +1.294 and +0.467 ns placed,
+       +1.311 and -0.202 ns on the tree, +1.604 and +0.143 ns repaired on
+       the tree, +1.310 and +0.002 ns at global route after repair.
+       Issue-loop report of every stage (``*_issue_loop.rpt``).
    * - FP3-2
      - The pin channels are dead-end pockets that can usefully hold only
        about 0.11 mm2, which leaves the logic region at about 57% after
@@ -368,8 +367,8 @@ built.
      - Pin channels of about 100 um; the freed height becomes a south band
        under each stack, joined to the region; densities derived again.
      - Pin channels of 27 rows and south bands of 77 rows (Stacks). The logic
-       region reaches 50.5% after repair on the tree, 0.5 points over the
-       bar (Regions). Global route overflows on 3 edges (run r22, Timing by
+       region reaches 50.9% after repair on the tree, 0.9 points over the
+       bar (Regions). Global routing has no overflow (run r22, Timing by
        stage).
    * - FP3-3
      - A VDD and a VSS Metal5 strap every 16 um leave about 218 of 326
@@ -404,15 +403,17 @@ built.
        nets, and channels reached by the other bank.
      - Floorplan check and its bad case. In run r22 no data net crosses a
        stack, and the nets into a bank's own pin channels are counted
-       apart (Placement).
+       apart (Placement). With a buffer per pin channel, no macro-input net
+       reaches two channels from one driver (Port buffers and pin
+       channels).
    * - FP3-7
      - The victim-pointer macro's place in its row, the trunk's length and
        the quoted congestion figures were unset or misquoted.
      - minor
      - Victim macro at the logic region's end of its row; trunk about
        2.6 mm to the farthest sink; figures of r19 and r20 quoted.
-     - Floorplan check (victim macro's place, run r22). Trunk of 1.70 mm to
-       the farthest tap as built, registers at 1.590 to 2.228 ns placed
+     - Floorplan check (victim macro's place, run r22). Trunk of 1.60 mm to
+       the farthest tap as built, registers at 1.597 to 2.230 ns placed
        (Clocking, run r22). Clock latency check on the routed layout (run
        records). Figures of r19 and r20 in Earlier floorplans and run r21.
 

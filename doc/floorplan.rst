@@ -13,7 +13,7 @@ ports by query, so the numbers move with the netlist. The runs named
 are recorded in ``runs/``. This is the third floorplan. The first two
 and why they were left are summarized at the end.
 
-The figures are those of the second build in run r22 and cover the floorplan,
+The figures are those of the final build in run r22 and cover the floorplan,
 placement, clock tree and global routing. Detailed routing and sign-off
 figures are kept in the run records, not here.
 
@@ -100,27 +100,27 @@ region that holds its centre.
 region              rows          first placement       after repair on the
                                                         tree
 =================== ============= ===================== =====================
-logic region        1.490 mm2     39.0%                 50.5%
-south band, west    0.201 mm2     10.9%                 14.1%
-south band, east    0.201 mm2     19.4%                 24.7%
-pin channels, west  0.061 mm2     16.6%, 34.9%, 32.1%   23.1%, 45.7%, 43.7%
+logic region        1.490 mm2     39.3%                 50.9%
+south band, west    0.201 mm2     10.3%                 13.4%
+south band, east    0.201 mm2     19.4%                 24.8%
+pin channels, west  0.061 mm2     17.3%, 34.9%, 31.7%   23.8%, 45.3%, 42.1%
                     each
-pin channels, east  0.061 mm2     16.1%, 32.2%, 30.1%   22.8%, 43.4%, 40.1%
+pin channels, east  0.061 mm2     16.1%, 32.5%, 29.6%   22.3%, 43.2%, 39.5%
                     each
-beside the victim   0.036 mm2     0%, 0.1%              0.3%, 0.4%
+beside the victim   0.036 mm2     0%, 0%                0.2%, 0.2%
 pointers            each
-all rows            2.331 mm2     32.3%                 41.4%
+all rows            2.331 mm2     32.5%                 41.5%
 =================== ============= ===================== =====================
 
 The figures of run r22 are taken after global placement (``5_gpl.odb``) and
 after the repair on the tree (``8_repair.odb``). At first placement 1,836 tie
 cells (0.013 mm2) still stand on the pin edges of the R0 ways and victim
 pointers, outside every region, and count only in the total. After repair the
-logic region stands 0.5 points over the bar of 50% (Zojila-SF design review,
+logic region stands 0.9 points over the bar of 50% (Zojila-SF design review,
 FP3-2), while the south bands stay far below it. The pin channels hold each
 way's read capture and decode registers, the tie cells of the macro pins,
-repair buffers and the first hold delay cells, 0.134 mm2 in the six after
-repair. Pin channels 0, at the north end, are the emptiest.
+the channel buffers, repair buffers and the first hold delay cells, 0.132 mm2
+in the six after repair. Pin channels 0, at the north end, are the emptiest.
 
 Keep-outs
 ---------
@@ -194,26 +194,36 @@ switch (``snp*_tag[3]`` and ``snp*_tag[4]`` at a tracker depth of 8, and
 ``snp*_type[1]``) and keep their tie cells. Each of the 400 port cells, 388
 buffers and those 12 tie cells, is moved to where its pin's track meets the
 logic region, 12 um east of bank 0's stack on the west and 22 um west of bank
-1's on the east. After legalization they stand at x 717.6 to 737.8 um and
-1642.1 to 1659.4 um, within 12 um of their pins' heights. A 700 um Metal5 wire
+1's on the east. After legalization they stand at x 719.5 to 734.4 um and
+1645.9 to 1658.4 um, within 15 um of their pins' heights. A 700 um Metal5 wire
 breaks the antenna ratio at its first gate, so every input that crosses a stack
 gets an ``sg13g2_antennanp`` 4 um beside its buffer. That makes 174 diodes, 43
 for each core and one for each ``l2_res*_ready``.
 
-Inside a stack, each bank's read and write addresses and read enable reach all
-three pin channels and the victim pointer (34 nets of macro inputs). Before
-global placement each channel's pins of such a net get an ``sg13g2_buf_4`` of
-their own at the channel's mouth, 136 buffers, so that the net branches in the
-logic region rather than over the ways between channels. Clock pins are left
-to the tree. These buffers do not survive global placement, since its
-timing-driven repair takes out the existing buffers and buffers each net
-afresh (5,582 removed and 6,306 inserted in its first pass). After global
-placement 54 nets of macro inputs again reach more than one pin channel of
-their bank from one buffer, and 34 still do at global route. After the repair
-on global-route parasitics, 31 SRAM input pins are over their 0.38 ns slew
-limit. The worst are the ``A_ADDR[4]`` pins of bank 1's ways 0 to 3, at up to
-1.63 ns, on one net that reaches pin channels 0 and 1 from a single buffer.
-Keeping one buffer per channel through placement is still open.
+From the repair on the tree on, every port net is kept out of repair, so it
+stays a straight Metal5 wire from its pin to its port cell and diode. Hold
+repair had once put a delay cell on an input port net, legalized far from
+the port buffer, and that cell drove the 700 um wire at 2 ns of slew (run
+r22). After global routing each of the 440 signal port nets still holds
+only its port cell and, where it crosses a stack as an input, its diode.
+
+Inside a stack, each bank's read and write addresses and read enable reach
+all three pin channels and the victim pointer (34 nets of macro inputs).
+Before global placement each channel's pins of such a net get a
+``sg13g2_buf_8`` of their own, 136 buffers, so that the net branches in the
+logic region rather than over the ways between channels. A way channel's
+buffer is put in the channel's mouth, 20 um inside the stack's inner edge,
+and a victim pointer's in its south band, 12 um below the macro. Clock pins
+are left to the tree. The buffers are fixed during global placement, and
+their output nets are kept from buffer removal in every later repair,
+because the placement's timing-driven repair otherwise took all 136 out and
+buffered the nets afresh (run r22). Legalization moves them by 2 to 41 um,
+and the way buffers stand 4 to 36 um inside their channel's mouth, within
+16 um of its middle. All 136 are still in place at global route, and from
+global placement to global route none of the 3,870 macro-input nets
+reaches more than one pin channel from one driver. After the repair on
+global-route parasitics no SRAM input is over its slew limit (Timing by
+stage).
 
 Power grid
 ----------
@@ -290,29 +300,29 @@ double width and spacing on Metal3 to Metal5. Each register and clock gate goes
 to its nearest tap by the planned positions.
 
 The tree builder moves each tap toward the centre of the tree that it builds
-below it, so the taps end 77 to 238 um from where the script puts them. Held in
-place, they gave 0.94 ns of register skew. Both west taps above the south one
-end at the region's west edge, and the band taps at the top of their bands,
-under the victim pointers.
+below it, so the taps end 106 to 349 um from where the script puts them. Held
+in place, they gave 0.94 ns of register skew. The middle tap of the west
+column ends at the region's west edge, and the band taps near the top of
+their bands, under the victim pointers.
 
 ======================== ==================== ==================== ===== =======
 buffer                   planned (um)         built, r22 (um)      sinks arrival
 ======================== ==================== ==================== ===== =======
-``clk`` entry            1192.3, 9.6          1198.3, 9.4
+``clk`` entry            1192.3, 9.6          1196.4, 13.2
 ``clk_root_centre``      1192.1, 795.7        1198.3, 799.5
-``clk_trunk_west``       952.5, 795.7         958.3, 803.2
+``clk_trunk_west``       952.5, 795.7         963.6, 799.5
 ``clk_trunk_east``       1431.7, 795.7        1437.8, 791.9
 ``clk_root_south``       1192.1, 153.1        1198.3, 156.9
 ``clk_trunk_band_west``  776.8, 153.1         782.6, 156.9
-``clk_trunk_band_east``  1607.5, 153.1        1613.5, 160.6
-tap west, south          952.5, 270.3         1024.6, 364.8        378   0.970
-tap west, middle         952.5, 795.7         729.4, 791.9         48    0.979
-tap west, north          952.5, 1321.1        729.4, 1237.9        5     1.011
-tap east, south          1431.7, 270.3        1382.6, 406.4        124   0.951
-tap east, middle         1431.7, 795.7        1508.4, 799.5        126   0.920
-tap east, north          1431.7, 1321.1       1553.5, 1294.7       11    0.998
-tap band, west           361.5, 153.1         534.5, 266.5         25    0.771
-tap band, east           2023.0, 153.1        1928.9, 266.5        27    0.798
+``clk_trunk_band_east``  1607.5, 153.1        1613.5, 153.1
+tap west, south          952.5, 270.3         1024.1, 353.4        387   0.994
+tap west, middle         952.5, 795.7         729.4, 750.3         55    0.947
+tap west, north          952.5, 1321.1        824.9, 1234.2        9     0.997
+tap east, south          1431.7, 270.3        1441.7, 485.7        122   0.908
+tap east, middle         1431.7, 795.7        1515.1, 818.4        121   0.913
+tap east, north          1431.7, 1321.1       1561.2, 1101.9       10    0.934
+tap band, west           361.5, 153.1         473.5, 274.1         13    0.799
+tap band, east           2023.0, 153.1        1906.8, 266.5        27    0.794
 ======================== ==================== ==================== ===== =======
 
 Planned positions are the points that the script gives, built ones the cell
@@ -320,14 +330,13 @@ centres after legalization. Arrivals are in ns at the tap's output. The sinks
 are register clock pins and clock gates, 744 in all. From the entry buffer the
 trunk reaches its farthest tap, the north tap of either column, over 786 + 240
 + 525 = 1,551 um as planned (1.55 mm). Between the built cells the farthest is
-the north tap of the west column, over 790 + 244 + 664 = 1,698 um (1.70 mm).
-At global route the router dropped the trunk rule on one tap net
-(``clk_tap_west_middle_clock``) to relieve congestion.
+the north tap of the west column, over 788 + 235 + 573 = 1,596 um (1.60 mm).
+Every trunk net keeps its rule through global routing.
 
 The tree builder builds the tree below each tap and below every clock gate, in
 clusters of eight for the library's fanout limit with a buffer every 200 um.
 Of the buffers that it is given (``sg13g2_buf_2`` to ``sg13g2_buf_16``) it
-uses ``sg13g2_buf_16`` throughout, 1,618 of them, and it adds 788 dummy loads
+uses ``sg13g2_buf_16`` throughout, 1,651 of them, and it adds 779 dummy loads
 to balance its branches. Every clock gate that drives a single buffer is moved
 next to it, since the gate (``sg13g2_slgcp_1``) comes in one size only. Each
 branch whose registers all lie more than 0.55 ns before the late end of the
@@ -335,46 +344,53 @@ spread gets one ``sg13g2_buf_2`` ahead of it, pass by pass. Each pass is
 legalized before it is measured, because a padding buffer placed on its driver
 was once legalized 340 um away and made 240 registers 0.3 ns late (run r22). A
 trim then moves the few latest branches one level up, never onto a gate's
-output. Last, each macro's two clock pins get a ``sg13g2_buf_8`` of their own,
+output. Last, each macro's two clock pins get a ``sg13g2_buf_16`` of their own,
 driven from the tree net within 500 um whose arrival plus 0.15 ns comes nearest
-the registers' mean. The buffer stands beside that net's driver and drives the
-wire into the pin channel itself, 139 to 522 um long. ``ring_clk`` serves only
+the registers' mean. That net's driver must stand in the logic region or in
+the macro's own pin channel, because a driver in the next channel routed 1.1
+mm round the way row between, with 0.50 ns of slew at the SRAM clock pins
+against their 0.38 ns limit (run r22). A ``sg13g2_buf_8`` had left 0.51 ns
+there. The buffer stands beside that net's driver and drives the wire into
+the pin channel itself, 85 to 505 um long. Five of the 14 stand in the logic
+region, eight in their macro's pin channel, and bank 0's victim-pointer
+buffer in the west south band under its macro. ``ring_clk`` serves only
 the ring node, and the tree builder builds its tree from the port.
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
 ================================= =================== ==================
-trunk arrival at the taps                             0.771 to 1.011 ns
-``clk`` insertion, registers      at most 3.0 ns      1.590 to 2.228 ns
-``clk`` skew, registers, macros   within 0.6 ns       0.638 ns
-macro clock pins                  at the mean,        1.973 to 2.077 ns
-                                  within 0.1 ns       (mean 1.998 ns)
-clock slew at the sinks           about 0.23 ns       0.176 ns
-``ring_clk`` insertion                                0.810 to 0.870 ns
+trunk arrival at the taps                             0.794 to 0.997 ns
+``clk`` insertion, registers      at most 3.0 ns      1.597 to 2.230 ns
+``clk`` skew, registers, macros   within 0.6 ns       0.633 ns
+macro clock pins                  at the mean,        1.913 to 2.052 ns
+                                  within 0.1 ns       (mean 1.983 ns)
+clock slew at the sinks           about 0.23 ns       0.131 ns
+``ring_clk`` insertion                                0.855 to 0.926 ns
 clock gates moved                                     135
-padding buffers, trim moves                           69, 33
+padding buffers, trim moves                           55, 39
 ================================= =================== ==================
 
 The insertion figures are late arrivals and include the 5% late derate. With
 the early derate on the earliest register, ``report_clock_latency`` gives a
-window of 1.438 to 2.228 ns (0.790 ns). The macros come from 0.025 ns before
-to 0.079 ns after the registers' mean, which is the same 1.998 ns on the
-legalized tree. The register skew of 0.638 ns misses the 0.6 ns target on the
+window of 1.445 to 2.230 ns (0.785 ns). The macros come from 0.070 ns before
+to 0.069 ns after the registers' mean, which is the same 1.983 ns on the
+legalized tree. The register skew of 0.633 ns misses the 0.6 ns target on the
 placement estimate. The worst clock slew is at the macros' clock pins, and the
-registers see at most 0.121 ns.
+registers see at most 0.104 ns.
 
 Placement
 ---------
 
 Placement is timing-driven at a target density of 0.60, with the tie cells of
-macro pins held beside their pins and the west and east pins at the stacks'
-inner edges. Ports are then buffered and moved, ``repair_design`` runs with
-gain buffering, the placement is legalized, and ``repair_timing`` repairs setup
-on the legal placement. No unit is held in a region.
+macro pins held beside their pins, the channel buffers at the pin channels'
+mouths and the west and east pins at the stacks' inner edges. Ports are then
+buffered and moved, ``repair_design`` runs with gain buffering, the placement
+is legalized, and ``repair_timing`` repairs setup on the legal placement. No
+unit is held in a region.
 
 The floorplan check finds no data net across a stack and no bank register in
 the other bank's stack. The nets that a bank's logic sends into two or more of
-its own pin channels (93 after global placement) are counted apart, as they
+its own pin channels (66 after global placement) are counted apart, as they
 branch in the logic region by design.
 
 Issue loop
@@ -391,31 +407,34 @@ the middle 80% of them, after the repair on the tree:
 ============================== ========== ============ ============ ==========
 registers                      count      mean (um)    x range      y range
 ============================== ========== ============ ============ ==========
-bank 0 tracker                 537        1063, 624    782 to 1345  170 to 1066
-bank 1 tracker                 537        1288, 277    884 to 1619  140 to 435
-bank 0 R stage (loaded by S)   42         1129, 749    1059 to 1213 643 to 873
-bank 1 R stage                 42         1502, 343    1466 to 1548 163 to 495
-ingress heads                  280        1001, 597    677 to 1324  238 to 850
-ingress queues                 408        878, 711     416 to 1291  200 to 1240
-bank 0 E and M stages          419        947, 1008    804 to 1139  730 to 1217
-bank 1 E and M stages          419        1552, 797    1460 to 1638 268 to 1187
-result lane 0                  536        1330, 994    1228 to 1427 850 to 1153
-result lane 1                  536        1783, 169    1588 to 1980 87 to 257
+bank 0 tracker                 537        1099, 614    823 to 1415  204 to 1026
+bank 1 tracker                 537        1315, 286    956 to 1612  153 to 410
+bank 0 R stage (loaded by S)   42         1151, 703    1071 to 1243 630 to 743
+bank 1 R stage                 42         1513, 309    1487 to 1536 124 to 451
+ingress heads                  280        983, 576     688 to 1290  229 to 857
+ingress queues                 408        884, 707     434 to 1281  191 to 1216
+bank 0 E and M stages          419        962, 1008    815 to 1167  704 to 1227
+bank 1 E and M stages          419        1563, 802    1464 to 1646 291 to 1208
+result lane 0                  536        1341, 985    1231 to 1459 856 to 1147
+result lane 1                  536        1782, 163    1622 to 1961 70 to 253
 ============================== ========== ============ ============ ==========
 
 Each bank's E and M stages stand on its own side of the region, as planned, and
 the ring node and registers in the middle of the south edge. Bank 1's tracker
-and R stage lie in the south-east quarter, and 197 of the 704 ingress registers
-stand west of the region, 143 in the west south band and 54 in pin channel 2.
-Result lane 1 sits in the east south band, 400 to 700 um below its pins.
+and R stage lie in the south-east quarter, and 207 of the 704 ingress registers
+stand west of the region, 147 in the west south band and 60 in pin channel 2.
+Result lane 1 sits mostly in the east south band (428 of its 536 registers),
+about 400 to 720 um below its pins.
 
 The loop's endpoints are the ``A_ADDR``, ``A_MEN`` and ``A_REN`` pins of all 14
 macros (140 pins) and the enables of the R, head and queue clock gates (22).
-The loop meets timing where the placer left it at placement and after the
-repair on the tree. Its gate enables miss on the tree before that repair, and
-its ``A_ADDR`` misses at global route after repair (Timing by stage). At every
-stage the worst ``A_ADDR`` is at way 0 or 1 of one bank, at the north end of a
-stack, and the worst enables are those of core 2's queue gates.
+The loop meets timing where the placer left it at every stage except on the
+tree before its repair, where the gate enables miss by up to 0.202 ns (Timing
+by stage). After the repair on global-route parasitics its worst gate enable
+is the worst setup endpoint of the block, with 0.002 ns to spare. The worst
+``A_ADDR`` is always in bank 0, at way 0 at the north end of the stack up to
+the repair on the tree and at the victim pointer at global route, and the
+worst enables are those of queue entry 1 of core 2 or core 3.
 
 Timing by stage
 ~~~~~~~~~~~~~~~
@@ -433,49 +452,50 @@ derates and uncertainty (run r22):
      - global route
      - global route, repaired
    * - setup WNS
-     - +0.053 ns
-     - -0.374 ns
-     - -0.068 ns
-     - -0.222 ns
-     - -0.071 ns
+     - -0.042 ns
+     - -0.236 ns
+     - +0.005 ns
+     - -0.188 ns
+     - +0.002 ns
    * - setup TNS
+     - -0.145 ns
+     - -1.269 ns
      - 0
-     - -0.985 ns
-     - -0.097 ns
-     - -2.435 ns
-     - -0.133 ns
+     - -1.029 ns
+     - 0
    * - hold WNS
-     - -0.168 ns
-     - -0.713 ns
-     - +0.019 ns
-     - -0.211 ns
+     - -0.140 ns
+     - -0.233 ns
+     - +0.033 ns
+     - -0.126 ns
      - +0.050 ns
    * - issue loop, ``A_ADDR``
-     - +1.147 ns
-     - +1.122 ns
-     - +1.276 ns
+     - +1.294 ns
+     - +1.311 ns
+     - +1.604 ns
      -
-     - -0.071 ns
+     - +1.310 ns
    * - issue loop, gate enables
-     - +0.528 ns
-     - -0.079 ns
-     - +0.209 ns
+     - +0.467 ns
+     - -0.202 ns
+     - +0.143 ns
      -
-     - +0.053 ns
-   * - overflowing edges
-     - 196
+     - +0.002 ns
+   * - routing overflow
+     - 202
      -
      -
-     - 3
+     - 0
      -
 
 The placed overflow is the stage's congestion estimate, which holds back 30%
-of every layer. On the tree and after its repair, the worst setup path runs
-from ``l2_res1_ready`` to result lane 1's queue count, which stands far below
-its pin. After the repair on global-route parasitics, the worst path is the
-issue loop from core 0's head to ``A_ADDR[4]`` of bank 1's way 1, a pin of a
-read-address net that reaches two pin channels from one buffer (see Port
-buffers and pin channels).
+of every layer, summed over 189 overflowing edges. The global route has no
+overflow. Placed, the worst setup path runs from core 3's head to core 2's
+queue entry 1. On the tree and after its repair, it runs from
+``l2_res1_ready`` to result lane 1's queue count, which stands far below its
+pin. After the repair on global-route parasitics, the worst path is the issue
+loop from bank 0's tracker to the gate enable of core 3's queue entry 1, and
+no pin is over its slew, capacitance or fanout limit.
 
 Earlier floorplans
 ------------------

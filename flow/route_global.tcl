@@ -30,14 +30,14 @@ report_stage_timing "grt, before repair"
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_grt_congestion_timing.rpt
 optimize_mirroring
 check_placement -verbose
 global_connect

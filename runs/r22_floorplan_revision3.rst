@@ -128,7 +128,7 @@ Flow of commit cedbc70, eight threads.
      - -0.145 ns
      - -0.140 ns
      - 400 port buffers at the stacks' inner edges, 174 antenna diodes;
-       congestion estimate 202 edges
+       routing overflow 202 in the congestion estimate
    * - clock tree
      - -0.236 ns
      - -1.269 ns

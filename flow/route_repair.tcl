@@ -33,7 +33,20 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
+
+# Only new and resized cells are legalized. Left free, legalization moved
+# 24,277 routed cells for 31 repairs and 40,796 nets lost their wires (run
+# r23).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Nets whose pins were added, resized or moved lose their wires, and the

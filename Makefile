@@ -118,7 +118,7 @@ $(BUILD)/11_route_repair.odb: $(BUILD)/10_route.odb $(STAMPS)/route_repair.hash 
 
 # final database, DEF, netlist and SPEF
 final: $(FINAL_ODB)
-$(FINAL_ODB) $(FINAL_V) $(BUILD)/final.def: $(BUILD)/11_route_repair.odb $(STAMPS)/final.hash | $(LOGS)
+$(FINAL_ODB) $(FINAL_V) $(BUILD)/final.def: $(BUILD)/10_route.odb $(STAMPS)/final.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/12_final.log flow/final.tcl
 
 # GDS, merged with the cells' and SRAMs' layouts by the flow's KLayout script

@@ -3,7 +3,9 @@
 source flow/settings.tcl
 source flow/issue_loop.tcl
 set ::clock_tree_built 1
-open_stage $build/11_route_repair.odb
+# The route repair stage is left out: read back from its database, the
+# routed wires stop the incremental detailed router (run r23).
+open_stage $build/10_route.odb
 file mkdir $build/reports
 
 if {![design_is_routed]} { error "final: the design has unrouted nets" }

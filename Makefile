@@ -27,7 +27,7 @@ SIGNOFF_OUT ?= build/signoff/full
 
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place cts repair grt route route-repair final gds signoff layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing check-floorplan-crossing-bad signoff-early FORCE
+.PHONY: all synth floorplan scan pdn gpl place cts repair grt route final gds signoff layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing check-floorplan-crossing-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -50,9 +50,7 @@ $(STAMPS)/repair.hash: FORCE
 $(STAMPS)/grt.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/route_global.tcl flow/routing_layers.tcl flow/issue_loop.tcl
 $(STAMPS)/route.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/route_detail.tcl
-$(STAMPS)/route_repair.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/route_repair.tcl flow/routing_layers.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/route_detail.tcl flow/routing_layers.tcl
 $(STAMPS)/final.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/final.tcl flow/issue_loop.tcl
 
@@ -106,15 +104,10 @@ grt: $(BUILD)/9_grt.odb
 $(BUILD)/9_grt.odb: $(BUILD)/8_repair.odb $(STAMPS)/grt.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/9_grt.log flow/route_global.tcl
 
-# fillers and detailed routing
+# fillers, detailed routing, and repair on the extracted layout
 route: $(BUILD)/10_route.odb
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(STAMPS)/route.hash | $(LOGS)
 	$(STAGE) -log $(LOGS)/10_route.log flow/route_detail.tcl
-
-# timing repair on the extracted layout, rerouted incrementally
-route-repair: $(BUILD)/11_route_repair.odb
-$(BUILD)/11_route_repair.odb: $(BUILD)/10_route.odb $(STAMPS)/route_repair.hash | $(LOGS)
-	$(STAGE) -log $(LOGS)/11_route_repair.log flow/route_repair.tcl
 
 # final database, DEF, netlist and SPEF
 final: $(FINAL_ODB)

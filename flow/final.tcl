@@ -3,8 +3,6 @@
 source flow/settings.tcl
 source flow/issue_loop.tcl
 set ::clock_tree_built 1
-# The route repair stage is left out: read back from its database, the
-# routed wires stop the incremental detailed router (run r23).
 open_stage $build/10_route.odb
 file mkdir $build/reports
 

@@ -443,8 +443,24 @@ proc register_mean {} {
   return [expr {$total / $count}]
 }
 set mean [register_mean]
+# The macros take the free-running clock, as in the netlist, so only nets
+# that buffers alone drive from the entry qualify; a net below a clock gate
+# would clock the SRAMs with that gate's enable (run r23: 26 SRAM clock pins
+# differed from the netlist and the gate-level workload failed).
+proc ungated_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend nets {*}[ungated_nets [$output getNet]]
+  }
+  return $nets
+}
 set candidates {}
-foreach net [subtree_nets $entry_net] {
+foreach net [ungated_nets $entry_net] {
   if {[lsearch -exact $trunk_nets $net] >= 0} continue
   set driver [net_driver $net]
   if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue

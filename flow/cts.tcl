@@ -481,22 +481,27 @@ dict for {macro pins} $macro_pins {
   }
   set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set pin_y [lindex $ys 0]
+  # The nearest ungated leaves can stand farther than 500 um from a pin
+  # channel, so the reach grows until a net is found.
   set best ""
-  foreach candidate $candidates {
-    lassign $candidate net x y arrival db_x db_y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > 500.0} continue
-    # A driver in a stack must stand in the macro's own pin channel, since
-    # the way rows between channels block every north-south wire.
-    if {($x < $logic_x0 || $x > $logic_x1) && abs($y - $pin_y) > 60.0} continue
-    if {[llength [$net getITerms]] > 8} continue
-    set score [expr {abs($arrival + $buffer_delay - $mean)}]
-    if {$best eq "" || $score < $best} {
-      set best $score
-      set chosen $net
-      set chosen_location [list $db_x $db_y]
+  foreach reach {500.0 800.0 1200.0} {
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival db_x db_y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+      # A driver in a stack must stand in the macro's own pin channel, since
+      # the way rows between channels block every north-south wire.
+      if {($x < $logic_x0 || $x > $logic_x1) && abs($y - $pin_y) > 60.0} continue
+      if {[llength [$net getITerms]] > 8} continue
+      set score [expr {abs($arrival + $buffer_delay - $mean)}]
+      if {$best eq "" || $score < $best} {
+        set best $score
+        set chosen $net
+        set chosen_location [list $db_x $db_y]
+      }
     }
+    if {$best ne ""} break
   }
-  if {$best eq ""} { error "cts: no clock net within 500 um of [$macro getName]'s clock pins" }
+  if {$best eq ""} { error "cts: no ungated clock net within 1200 um of [$macro getName]'s clock pins" }
   set name "clk_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   $inst setLocation {*}$chosen_location

@@ -10,8 +10,18 @@ proc fail {message} {
 }
 
 # sinks
-# A sink is a clock pin whose cell passes no clock on: register and macro
-# clock pins, but not buffers, inverters or clock gates.
+# A sink is a register's clock pin or an SRAM's clock pin. Antenna diodes
+# and the tree builder's dummy loads on clock nets launch nothing, so they
+# are not sinks.
+proc launches {pin} {
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set found 0
+  while {[$edges has_next]} {
+    if {[[$edges next] role] in {"Reg Clk to Q" "Latch En to Q"}} { set found 1 }
+  }
+  $edges finish
+  return $found
+}
 set sinks {}
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} continue
@@ -23,7 +33,9 @@ foreach pin [get_pins -hierarchical *] {
   foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
     if {[sta::is_clock $output]} { set passes 1 }
   }
-  if {!$passes} { lappend sinks $pin }
+  if {$passes} continue
+  if {![launches $pin] && ![string match RM_IHPSG13* [get_property [$pin instance] ref_name]]} continue
+  lappend sinks $pin
 }
 
 # active edge of a sink, from its clock-to-output arc

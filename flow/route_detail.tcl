@@ -17,7 +17,17 @@ global_connect
 detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna diodes need free sites, so the fillers come out for each round of
-# repair and go back before the router runs again.
+# repair and go back before the router runs again. A diode may go on a port
+# net, which the timing repairs leave alone, so the port nets are opened for
+# the antenna rounds only (ODB-0373 in run r24).
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend port_nets $net
+  }
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 10
@@ -25,6 +35,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   global_connect
   detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+foreach net $port_nets { $net setDoNotTouch 1 }
 
 # timing repair on the extracted layout
 # The repair and its incremental routing run in this session: read back
@@ -97,6 +108,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
+foreach net $port_nets { $net setDoNotTouch 0 }
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 10
@@ -105,6 +117,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/10_route_antennas.rpt
+foreach net $port_nets { $net setDoNotTouch 1 }
 
 
 save_stage $build/10_route.odb

@@ -8,55 +8,57 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf on the first floorplan, run r17](runs/routed.png)
+![Routed layout of zojila_sf on the third floorplan, run r23](runs/routed.png)
 
-The block is not signed off. The last full sign-off (run r18, on the first
-floorplan) gave SIGNOFF FAIL on timing, clocks and electrical limits, every miss
-listed in `signoff/pending`; DRC, LVS, antennas, equivalence, the RTL proof,
-crossings, IR drop and the gate-level benches passed. Its misses came from wires
-and clock branches that cross a macro row and detour through the row gaps.
+The block is not signed off. It is laid out on its third floorplan (`doc/floorplan.rst`): each
+bank's seven SRAMs stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways
+in facing pairs around pin channels that open toward one logic region over the full height,
+so no wire has to cross a macro row. The first two floorplans put macro rows across the
+block's width, and their wires detoured through the row gaps (runs r17 to r21).
 
-The second floorplan puts both inner macro rows back to back, each bank's logic
-in the channel between its own two rows, and a west spine beside them
-(`doc/floorplan.rst`), with a hand-built clock trunk below which the tree builder
-adds only the leaf trees. Placed and on its clock tree it meets insertion and
-nearly meets skew (0.666 ns) and setup (runs r19 and r20), but it does not route: the spine and
-the row gaps leave 256 um of the core's width for every north-south wire beside
-the inner rows, and global routing overflows there (run r20). It has not reached
-detailed routing or sign-off, so the figures of run r18 stand as the best
-routed result.
+The third floorplan routes globally without overflow and meets setup and hold on global-route
+parasitics (run r22). Its first full sign-off (run r23, commit 5ac5d7b) is SIGNOFF FAIL: the
+macros' clock buffers had been hung on tree nets below clock gates, so 26 SRAM clock pins
+differ from the netlist and the gate-level benches fail, and no repair ran on the extracted
+layout, which leaves setup at -0.305 ns on 15 endpoints and 18 pins over the slew limit.
+Both are fixed in the flow (commits 9c441e6 to 3069608: ungated tree nets only for the
+macros, and the repair on the extracted layout in the routing session); the rebuild with
+both fixes (run r24) meets setup within 0.018 ns and hold on global-route parasitics, and its
+detailed routing and sign-off were not finished when this README was written.
 
 RTL freeze: the RTL is frozen at commit 55ccf17. From there on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-| target | specification | best routed result (first floorplan) | second floorplan |
+| target | specification | third floorplan: global route (r22), sign-off (r23, commit 5ac5d7b) | first floorplan, best earlier sign-off (r18) |
 | --- | --- | --- | --- |
-| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (r18, bench `test=workload`) | same RTL |
-| latency, request accepted to result, no contention | at most 6 cycles | 6, 5 without a release due (r18, bench `test=latency`) | same RTL |
-| coverage, lines and branches | at least 90% | 100%, 98.8% (r18; unchanged on commit aa923f8) | |
-| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (r18) | 28 of 30, 19 of 20 (commit aa923f8) |
-| synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8 (r18 size check, 55ccf17) | same netlist |
-| outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 1.500:1, 52.9% (r18) | same outline, 52.9% (r19) |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | -4.648 ns, 932 endpoints (r18) | +0.063 ns placed (r19), -0.051 ns on the tree (r20), -4.080 ns on global-route parasitics before repair (r20) |
-| hold WNS, 40 ps uncertainty | 0 | -1.588 ns slow, -1.176 ns fast (r18) | +0.015 ns on the tree, slow (r20) |
-| data transition | at most 1.2 ns | 3.411 ns, 309 pins over (r18) | |
-| clock transition, every clock-tree pin | at most 0.5 ns | 1.364 ns, 110 of 46,312 readings over (r18, `make check-clock-slew`) | 0.189 ns at the sinks, placed (r20) |
-| clock insertion and skew, registers and macros | 3.0 ns, 0.6 ns | 5.266 ns, 2.661 ns routed (r18, `make check-clock-latency`) | 2.566 ns, 0.666 ns placed (r20) |
-| macros clocked at the registers' mean | within 0.1 ns | 0.16 to 0.31 ns early, placed (r16) | 0.015 to 0.133 ns after the mean, placed (r20) |
-| hold buffers | under 10% of cell area | 0.59% (r18, `make check-hold-share`) | |
-| static IR drop | 3% per rail | 0.127% VDD, 0.128% VSS (r18) | |
-| DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked (r18) | |
-| scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass (r18, own checks) | chains stitched and checked at placement (r19) |
-| nets across a macro row | none but clock, reset and scan | 552 data nets with the first floorplan's rows | 570 (r19, `make check-floorplan-crossing`) |
-| global-route overflow | 0 | 86 edges (r17) | 4,847 edges (r20) |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks, electrical), OPEN with `signoff/pending` (r18) | not reached |
+| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (r23, bench `test=workload`, RTL) | 1.93 |
+| latency, request accepted to result, no contention | at most 6 cycles | 6 (r23, bench `test=latency`, RTL) | 6 |
+| coverage, lines and branches | at least 90% | pass (r23) | 100%, 98.8% |
+| mutants caught by the bench | at least 85% of 30, 70% of 20 control | pass (r23); 28 of 30, 19 of 20 at commit aa923f8 | 28 of 30, 18 of 20 |
+| synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8 (same netlist) | 34,138 |
+| outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 52.9% (r22) | same |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.002 ns on global-route parasitics (r22); -0.305 ns routed, 15 endpoints, no repair on the extracted layout (r23) | -4.648 ns, 932 endpoints |
+| hold WNS, 40 ps uncertainty | 0 | +0.050 ns at global route (r22); +0.013 ns routed, all corners (r23) | -1.588 ns slow, -1.176 ns fast |
+| data transition | at most 1.2 ns | 1.706 ns, 18 pins over (r23) | 3.411 ns, 309 pins over |
+| SRAM pin limits | the SRAMs' own | `A_DOUT` load 85.45 fF against 64 fF, 25 pins (r23) | address slew 1.985 ns |
+| clock transition, every clock-tree pin | at most 0.5 ns | 0.247 ns, 44,948 readings (r23, `make check-clock-slew`) | 1.364 ns |
+| clock insertion and skew, registers and macros | 3.0 ns, 0.6 ns | 2.046 ns, 0.555 ns (r23, `make check-clock-latency`) | 5.266 ns, 2.661 ns |
+| macros clocked at the registers' mean | within 0.1 ns, not early | +0.014 ns on average (r23), but on gated tree nets, which is wrong (see below) | 0.16 to 0.31 ns early |
+| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (r23) | 724 ps, 1.671 ns |
+| hold buffers | under 10% of cell area | 0.86% (r23, `make check-hold-share`) | 0.59% |
+| static IR drop | 3% per rail | not measured: no activity (r23) | 0.127% VDD, 0.128% VSS |
+| equivalence, gate-level benches | pass | fail: 26 SRAM clock pins on gated nets (r23) | pass |
+| DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked (r23) | clean |
+| scan shift, four-state reset, no TopMetal2 | pass | pass, fail (gated SRAM clocks), pass (r23) | pass, pass, pass |
+| nets across a stack or macro row | none but clock, reset and scan | 0 (r22, `make check-floorplan-crossing`) | 552 |
+| global-route overflow | 0 | 0 edges (r22) | 86 edges |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, equiv, rtl, power, ir, record; open: slack, electrical), listed in `signoff/pending` (r23) | SIGNOFF FAIL |
 
-Runs r16 to r18 use RTL 55ccf17; r16 ran the clock-tree stage of commit 1698052, and r17
-and r18 the flow scripts of commit 3d0001d. Runs r19 and r20 use RTL 55ccf17 with the
-floorplan of commit 56266bc and the flow up to commit 431ba06 (placement) and the clock
-stage of commit 2a70031.
+Runs r22 and r23 use RTL 55ccf17 and eight threads; r22's final build is the flow of commit
+cedbc70 through global routing, and r23 routes it with the flow of commit 5ac5d7b.
+
 The flow's figures are in `runs/runs.csv`, the sign-off figures in `runs/signoff.csv`
 (written by `signoff run --record`), with a record of each run that decided something.
 
@@ -89,10 +91,10 @@ sign-off. `make model` needs Debian's `rumur`.
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement, each stage saving a database under `build/zojila_sf/` |
 | `make cts`, `repair`, `grt` | the clock trunk, leaf trees, padding and trim; timing repair on the trees; global routing with repair on its parasitics |
-| `make route`, `route-repair` | fillers, detailed routing and antenna repair; timing repair on the extracted layout with incremental routing |
+| `make route` | fillers, detailed routing and antenna repair, then timing repair on the extracted layout with incremental routing, in one session |
 | `make final`, `gds` | final database, DEF, netlist and SPEF, then the GDS merged with the cells' and SRAMs' layouts |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/zojila_sf.toml` in full (both modes, slow and fast corners), every own check beside its bad case, the ECO revision (`make eco`, `signoff-eco`) and the hand-off views (`make views`); hours, outside CI |
-| `make check-floorplan-crossing` | the floorplan check with the count of nets across the macro rows judged (listed in `signoff/pending`) |
+| `make check-floorplan-crossing` | the floorplan check with the count of nets across the bank stacks judged |
 | `make views` | GDS, LEF, Liberty at the slow, typical and fast corners (each in a session of its own), netlist, SPEF per corner and SDC per mode, for each revision, in `build/views/` |
 | `make model` | both Murphi models, and one run with each rule removed that must fail (about 15 minutes, outside CI) |
 
@@ -100,20 +102,21 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-- The second floorplan does not route (runs r19, r20): the global route overflows on 4,847
-  edges across the inner rows and reads -4.080 ns on its parasitics, because the spine and
-  the row gaps carry every north-south wire beside the inner rows. Holding the units in
-  regions removed the crossing nets but overflowed the spine on 53,790 edges. A third
-  floorplan with the macros stacked at the west and east edges is proposed in
-  `doc/floorplan.rst`, reviewed once (FP3-1 to FP3-7) and tried at global placement (run r21:
-  1,351 overflowing edges against 4,479, total negative slack 24 ns against 1,252 ns); it is
-  not built in the flow.
-- `make signoff` from a clean checkout therefore stops being useful after global routing;
-  the best routed layout is run r17 of the first floorplan, signed off in run r18.
-- The ingress queue gates on the issue loop drive trees of two or three levels, so their
-  clock comes about 0.5 ns early (run r20).
+- Run r24, the rebuild with ungated SRAM clocks and the repair on the extracted layout, has
+  not been routed and signed off: its first detailed route stopped when antenna repair put a
+  diode on a port net that the timing repairs may not touch (fixed in commit cda034b). Until
+  it is, the misses of run r23 stand in `signoff/pending`.
+- The SRAMs' clock buffers hang on ungated tree nets since commit 9c441e6. In the build that
+  followed, some SRAM clock pins came up to 0.73 ns before the register mean on the
+  placement estimate, since the nearest ungated leaves are early; a chain of balancing
+  buffers ahead of each SRAM clock buffer is the next step.
+- Register skew on the placement estimate is 0.63 ns, just over the 0.6 ns target; routed it
+  read 0.555 ns (r23).
+- The issue-loop cluster of the third floorplan's review (FP3-1) is not placed as a group;
+  the loop meets timing where the timing-driven placer leaves it, with little margin at the
+  ingress queue gates' enables.
 - DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
 - The synthesized size is 10% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).
 - The hold and transition ECO (`eco/`, `signoff/zojila_sf_eco.toml`) and the hand-off views
-  are written and have run on a copy of run r17's database only.
+  have run on a copy of run r17's database only; they have not run on the third floorplan.

@@ -21,7 +21,7 @@ parasitics (run r22). Its first full sign-off (run r23, commit 5ac5d7b) is SIGNO
 macros' clock buffers had been hung on tree nets below clock gates, so 26 SRAM clock pins
 differ from the netlist and the gate-level benches fail, and no repair ran on the extracted
 layout, which leaves setup at -0.305 ns on 15 endpoints and 18 pins over the slew limit.
-Both are fixed in the flow (commits 9c441e6 to 3069608: ungated tree nets only for the
+Both are fixed in the flow (commits 142610e to 3069608: ungated tree nets only for the
 macros, and the repair on the extracted layout in the routing session); the rebuild with
 both fixes (run r24) meets setup within 0.018 ns and hold on global-route parasitics, and its
 detailed routing and sign-off were not finished when this README was written.

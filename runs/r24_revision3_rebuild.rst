@@ -55,5 +55,21 @@ touch::
   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net req3_addr[22]
 
 The port nets are now opened for the antenna rounds only (commit cda034b),
-and the routing stage was started again. Its result and sign-off are not
-part of this record.
+and the routing stage ran again: the router reached zero violations, two
+antenna rounds left none, and the repair on the extracted layout read setup
++0.039 ns and hold +0.029 ns on OpenRCX parasitics before it, changed 25
+cells and rerouted 53 nets in the same session, again to zero violations.
+
+Sign-off (``signoff run --only`` without drc, lvs, bench, coverage,
+mutants, goals and record, commit cda034b)::
+
+  SIGNOFF FAIL zojila_sf (not signed off): 16 passed; failed: gatesim,
+  equiv, rtl, power, ir; open: slack, electrical
+
+equiv, rtl, gatesim, power and IR drop now pass on the ungated SRAM clocks;
+they fail only because their pending rows of run r23 were still listed.
+clocks passes. Setup reads -0.390 ns on 45 endpoints, the worst an ingress
+head register to core 2's queue 1 gate enable on the issue loop, and 81
+pins are over 1.2 ns of slew (worst 1.54 ns) with 23 SRAM ``A_DOUT`` pins
+over 64 fF (worst 91.9 fF). DRC, LVS, the own checks, the ECO and the views
+were not run on this layout.

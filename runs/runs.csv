@@ -27,3 +27,4 @@ r21,55ccf17,global route of a trial floorplan,-2.583,-23.9,0.020,1351,,,,"floorp
 r22,55ccf17,global route (floorplan revision 3),0.002,0.000,0.050,0,,,,"bank stacks at the west and east edges; Metal5 over the SRAMs got global-route capacity only with TopMetal1 as an empty top layer (8,128 to 10 edges on the first build); pins stand in at the stacks during placement; channel buffers fixed at the pin channels' mouths; port nets out of repair; clk 1.597 to 2.230 ns, macros 1.913 to 2.052 ns placed (r22_floorplan_revision3.rst)"
 r23,55ccf17,detailed route and full sign-off (floorplan revision 3),-0.305,-1.635,0.013,0,0,970699,42,"SIGNOFF FAIL: SRAM clocks hung below clock gates (equiv, rtl, gatesim, power, ir); setup -0.305 ns and 18 slew pins without repair on the extracted layout; DRC, LVS, antennas, clocks pass; own clock slew 0.247 ns, latency 2.046 ns, skew 0.555 ns (r23_revision3_first_signoff.rst)"
 r24,55ccf17,global route (rebuild with ungated SRAM clocks),-0.018,-0.027,0.050,0,,,,"SRAM clock buffers on ungated nets only: SRAM clock pins 1.253 to 2.121 ns against a 1.983 ns register mean, placed; first detailed route stopped on a diode for a dont-touch port net (ODB-0373), restarted (r24_revision3_rebuild.rst)"
+r24b,55ccf17,detailed route and sign-off without drc and lvs (rebuild),-0.390,-5.259,,0,,,,"repair on the extracted layout in the routing session (25 cells, 53 nets); equiv, rtl, gatesim, power, ir and clocks pass; setup -0.390 ns (45 endpoints), 81 slew pins, 23 SRAM A_DOUT loads over (r24_revision3_rebuild.rst)"

@@ -22,9 +22,11 @@ macros' clock buffers had been hung on tree nets below clock gates, so 26 SRAM c
 differ from the netlist and the gate-level benches fail, and no repair ran on the extracted
 layout, which leaves setup at -0.305 ns on 15 endpoints and 18 pins over the slew limit.
 Both are fixed in the flow (commits 142610e to 3069608: ungated tree nets only for the
-macros, and the repair on the extracted layout in the routing session); the rebuild with
-both fixes (run r24) meets setup within 0.018 ns and hold on global-route parasitics, and its
-detailed routing and sign-off were not finished when this README was written.
+macros, and the repair on the extracted layout in the routing session). The rebuild with
+both fixes (run r24, commit cda034b) passes equivalence, the RTL proof, the gate-level
+benches, power, IR drop and clocks; setup misses by 0.390 ns on 45 endpoints of the issue
+loop, and 81 pins over the slew limit and 23 SRAM read-data loads remain. DRC, LVS and the
+own checks were not run on that layout.
 
 RTL freeze: the RTL is frozen at commit 55ccf17. From there on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
@@ -102,10 +104,9 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-- Run r24, the rebuild with ungated SRAM clocks and the repair on the extracted layout, has
-  not been routed and signed off: its first detailed route stopped when antenna repair put a
-  diode on a port net that the timing repairs may not touch (fixed in commit cda034b). Until
-  it is, the misses of run r23 stand in `signoff/pending`.
+- Run r24 (sign-off without DRC, LVS and the own checks): setup -0.390 ns on the issue
+  loop's gate enables, 81 slew pins and 23 SRAM `A_DOUT` loads over, listed in
+  `signoff/pending`; `runs/signoff.csv` still holds run r18's figures.
 - The SRAMs' clock buffers hang on ungated tree nets since commit 9c441e6. In the build that
   followed, some SRAM clock pins came up to 0.73 ns before the register mean on the
   placement estimate, since the nearest ungated leaves are early; a chain of balancing

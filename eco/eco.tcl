@@ -82,11 +82,6 @@ proc report_figures {stage} {
 }
 
 report_figures before
-set setup_before {}
-foreach corner {slow fast} {
-  dict set setup_before $corner [sta::worst_slack_scene [sta::find_scene $corner] max]
-}
-set setup_failing_before [sta::endpoint_violation_count max]
 
 # base cells and connections
 set block [ord::get_db_block]
@@ -234,20 +229,18 @@ if {$room > 0} {
 set touched [report_changes hold]
 
 # setup
-# Setup is repaired only where the ECO made it worse, at the slack or in the
-# number of failing endpoints. The resizer keeps to no cap here either, so it
-# mends the worst endpoint in short rounds of sizing and buffering, and a
-# round that would overrun the budget is undone. Buffer removal stays off,
-# and the undo takes its buffers out by hand: remove_buffers and the
-# resizer's own removal stop the incremental global router on nets that have
-# only detailed routes (GRT-0703).
-proc setup_worse {} {
-  if {[sta::endpoint_violation_count max] > $::setup_failing_before} { return 1 }
-  foreach corner {slow fast} {
-    set slack [sta::worst_slack_scene [sta::find_scene $corner] max]
-    if {$slack < 0 && $slack < [dict get $::setup_before $corner] - 1e-12} { return 1 }
-  }
-  return 0
+# Setup must close with the base's uncertainty, so every endpoint that fails
+# after the hold cells is repaired, including those that already failed on
+# the base (run r27: the hold cells left one snoop-port endpoint at -0.041 ns
+# that the older rule, mending only what the ECO made worse, did not touch).
+# The resizer keeps to no cap here either, so it mends the worst endpoint in
+# short rounds of sizing and buffering with 20 ps in hand, and a round that
+# would overrun the budget is undone. Buffer removal stays off, and the undo
+# takes its buffers out by hand: remove_buffers and the resizer's own removal
+# stop the incremental global router on nets that have only detailed routes
+# (GRT-0703).
+proc setup_open {} {
+  return [expr {[sta::endpoint_violation_count max] > 0}]
 }
 proc take_out_buffer {inst} {
   set output [$inst findITerm X]
@@ -262,10 +255,10 @@ proc take_out_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 set limit [expr {$budget - $reserve / 2}]
-while {[setup_worse] && $touched < $limit} {
+for {set round 0} {$round < 30 && [setup_open] && $touched < $limit} {incr round} {
   set states {}
   foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 10 \
+  repair_timing -setup -setup_margin 0.02 -repair_tns 0 -max_iterations 10 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set added {}
   set changed {}

@@ -229,18 +229,20 @@ if {$room > 0} {
 set touched [report_changes hold]
 
 # setup
-# Setup must close with the base's uncertainty, so every endpoint that fails
-# after the hold cells is repaired, including those that already failed on
-# the base (run r27: the hold cells left one snoop-port endpoint at -0.041 ns
-# that the older rule, mending only what the ECO made worse, did not touch).
-# The resizer keeps to no cap here either, so it mends the worst endpoint in
-# short rounds of sizing and buffering with 20 ps in hand, and a round that
-# would overrun the budget is undone. Buffer removal stays off, and the undo
-# takes its buffers out by hand: remove_buffers and the resizer's own removal
-# stop the incremental global router on nets that have only detailed routes
-# (GRT-0703).
+# Setup must close with the base's uncertainty, so the repair works while any
+# endpoint, a miss of the base included, is within 80 ps of failing. In run
+# r27's ECO one snoop-port endpoint went from +0.079 to -0.041 ns where the
+# estimate read it as met: a transition buffer's wires came out longer than
+# estimated, and the capture clock came 43 ps earlier (the clock tap
+# clk_tap_west_middle read 99 fF routed against 158 fF on the base). The
+# repair therefore keeps 80 ps in hand. The resizer keeps to no cap here either, so
+# it mends the worst endpoint in short rounds of sizing and buffering, and a
+# round that would overrun the budget is undone. Buffer removal stays off,
+# and the undo takes its buffers out by hand: remove_buffers and the
+# resizer's own removal stop the incremental global router on nets that have
+# only detailed routes (GRT-0703).
 proc setup_open {} {
-  return [expr {[sta::endpoint_violation_count max] > 0}]
+  return [expr {[sta::worst_slack_cmd max] < 0.08e-9}]
 }
 proc take_out_buffer {inst} {
   set output [$inst findITerm X]
@@ -258,7 +260,7 @@ set limit [expr {$budget - $reserve / 2}]
 for {set round 0} {$round < 30 && [setup_open] && $touched < $limit} {incr round} {
   set states {}
   foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
-  repair_timing -setup -setup_margin 0.02 -repair_tns 0 -max_iterations 10 \
+  repair_timing -setup -setup_margin 0.08 -repair_tns 0 -max_iterations 10 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set added {}
   set changed {}

@@ -17,6 +17,89 @@ foreach bterm [$block getBTerms] {
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
 }
 
+# issue-loop clock gates
+# A queue, head or R gate hangs two levels below its tap, so its clock comes
+# about 0.8 ns before the tracker registers that launch the loop into its
+# enable (run r27: -0.084 ns at core 0's queue 1 gate, launched at 1.84 ns
+# and captured at 1.01 ns). A gate whose enable is short of 0.15 ns gets a
+# sg13g2_buf_2 ahead of its clock pin, up to two, as long as the registers
+# behind it keep 0.3 ns of launch slack and stay below the latest register
+# (a buffer adds about 0.12 ns there).
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} { return "" }
+  return [expr {1e9 * [$path arrival]}]
+}
+
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} continue
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      if {[$output getNet] ne "NULL"} { lappend registers {*}[gated_registers [$output getNet]] }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set delayed_gates 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach pin [sta::all_registers -clock_pins -clock clk] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set arrival [late_arrival $pin]
+    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+  }
+  set chosen {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {(u_r_gate|g_head\\\[\d\\\]\.u_gate|g_queue\\\[\d\\\]\.u_gate)\.u_cell$} $name]} continue
+    set slack [get_property [get_pins $name/GATE] slack_max]
+    if {$slack >= 0.15} continue
+    set launch 1e9
+    set last 0.0
+    foreach register [gated_registers [[$inst findITerm GCLK] getNet]] {
+      set register_name [$register getName]
+      set output [[$register getFirstOutput] getMTerm]
+      set launch [expr {min($launch, [get_property [get_pins $register_name/[$output getName]] slack_max])}]
+      set last [expr {max($last, [late_arrival [get_pins $register_name/CLK]])}]
+    }
+    if {$launch < 0.3 || $last + 0.12 > $latest} {
+      puts [format "repair: gate %s at %.3f ns stays, its registers' launch slack %.3f ns, latest %.3f ns" $name $slack $launch $last]
+      continue
+    }
+    lappend chosen $inst
+    puts [format "repair: gate %s at %.3f ns clocked later, its registers' launch slack %.3f ns, latest %.3f of %.3f ns" $name $slack $launch $last $latest]
+  }
+  if {![llength $chosen]} break
+  foreach inst $chosen {
+    set clock_pin [$inst findITerm CLK]
+    set upper_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_gate_delay_$delayed_gates]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_gate_delay_${delayed_gates}_clock]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    incr delayed_gates
+  }
+  detailed_placement
+}
+puts "repair: $delayed_gates buffers ahead of issue-loop clock gates"
+
 estimate_parasitics -placement
 repair_design -verbose
 

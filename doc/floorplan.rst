@@ -362,6 +362,17 @@ region, eight in their macro's pin channel, and bank 0's victim-pointer
 buffer in the west south band under its macro. ``ring_clk`` serves only
 the ring node, and the tree builder builds its tree from the port.
 
+The gates on the issue loop stand at a leaf of their tap's tree, so their
+clock comes about 0.8 ns before that of the tracker registers that launch
+the loop into their enables. The repair stage therefore puts a
+``sg13g2_buf_2`` ahead of the clock pin of each R, head or queue gate whose
+enable has less than 0.15 ns of setup slack, up to two, provided the
+registers behind the gate keep 0.3 ns of launch slack and stay below the
+latest register. Those registers launch with about 3 ns to spare and
+arrive 0.1 to 0.4 ns before the latest, so eight queue gates take one buffer
+each, and the worst gate enable at global route goes from -0.128 to
++0.026 ns (run r28).
+
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
 ================================= =================== ==================

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/routing_layers.tcl
+source eco/mend_opens.tcl
 set base_odb $::env(ECO_BASE_ODB)
 set out $::env(ECO_BUILD)
 file mkdir $out/reports $out/parasitics
@@ -375,6 +376,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+define_process_corner -ext_model_index 0 X
+mend_opens $out
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -406,7 +409,6 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # final.spef is the kit's extraction at nominal capacitance, as in the base.
 # The copies for each corner scale it as the sign-off does, by 1.12 at the
 # slow corner and 0.88 at the fast one.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 foreach corner {slow fast} scale {1.12 0.88} {

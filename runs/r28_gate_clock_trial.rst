@@ -86,6 +86,10 @@ clk_tap_west_middle at 99 fF against 158 fF in the base's sign-off SPEF.
      - +0.031 ns
      - -0.041 ns, 1 endpoint
      - 429
+   * - 80 ps in hand, nets in pieces routed again
+     - +0.048 ns
+     - -0.005 ns, 1 endpoint (the base's tracker to queue-gate path)
+     - 436
 
 The routed ECO also had three clock trunk nets in pieces, with no violation
 reported by the router. In the ECO's extraction of r27 the tap net
@@ -99,3 +103,9 @@ failed LVS, which the ECO subset of run r27 did not run. The ECO now
 extracts its layout after routing, finds the nets whose pins the extracted
 wires do not join, and routes those nets again, up to three rounds, and
 stops with an error if any remain.
+
+With the three trunk nets routed again, the snoop-port endpoint passes, and
+the one routed miss left on r27's base is the base's own gate-enable path
+(-0.005 ns), which the gate clock change above addresses in the base. The
+ECO's transition repair leaves 15 input port-net pins over 0.8 ns (0.857 ns)
+in every trial.

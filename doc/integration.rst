@@ -219,12 +219,11 @@ Hand-off views
 ``build/views/<revision>/``. ``make views-base`` takes the base layout
 (``FINAL_ODB``, ``FINAL_GDS`` and ``FINAL_V``, by default the flow's
 ``build/zojila_sf/final.*``), and ``make views-eco`` takes the ECO layout in
-``ECO_BUILD`` (``build/zojila_sf/eco``). The ECO revision joins ``make views``
-once it has its own sign-off configuration. Neither target runs the flow: each
-takes the layout as it was built, and stops when an input is missing. Each
-OpenROAD session uses two threads, so ``make -j2 views`` writes two timing
-models at once within four cores. The base views of run r17 took about two
-minutes that way.
+``ECO_BUILD`` (``build/zojila_sf/eco``). ``make signoff`` runs both after
+the sign-off of each revision. Neither target runs the flow: each takes the
+layout as it was built, and stops when an input is missing. Each OpenROAD
+session uses two threads, so ``make -j2 views`` writes two timing models at
+once within four cores.
 
 ============================= ===========================================================
 file                          contents

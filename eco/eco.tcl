@@ -369,11 +369,28 @@ detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -v
 
 # Antenna diodes need free sites, so the fillers stay out until the last
 # round of repair has been routed. The diodes' legalization may not move base
-# cells either.
+# cells either. repair_antennas routes the nets that it gives a diode without
+# the congestion that the ECO's global route accepts, which marks their guides
+# congested, and the router then refused to start (DRT-0352 on the release
+# build). Those nets are therefore routed again with -allow_congestion.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  set present {}
+  foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
   set locked [lock_unchanged]
   repair_antennas -ratio_margin 10
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  set_global_routing_layers
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[dict exists $present [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 define_process_corner -ext_model_index 0 X

@@ -393,7 +393,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-define_process_corner -ext_model_index 0 X
 mend_opens $out
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
@@ -418,6 +417,11 @@ foreach name [dict keys $clock_nets] {
 set touched [report_changes final]
 if {$touched > $budget} { error "eco: $touched cells touched, over the budget of $budget" }
 
+# The held clock cells go back to the base's state, so that later sessions
+# may change them (the own checks' bad cases swap a clock buffer).
+foreach name [dict keys $tree_cells] { [$block findInst $name] setDoNotTouch 0 }
+foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
+
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
@@ -426,6 +430,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # final.spef is the kit's extraction at nominal capacitance, as in the base.
 # The copies for each corner scale it as the sign-off does, by 1.12 at the
 # slow corner and 0.88 at the fast one.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 foreach corner {slow fast} scale {1.12 0.88} {

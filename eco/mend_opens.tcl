@@ -6,6 +6,10 @@
 # clk_tap_west_middle, while the router reported no violation. Each round
 # extracts the layout, finds the nets whose pins the extracted wires do not
 # join into one tree, and routes those nets again from their global route.
+# The extraction reads a saved copy in a session of its own: run on the
+# routed database itself, it reorders every wire and drops the router's
+# minimum-area patches, which left 40,902 Metal2 area errors in the release
+# build's first ECO.
 
 # nets of a SPEF whose pins lie in more than one resistor tree
 proc open_nets {spef} {
@@ -67,13 +71,18 @@ proc open_nets {spef} {
   return $opens
 }
 
+proc copy_opens {out} {
+  write_db $out/opens.odb
+  set ::env(OPENS_ODB) $out/opens.odb
+  set ::env(OPENS_SPEF) $out/parasitics/opens.spef
+  exec openroad -no_splash -no_init -exit -threads 4 eco/extract_copy.tcl >& $out/reports/opens_extract.log
+  return [open_nets $out/parasitics/opens.spef]
+}
+
 proc mend_opens {out} {
   set block [ord::get_db_block]
-  set spef $out/parasitics/opens.spef
   for {set round 0} {$round < 3} {incr round} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    set opens [open_nets $spef]
+    set opens [copy_opens $out]
     puts "eco: [llength $opens] nets in pieces after routing [lrange $opens 0 9]"
     if {![llength $opens]} return
     set_global_routing_layers
@@ -89,8 +98,6 @@ proc mend_opens {out} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   }
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  set opens [open_nets $spef]
+  set opens [copy_opens $out]
   if {[llength $opens]} { error "eco: [llength $opens] nets still in pieces after three rounds: [lrange $opens 0 9]" }
 }

@@ -361,7 +361,10 @@ built.
        +1.311 and -0.202 ns on the tree, +1.604 and +0.143 ns repaired on
        the tree, +1.310 and +0.002 ns at global route after repair.
        Routed, the gate enables miss: -0.196 ns in sign-off on six
-       endpoints (run r25), listed as open.
+       endpoints (run r25). The gates on the loop now take a buffer ahead
+       of their clock pin where their registers have slack to give, which
+       met the enables at global route (+0.026 ns), but routed one enable
+       still misses by 0.106 ns (run r29), listed as open.
        Issue-loop report of every stage (``*_issue_loop.rpt``).
    * - FP3-2
      - The pin channels are dead-end pockets that can usefully hold only

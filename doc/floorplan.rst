@@ -14,8 +14,8 @@ are recorded in ``runs/``. This is the third floorplan. The first two
 and why they were left are summarized at the end.
 
 The floorplan, pin and clock-trunk figures are those of the final build in
-run r22, which later runs repeat unchanged. Timing by stage and the
-parasitics are those of run r25, the latest full sign-off. Other detailed
+run r22, which later runs repeat unchanged. Timing by stage is that of run
+r29, the release build, and the parasitics those of runs r25 and r27. Other detailed
 routing and sign-off figures are kept in the run records.
 
 Outline
@@ -450,18 +450,16 @@ about 400 to 720 um below its pins.
 The loop's endpoints are the ``A_ADDR``, ``A_MEN`` and ``A_REN`` pins of all 14
 macros (140 pins) and the enables of the R, head and queue clock gates (22).
 The loop meets timing where the placer left it at every stage except on the
-tree before its repair, where the gate enables miss by up to 0.202 ns (Timing
-by stage). After the repair on global-route parasitics its worst gate enable
-is the worst setup endpoint of the block, with 0.002 ns to spare. The worst
-``A_ADDR`` is always in bank 0, at way 0 at the north end of the stack up to
-the repair on the tree and at the victim pointer at global route, and the
-worst enables are those of queue entry 1 of core 2 or core 3.
+tree before its repair and once routed, where one gate enable misses (Timing
+by stage). In run r29 the worst ``A_ADDR`` is in bank 0 at every stage but
+global routing, where it is in bank 1, and the worst enables are those of
+core 0's queue 1 and core 2's queue 0.
 
 Timing by stage
 ~~~~~~~~~~~~~~~
 
 At the slow corner, with the functional SDC, scan flops, clock gates, OCV
-derates and uncertainty (run r25):
+derates and uncertainty (run r29, the release build):
 
 .. list-table::
    :header-rows: 1
@@ -470,52 +468,53 @@ derates and uncertainty (run r25):
      - placed
      - on the tree
      - repaired on the tree
-     - global route
      - global route, repaired
+     - extracted, before repair
      - sign-off
    * - setup WNS
      - +0.050 ns
      - -0.229 ns
-     - -0.011 ns
-     - -0.392 ns
-     - -0.199 ns
-     - -0.196 ns
+     - +0.014 ns
+     - -0.123 ns
+     - -0.150 ns
+     - -0.106 ns
    * - setup TNS
      - 0
      - -1.335 ns
-     - -0.011 ns
-     - -3.915 ns
-     - -0.653 ns
-     - -0.713 ns
+     - 0
+     - -0.167 ns
+     - -0.420 ns
+     - -0.106 ns
    * - hold WNS
      - -0.145 ns
      - -0.297 ns
-     - +0.032 ns
-     - -0.270 ns
-     - +0.050 ns
-     - +0.026 ns
+     - +0.025 ns
+     - +0.045 ns
+     - -0.034 ns
+     - +0.029 ns
    * - issue loop, ``A_ADDR``
      - +1.456 ns
      - +1.431 ns
-     - +1.585 ns
+     - +1.582 ns
+     - +1.308 ns
      -
-     - +1.314 ns
-     -
+     - +1.276 ns
    * - issue loop, gate enables
      - +0.776 ns
      - -0.229 ns
-     - +0.160 ns
+     - +0.168 ns
+     - +0.026 ns
      -
-     - -0.128 ns
-     - -0.196 ns
+     - -0.106 ns
 
 The global route has no overflow. From the tree on, the worst setup paths are
-the issue loop's gate enables of the ingress queues: the queue gates sit at
-a leaf of the tree, and their clock comes about 0.5 ns before that of the
-registers behind them, which the enable's path must make up. The repair on
-the tree brings them to +0.160 ns on the placement estimate, and global
-routing takes 0.29 ns of that back. Sign-off reads the routed layout within a
-few picoseconds of the global route here.
+the issue loop's gate enables of the ingress queues, where the path from the
+far bank's tracker must make up the gate's early clock. The repair stage
+clocks eight queue gates one buffer later and brings the enables to +0.168 ns
+on the placement estimate, and global routing keeps +0.026 ns of that. Once
+routed, one enable misses by 0.106 ns: its path came out 0.17 ns slower than
+in run r27, and the one repair round on the extracted layout recovers only
+0.04 ns.
 
 Parasitics
 ~~~~~~~~~~

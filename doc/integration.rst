@@ -11,9 +11,9 @@ which the ``CONFIG`` register reads back. Ports, protocols and registers are
 given in the Zojila-SF interface. This document collects what the chip needs
 around the block.
 
-The figures below come from the routed database of run r17, which has the
-first floorplan and misses the clock insertion limit. They are renewed from
-the run that is signed off.
+The figures below come from the release build, run r29 (Zojila-SF README,
+Release), whose base revision misses setup by 0.106 ns on one endpoint and is
+not signed off. They are renewed from the run that is signed off.
 
 Clocks
 ------
@@ -39,18 +39,25 @@ corner.
 ============ ========= ============== ============== ==================
 clock        corner    earliest (ns)  latest (ns)    register mean (ns)
 ============ ========= ============== ============== ==================
-``clk``      slow      2.397          4.932          3.102
-``clk``      typical   1.605          3.583          2.108
-``clk``      fast      1.152          2.728          1.527
-``ring_clk`` slow      0.958          1.109          1.013
-``ring_clk`` typical   0.596          0.723          0.649
-``ring_clk`` fast      0.409          0.504          0.450
+``clk``      slow      1.320          1.914          1.775
+``clk``      typical   0.837          1.254          1.147
+``clk``      fast      0.576          0.872          0.786
+``ring_clk`` slow      0.606          0.665          0.849
+``ring_clk`` typical   0.388          0.429          0.540
+``ring_clk`` fast      0.273          0.293          0.362
 ============ ========= ============== ============== ==================
 
 The earliest and latest figures are the rising-edge clock tree arcs of the
-Liberty models. The register mean is the mean arrival over the block's
-registers, from which the port budgets count. All figures start at the pin
-with an ideal edge, so the chip's own clock driver comes on top of them.
+Liberty models, which carry no derate. The register mean is the sign-off's
+mean clock arrival at the block's registers, from which the port budgets
+count. It includes the 5% late derate and the port's driving cell, both of
+which the models leave out, so for ``ring_clk`` it lies above the model's
+latest arc. All figures
+start at the pin, so the chip's own clock driver comes on top of them. The
+block's own clock latency check reads ``clk`` at 1.475 to 2.098 ns at the
+slow corner with the late derate, a skew of 0.624 ns against the
+specification's 0.6 ns (an open item), and the SRAM clock pins 0.011 ns
+after the registers' mean.
 
 Port budgets
 ------------

@@ -75,3 +75,10 @@ each mode's SDC, which reads back with the same slack::
   eco:  slow_1p08V_125C clk tree 1.321 to 1.883 ns, ring_clk tree 0.605 to 0.665 ns
 
 Neither revision is signed off, so these views are not a hand-off.
+
+Found later (run r28): the routed layout of this ECO has three clock trunk
+nets in pieces (clk_tap_west_middle, clk_tap_west_north and
+clk_tap_band_east), which its sign-off subset did not test, since LVS was
+not run. The snoop-port miss above is partly that: the capture clock came
+43 ps early through the shortened tap net. The ECO now routes such nets
+again.

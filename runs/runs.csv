@@ -33,3 +33,5 @@ r26,55ccf17,global route (padding window 0.45 ns),-0.149,-0.550,-0.219,0,,,,"reg
 r24e,55ccf17,ECO and base views on run r24 (trial),-0.344,,-0.001,,0,,,"ECO touched 382 of 58,015 cells (0.66%); 26 port-net pins over 0.8 ns; fast hold -0.001 ns at 60 ps; views: 11 built and read back (r24_eco_and_views_trial.rst)"
 r27,55ccf17,detailed route and sign-off without drc and lvs (routed repair on scaled extraction),-0.084,-0.132,0.031,0,,970577,41.6,"routed repair on sign-off parasitics in one round (52 cells); electrical passes; setup -0.084 ns on 3 issue-loop gate enables, equal to the flow figure; own clock latency skew 0.604 ns; second repair round stopped (RSZ-0074), a placement-estimate variant crashed (r27_routed_repair_parasitics.rst)"
 r27e,55ccf17,ECO on run r27 (sign-off subset),-0.041,,0.017,0,0,,,"428 of 58,068 cells touched (0.74%); equiv and frozen pass; hold +0.017 ns at fast with 60 ps; 15 input port-net pins over 0.8 ns (worst 0.857 ns); setup -0.041 ns on one snoop-port endpoint; GDS, DRC, LVS, own checks and views not run (r27_eco.rst)"
+r28,55ccf17,global route (trial: later clocks for issue-loop gates; six padding passes; ECO setup rule),-0.123,-0.167,0.045,0,,,,"eight queue gates clocked one buffer later: gate enables +0.026 ns at global route against -0.128 ns; six padding passes moved the whole spread 0.2 ns later (rejected); ECO trials on r27: three clock trunk nets left in pieces by the ECO's router, found and routed again, routed setup -0.005 ns (r28_gate_clock_trial.rst)"
+r29,55ccf17,release build: detailed route and full sign-off of the base revision,-0.106,-0.106,0.029,0,0,970644,41.6,"SIGNOFF OPEN (open: slack): setup -0.106 ns on one issue-loop gate enable; DRC, LVS, antennas, electrical, clocks, IR, benches, coverage, mutants pass; own clock latency skew 0.624 ns (r29_release_build.rst)"

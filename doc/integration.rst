@@ -11,9 +11,10 @@ which the ``CONFIG`` register reads back. Ports, protocols and registers are
 given in the Zojila-SF interface. This document collects what the chip needs
 around the block.
 
-The figures below come from the release build, run r29 (Zojila-SF README,
-Release), whose base revision misses setup by 0.106 ns on one endpoint and is
-not signed off. They are renewed from the run that is signed off.
+The figures below come from run r29, the build of release 1.0. Neither
+revision of it is signed off: the base misses setup by 0.106 ns on one
+endpoint, and the ECO revision by 0.050 ns and on the transition of 22 input
+port-net pins. The figures are renewed from the run that is signed off.
 
 Clocks
 ------
@@ -52,11 +53,12 @@ Liberty models, which carry no derate. The register mean is the sign-off's
 mean clock arrival at the block's registers, from which the port budgets
 count. It includes the 5% late derate and the port's driving cell, both of
 which the models leave out, so for ``ring_clk`` it lies above the model's
-latest arc. All figures
-start at the pin, so the chip's own clock driver comes on top of them. The
-block's own clock latency check reads ``clk`` at 1.475 to 2.098 ns at the
-slow corner with the late derate, a skew of 0.624 ns against the
-specification's 0.6 ns (an open item), and the SRAM clock pins 0.011 ns
+latest arc. All figures start at the pin, so the chip's own clock driver
+comes on top of them. The table gives the base revision, and the ECO
+revision's tree arcs lie within 4 ps of it (``clk`` 1.318 to 1.910 ns at the
+slow corner). The block's own clock latency check reads ``clk`` at 1.475 to
+2.098 ns at the slow corner with the late derate, a skew of 0.624 ns against
+the specification's 0.6 ns (an open item), and the SRAM clock pins 0.011 ns
 after the registers' mean.
 
 Port budgets
@@ -302,4 +304,8 @@ views                           ``build/views/base``           ``build/views/eco
 
 Pins, outline, SRAMs, clock tree and grid are the same in both revisions, so
 the LEF views are interchangeable. The netlists, parasitics and timing models
-differ, and each revision is handed off with its own.
+differ, and each revision is handed off with its own. In the release build
+the ECO revision adds 250 cells (63 delay cells and 187 buffers) and 9
+antenna diodes, resizes 104 and moves 81, 0.75% of the base's 58,063. The
+clock-to-output delays that ``make views`` samples at seven ports differ
+from the base's by at most 11 ps. Neither revision is signed off.

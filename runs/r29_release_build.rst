@@ -100,3 +100,119 @@ fix that would shorten it.
 Register skew is 0.624 ns, 0.020 ns over r27's, from both ends: the same
 south-band queue register is 8 ps earlier and the same result-lane register
 11 ps later. Neither branch was touched by the change.
+
+ECO revision
+------------
+
+The ECO ran three times on the release base. The first stopped in its
+antenna round::
+
+  [INFO GRT-0015] Inserted 9 diodes.
+  [ERROR DRT-0352] Input route guides are congested.
+
+The ECO's global route accepts its congestion (``-allow_congestion``), but
+repair_antennas routed the nine nets it gave a diode without that flag, so
+their guides were marked congested and the router refused them. Those nets
+are now routed again with ``-allow_congestion`` before the router runs
+(commit 1f606e8).
+
+The second ran through and was signed off, and failed on routing and DRC::
+
+  FAIL  routing      5 of 9 items passed
+        fail rules/Min_Area/Metal2: 15367
+  FAIL  drc          3 of 7 items passed
+        fail rule/M2.d: 40902 of 'Min. Metal2 area (um2) = 0.144'
+        fail rule/M3.d: 6859, rule/M4.d: 2454, rule/M2.b: 9
+  SIGNOFF FAIL zojila_sf_eco (not signed off): 26 passed; failed: routing, drc; open: slack, electrical
+
+Its search for nets in pieces (run r28) extracted the routed database
+itself after the last detailed route. The extraction reorders every net's
+wire, and the rewritten wires lost the router's minimum-area patches: net
+_00000_, untouched by the ECO, had its Metal2 patch at (1227.36, 21.00) um
+in the base's DEF and none in the ECO's. The search now extracts a saved
+copy in a session of its own (commit 8556db0), and the ECO's DEF keeps
+84,886 patches against the base's 84,634. The own checks' bad cases for
+clock slew and clock latency also failed on that layout, since the ECO left
+its clock cells dont_touch in the database and the bad case could not swap
+one (ODB-0368). The ECO now clears those flags before it writes the
+database. The third run is the one reported here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - cells touched (of 58,063)
+     - slow setup
+     - slow hold (60 ps)
+     - fast hold (60 ps)
+     - port-net pins over 0.8 ns
+   * - base, read with the ECO's constraints
+     -
+     - -0.106 ns
+     - +0.022 ns
+     - +0.009 ns
+     - 308 pins (1.053 ns)
+   * - transition repair (184 buffers, 100 resized, 49 moved)
+     - 333
+     -
+     -
+     -
+     -
+   * - hold repair (63 delay cells)
+     - 396
+     -
+     -
+     -
+     -
+   * - setup repair, 80 ps in hand (3 buffers, 4 resized)
+     - 403
+     - +0.068 ns (estimate)
+     - +0.095 ns
+     - +0.050 ns
+     - 21 pins (1.049 ns, estimate)
+   * - legalized, routed, 9 antenna diodes
+     - 444
+     - -0.050 ns
+     - +0.088 ns
+     - +0.042 ns
+     - 22 pins (0.972 ns)
+
+The detailed router again left a clock trunk net in pieces
+(clk_root_south_clock), which the ECO found and routed again in one round.
+Sign-off of the third run (``make signoff-eco SIGNOFF_ARGS=--record``)::
+
+  OPEN  electrical   17 of 19 items passed
+        slew/func/slow_1p08V_125C: 22 pins over; worst input26889/A 0.9718 ns (at most 0.8)
+  OPEN  slack        38 of 39 items passed
+        setup/func/slow_1p08V_125C: -0.050445 ns, g_bank[0].u_bank.u_tracker.snoop_pending[0]$_DFF_PN0_/Q
+        to g_snoop[0].u_snoop_out.snp_addr[9]$_DFF_PN0_/D; 1 of 12607 endpoints miss
+  PASS  frozen       8 of 8 items passed (logic, clock tree, ports, pins, outline, TopMetal1)
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed, 1710 s
+  PASS  lvs          11 of 11 items passed
+  PASS  goals        5 of 5 items passed (eco_touched_cells_pct 0.74907, at most 4)
+  SIGNOFF OPEN zojila_sf_eco (not signed off): 28 passed; open: slack, electrical
+
+Equivalence to the frozen RTL, the benches on the ECO netlist, antennas,
+clocks (port-register skew 0.369 ns), IR drop (0.054%) and power pass. Hold
+at 60 ps reads +0.018 ns at the fast corner in sign-off, against +0.042 ns
+in the ECO's own extraction. The own checks on the ECO layout::
+
+  scan-shift: pass, 9 chains of 54 to 732 flops (5908 in all) shift 17877 bits out as sent
+  reset-x: pass, 11 control outputs low in reset and known after it
+  clock-slew: pass, 45332 pin readings, 0 misses, worst 0.199 ns
+  clock-latency: FAIL, clk up to 2.094 ns with skew 0.622 ns (SRAMs +0.010 ns on the mean)
+  hold-share: pass, hold buffers 0.79% of standard-cell area; utilization 41.8%
+  topmetal2: pass
+  eco-frozen: pass, 14 SRAMs and 75531 supply shapes as in the base
+
+Each bad case was rejected as it must be. ``make views`` wrote and read back
+the 11 views of each revision. The ECO's clock tree arcs are within 4 ps of
+the base's (``clk`` 1.318 to 1.910 ns at the slow corner, against 1.320 to
+1.914 ns).
+
+The ECO's setup miss is the same snoop-port endpoint as on run r27, where the
+ECO's estimate again read it as met (+0.068 ns). Its input port-net
+transition misses are of the same kind as on r27 but more (22 pins,
+0.972 ns, against 15 and 0.857 ns); the base's port nets were routed anew in
+this build, and why more of them detour was not traced.

@@ -8,74 +8,68 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf on the third floorplan, run r27](runs/routed.png)
+![Routed layout of zojila_sf, base revision of the release build, run r29](runs/routed.png)
 
-The block is not signed off, and release 1.0 is not declared. It is laid out on its third
-floorplan (`doc/floorplan.rst`): each bank's seven SRAMs stand in a stack at a die edge, bank
-0 west and bank 1 east, with the ways in facing pairs around pin channels that open toward
-one logic region over the full height, so no wire has to cross a macro row. The first two
-floorplans put macro rows across the block's width, and their wires detoured through the row
-gaps (runs r17 to r21).
+Release 1.0 is declared at commit 8556db0: the release build, run r29, made the figures below
+from a clean clone of that history, for both revisions. Neither revision is signed off. The
+base revision's sign-off is SIGNOFF OPEN with one class open (setup, -0.106 ns on one
+issue-loop gate enable). The ECO revision's is SIGNOFF OPEN with two classes open (setup,
+-0.050 ns on one snoop-port endpoint, and transition, 22 input port-net pins over its 0.8 ns).
+Every open item stands in `signoff/pending` with its figure and cause, and is listed at the end
+of this file.
 
-The latest routed build is run r27 (commit 83d5d71), signed off without DRC, LVS, the
-benches, coverage and mutants: every electrical item passes, hold passes at every corner, and
-setup misses by 0.084 ns on three gate enables of the issue loop, the one class left open.
-The flow's own routed figure now equals sign-off's, since the flow reads the kit's via
-resistances and sign-off's capacitance scaling (`runs/r25_signoff_parasitics.rst`,
-`runs/r27_routed_repair_parasitics.rst`). Among the own checks only the clock latency check
-fails, on 0.604 ns of register skew against 0.6 ns.
+The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
+stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs
+around pin channels that open toward one logic region over the full height, so no wire has to
+cross a macro row. The first two floorplans put macro rows across the block's width, and their
+wires detoured through the row gaps (runs r17 to r21).
 
-The latest full sign-off is run r25 (commit ead01df, `make signoff SIGNOFF_ARGS=--record`, stopped before its ECO stage,
-`runs/signoff.csv`): SIGNOFF FAIL with slack and electrical open, and DRC, LVS, antennas,
-equivalence, the RTL proof, the gate-level benches, the benches, coverage, mutants, clocks,
-power, IR drop and every other class passing. Its misses (setup -0.196 ns, two reset nets at
-2.5 ns of slew from buffers that the routed repair sized without wires) are what run r27
-fixed or reduced.
-
-The hold and transition ECO ran on run r27's base (`runs/r27_eco.rst`): it touched 428 of
-58,068 cells (0.74%, budget 4%), its netlist is equivalent to the frozen RTL, the frozen check
-passes, and hold passes at 60 ps. Setup misses by 0.041 ns on one endpoint, and 15 pins of
-input port nets stay over 0.8 ns (worst 0.857 ns). Its GDS and the views of both
-revisions were built and read back on r27; its DRC, LVS and own checks were not run, and no
-ECO revision has been signed off.
+The release build ran in a clean clone with an empty build folder, at eight threads
+(`runs/r29_release_build.rst`). `make gds` ran first at commit c4b0905, and `make signoff
+SIGNOFF_ARGS=--record` then at 90ad2b8, which found the base's stages up to date and ran the
+base revision's sign-off and own checks. Its ECO stage stopped on a router error (DRT-0352).
+After that fix the ECO's sign-off failed on 40,902 Metal2 area errors that the ECO's own
+extraction had caused. After the second fix, `make signoff-eco SIGNOFF_ARGS=--record` and
+`make views` ran in the same clone at 8556db0. The base's flow files are the same at all three
+commits. An uninterrupted `make signoff` from a clean checkout of 8556db0 has not been run;
+since every stage repeats exactly at a fixed thread count, it is expected to give the same
+figures.
 
 RTL freeze: the RTL is frozen at commit 55ccf17. From there on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-| target | specification | base, run r27 (commit 83d5d71) | base, run r25 (commit ead01df) | ECO revision on r27 |
-| --- | --- | --- | --- | --- |
-| lookups per cycle, sustained interleaved workload | at least 1.75 | same RTL | 1.93 (bench `test=workload`, RTL) | same RTL |
-| latency, request accepted to result, no contention | at most 6 cycles | same RTL | 6 (bench `test=latency`, RTL) | same RTL |
-| coverage, lines and branches | at least 90% | same RTL | pass | same RTL |
-| mutants caught by the bench | at least 85% of 30, 70% of 20 control | same RTL | pass; 3 survivors listed | same RTL |
-| synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8; 58,068 placed | 34,138; 58,071 placed | |
-| outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 52.9% at first placement | same | same |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | -0.084 ns, 3 endpoints (issue-loop gate enables) | -0.196 ns, 6 endpoints | -0.041 ns, 1 endpoint |
-| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.031 ns | +0.026 ns | +0.017 ns at fast, 60 ps |
-| data transition | 1.2 ns (base), 0.8 ns (ECO) | pass | 2.504 ns, 20 pins over (two reset nets) | 15 port-net pins over 0.8 ns (0.857 ns) |
-| SRAM pin limits | the SRAMs' own | pass | pass | |
-| clock transition, every clock-tree pin | at most 0.5 ns | 0.322 ns (`make check-clock-slew`) | 0.315 ns | not run |
-| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.087 ns, 0.604 ns (`make check-clock-latency`) | 2.095 ns, 0.618 ns | not run |
-| SRAMs clocked at the registers' mean | within 0.1 ns, not early | +0.021 ns on average | +0.020 ns | frozen |
-| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass | pass | not run |
-| hold buffers | under 10% of cell area | 0.67% (`make check-hold-share`) | 0.67% | not run |
-| static IR drop | 3% per rail | 0.054% | 0.054% | not run |
-| equivalence, gate-level benches | pass | pass | pass | equivalence pass, benches not run |
-| DRC, LVS, antennas | clean | not run, not run, clean | clean, clean, clean; DRC density not checked | not run |
-| scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass | not run |
-| nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | 0 | same |
-| global-route overflow | 0 | 0 edges | 0 edges | |
-| cells touched by the ECO | at most 4% | | | 428 of 58,068, 0.74% |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL without drc and lvs (open: slack) | SIGNOFF FAIL (open: slack, electrical) | SIGNOFF FAIL on the subset (failed: slack, electrical, goals) |
+| target | specification | base revision, run r29 | ECO revision, run r29 |
+| --- | --- | --- | --- |
+| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | same RTL |
+| latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | same RTL |
+| coverage, lines and branches | at least 90% | 100%, 98.8% | same |
+| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | same |
+| synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8; 58,063 placed | 58,322 placed |
+| outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 52.9% at first placement | same |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | -0.106 ns, 1 endpoint (issue-loop gate enable) | -0.050 ns, 1 endpoint (a snoop-port register) |
+| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.029 ns (fast) | +0.018 ns (fast) |
+| data transition | 1.2 ns (base), 0.8 ns (ECO) | pass | 22 input port-net pins over 0.8 ns (0.972 ns) |
+| SRAM pin limits | the SRAMs' own | pass | pass |
+| clock transition, every clock-tree pin | at most 0.5 ns | 0.198 ns (`make check-clock-slew`) | 0.199 ns |
+| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.098 ns, 0.624 ns (`make check-clock-latency`) | 2.094 ns, 0.622 ns |
+| SRAMs clocked at the registers' mean | within 0.1 ns, not early | +0.011 ns on average | frozen |
+| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (port-register skew 0.370 ns) | pass (port-register skew 0.369 ns) |
+| hold buffers | under 10% of cell area | 0.69% (`make check-hold-share`) | 0.79% |
+| static IR drop | 3% per rail | 0.054% | 0.054% |
+| power, typical corner, workload activity | | 100.2 mW | 100.3 mW |
+| equivalence, gate-level benches | pass | pass | pass (against the frozen RTL), pass |
+| DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked | clean, clean, clean; frozen clock tree, pins, outline, SRAMs and grid pass |
+| scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass |
+| nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same |
+| global-route overflow | 0 | 0 | |
+| cells touched by the ECO | at most 4% | | 435 of 58,063 (0.75%): 250 added, 104 resized, 81 moved; and 9 antenna diodes |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN (open: slack, electrical) |
 
-Runs r25 and r27 used RTL 55ccf17 and eight threads. The ECO column is `make eco` at commit
-8af9097 on run r27's base, judged by `signoff run signoff/zojila_sf_eco.toml` on the classes
-lock, frozen, equiv, goals, electrical and slack only.
-
-The flow's figures are in `runs/runs.csv`, the sign-off figures in `runs/signoff.csv`
-(written by `signoff run --record`), with a record of each run that decided something.
+Figures from `signoff run` are its own (`runs/signoff.csv`, written by `--record`); those of
+the project's own checks name their `make` target. The flow's figures by stage are in
+`runs/runs.csv`, with a record of each run that decided something.
 
 ## Layout of the repository
 
@@ -117,22 +111,28 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-- Setup on the issue loop's ingress-queue gate enables: -0.084 ns on three endpoints (r27).
-  The queue gates' clock comes about 0.5 ns before their registers', and the issue-loop
-  cluster of the third floorplan's review (FP3-1) is not placed as a group.
-- The repair on the extracted layout runs one round. A second round on a new extraction
-  stopped on the global router's state of the first (RSZ-0074), and a variant that estimates
-  new nets from placement crashed in the incremental global route (r27).
-- Register skew 0.604 ns routed against 0.6 ns (r27). Narrowing the tree's padding window
-  to 0.45 ns met it at placement (0.424 ns) but made the SRAM clocks late at the fast corner
-  after global routing, and that run was abandoned (r26).
-- The input port nets run 700 um across their stack from the specification's sg13g2_buf_2
-  driver at 0.65 to 0.85 ns of slew; the ones that the router took round the stack's end
-  are over the ECO's 0.8 ns limit (15 pins in r27's ECO). Routing them again in the ECO
-  did not shorten them.
-- DRC and LVS were not run on run r27's layout (clean on r25). The ECO's full sign-off and
-  own checks were not run, the views of both revisions exist only for r27, which is not
-  signed off, and release 1.0 is not declared.
+Each item below stands in `signoff/pending` with its figure, cause and the attempts made.
+
+- Base setup: -0.106 ns on the issue loop's enable of core 0's queue 1 gate, from bank 1's
+  tracker through 40 stages (r29). A buffer ahead of the issue-loop gates' clock pins met the
+  enables at global route (+0.026 ns), but the routed path came out 0.17 ns slower than in run
+  r27. The issue-loop cluster of the third floorplan's review (FP3-1) is not placed as a group.
+- Register skew 0.624 ns (base) and 0.622 ns (ECO) against 0.6 ns in the own clock latency
+  check, with the 5% late derate in the figure; the sign-off's own skew figure, without it, is
+  0.594 ns. Four padding passes leave the south band's queue-valid registers earliest; a
+  narrower window and more passes were tried (r26, r28) and rejected.
+- ECO setup: -0.050 ns at `g_snoop[0].u_snoop_out.snp_addr[9]`, where the ECO's estimate read
+  +0.068 ns. The ECO has no repair round on its own extraction.
+- ECO transition: 22 input port-net pins over 0.8 ns (0.972 ns). About 20 input nets are routed
+  along a pin channel and back instead of straight across their stack, and the ECO may not
+  move pins or the grid. The cause of the detours was not found.
+- The repair on the extracted base layout runs one round. A second round stopped on the global
+  router's state of the first (RSZ-0074), and a variant crashed (r27).
+- The detailed router leaves clock trunk nets (non-default rule) in pieces when it reroutes
+  around them in the ECO, without reporting it (r28, r29). The ECO finds them in an extraction
+  of a saved copy and routes them again; the base flow has no such check, and the base's LVS
+  is clean.
+- An uninterrupted `make signoff` from a clean checkout of 8556db0 has not been run (see above).
 - DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
 - The synthesized size is 10% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).

@@ -7,10 +7,9 @@ RTL 55ccf17, with an empty build folder. The flow through GDS ran first as
 from the flow's routed figure before sign-off. ``make signoff`` then ran at
 commit 90ad2b8, which differs from c4b0905 only in the ECO's files, the
 documents and ``signoff/pending``, and found every stage of the base up to
-date. Its ECO
-stage stopped (below), and after the fix ``make signoff-eco`` and ``make
-views`` ran in the same clone at commit 1f606e8. The base's flow files are
-the same at all three commits.
+date. Its ECO stage stopped, and after two fixes (below) ``make
+signoff-eco`` and ``make views`` ran in the same clone, last at commit
+8556db0. The base's flow files are the same at all these commits.
 
 This build carries the repair stage's later clocks for the issue-loop gates
 (run r28), the ECO's repair with 80 ps of setup in hand, and its routing of

@@ -111,15 +111,15 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-Each item below stands in `signoff/pending` with its figure, cause and the attempts made.
+The first four items stand in `signoff/pending` with their figures, causes and the attempts made.
 
 - Base setup: -0.106 ns on the issue loop's enable of core 0's queue 1 gate, from bank 1's
   tracker through 40 stages (r29). A buffer ahead of the issue-loop gates' clock pins met the
   enables at global route (+0.026 ns), but the routed path came out 0.17 ns slower than in run
   r27. The issue-loop cluster of the third floorplan's review (FP3-1) is not placed as a group.
 - Register skew 0.624 ns (base) and 0.622 ns (ECO) against 0.6 ns in the own clock latency
-  check, with the 5% late derate in the figure; the sign-off's own skew figure, without it, is
-  0.594 ns. Four padding passes leave the south band's queue-valid registers earliest; a
+  check, with the 5% late derate in the figure; the sign-off's own clock skew figure is
+  0.594 ns (base). Four padding passes leave the south band's queue-valid registers earliest; a
   narrower window and more passes were tried (r26, r28) and rejected.
 - ECO setup: -0.050 ns at `g_snoop[0].u_snoop_out.snp_addr[9]`, where the ECO's estimate read
   +0.068 ns. The ECO has no repair round on its own extraction.

@@ -263,6 +263,15 @@ it. The placement's congestion estimate, global routing, the route repair and
 the ECO take these layers from ``flow/routing_layers.tcl``. Detailed routing
 stays on Metal2 to Metal5.
 
+Over the SRAMs the global router still counts only about 2 free Metal5
+tracks per gcell row where about 10 are free, because it halves a transition
+layer's capacity where the SRAMs' Metal4 obstructions cross a gcell edge, and
+the straps and the 15% adjustment take most of the rest. With about 2.4 west
+ports per row it sends some port nets round through a pin channel (up to
+1,434 um for a 739 um crossing in run r29). The base's 1.2 ns data-net limit
+holds with these detours. The ECO, at 0.8 ns, gives each port net that it
+routes again a guide along its pin's row (run r30).
+
 Scan
 ----
 
@@ -372,6 +381,17 @@ latest register. Those registers launch with about 3 ns to spare and
 arrive 0.1 to 0.4 ns before the latest, so eight queue gates take one buffer
 each, and the worst gate enable at global route goes from -0.128 to
 +0.026 ns (run r28).
+
+Both corrections rest on placement estimates, which put gated registers up
+to 0.2 ns away from their routed arrivals, so the route stage corrects the
+clock once more on the extracted layout before its repair. A leaf net whose
+registers all come more than 0.58 ns before the latest register gets a
+``sg13g2_buf_2`` ahead of its driver, and an issue-loop gate whose enable is
+still short of 0.05 ns gets one ahead of its clock pin, where its registers
+keep 0.3 ns of launch slack and stay 0.15 ns below the latest. In run r30
+the two leaf nets of core 3's band registers (1.475 ns, the earliest six)
+and core 0's queue 1 gate took one each, and the skew went from 0.624 to
+0.575 ns.
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
@@ -529,6 +549,10 @@ extracted layout reads copies of the SPEF with those units. With both, the
 flow's routed figure before repair was -0.217 ns where sign-off had read
 -0.196 ns on the same tree (runs r25 and r27). Global routing reads about
 the same as sign-off here, and the placement estimate about 0.2 ns better.
+A swapped pin or a new net has no extracted wire, and the resizer times it
+as a lumped load at its driver: five pin swaps read run r29's worst enable at
++0.034 ns, which routed at -0.106 ns. The repair on the extracted layout
+therefore only resizes cells, which keeps every net's parasitics (run r30).
 
 Earlier floorplans
 ------------------

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/routing_layers.tcl
 source eco/mend_opens.tcl
+source eco/port_guides.tcl
 set base_odb $::env(ECO_BASE_ODB)
 set out $::env(ECO_BUILD)
 file mkdir $out/reports $out/parasitics
@@ -231,19 +232,20 @@ set touched [report_changes hold]
 
 # setup
 # Setup must close with the base's uncertainty, so the repair works while any
-# endpoint, a miss of the base included, is within 80 ps of failing. In run
+# endpoint, a miss of the base included, is within 150 ps of failing. In run
 # r27's ECO one snoop-port endpoint went from +0.079 to -0.041 ns where the
 # estimate read it as met: a transition buffer's wires came out longer than
 # estimated, and the capture clock came 43 ps earlier (the clock tap
-# clk_tap_west_middle read 99 fF routed against 158 fF on the base). The
-# repair therefore keeps 80 ps in hand. The resizer keeps to no cap here either, so
+# clk_tap_west_middle read 99 fF routed against 158 fF on the base). With 80
+# ps in hand, run r29's ECO lost 118 ps at the same kind of endpoint (+0.068
+# to -0.050 ns), so the repair keeps 150 ps. The resizer keeps to no cap here either, so
 # it mends the worst endpoint in short rounds of sizing and buffering, and a
 # round that would overrun the budget is undone. Buffer removal stays off,
 # and the undo takes its buffers out by hand: remove_buffers and the
 # resizer's own removal stop the incremental global router on nets that have
 # only detailed routes (GRT-0703).
 proc setup_open {} {
-  return [expr {[sta::worst_slack_cmd max] < 0.08e-9}]
+  return [expr {[sta::worst_slack_cmd max] < 0.15e-9}]
 }
 proc take_out_buffer {inst} {
   set output [$inst findITerm X]
@@ -261,7 +263,7 @@ set limit [expr {$budget - $reserve / 2}]
 for {set round 0} {$round < 30 && [setup_open] && $touched < $limit} {incr round} {
   set states {}
   foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
-  repair_timing -setup -setup_margin 0.08 -repair_tns 0 -max_iterations 10 \
+  repair_timing -setup -setup_margin 0.15 -repair_tns 0 -max_iterations 10 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set added {}
   set changed {}
@@ -364,6 +366,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { incr clocks_taken }
 }
 puts "eco: the global router took up $taken more nets, $clocks_taken of them clock nets"
+straighten_port_guides
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -390,6 +393,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     }
   }
   global_route -end_incremental -allow_congestion
+  straighten_port_guides
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }

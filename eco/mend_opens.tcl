@@ -95,6 +95,7 @@ proc mend_opens {out} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental -allow_congestion
+    straighten_port_guides
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   }

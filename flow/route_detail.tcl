@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/routing_layers.tcl
 source flow/extraction.tcl
+source flow/clock_edits.tcl
 set ::clock_tree_built 1
 open_stage $build/9_grt.odb
 set_dont_use $dont_use
@@ -48,6 +49,11 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 # global router's state of the first (RSZ-0074, run r27), and one with new
 # nets estimated from placement crashed in the incremental global route, so
 # the repair runs once.
+#
+# Setup is repaired by sizing alone. A swapped pin or a new net has no
+# extracted wire, so the resizer times it as a lumped load: in run r29 five
+# pin swaps read the issue-loop gate enable at +0.034 ns, and the same layout
+# routed came to -0.106 ns. A resized cell keeps its nets' parasitics.
 proc report_stage_timing {stage} {
   puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage \
     [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
@@ -68,8 +74,10 @@ for {set round 1} {$round <= 1} {incr round} {
   remove_fillers
   set_global_routing_layers
   global_route -start_incremental
+  if {$round == 1} { correct_clocks 0.58 0.05 }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 300 -verbose
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 300 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
 
   # Only new and resized cells are legalized. Left free, legalization moved

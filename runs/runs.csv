@@ -36,3 +36,4 @@ r27e,55ccf17,ECO on run r27 (sign-off subset),-0.041,,0.017,0,0,,,"428 of 58,068
 r28,55ccf17,global route (trial: later clocks for issue-loop gates; six padding passes; ECO setup rule),-0.123,-0.167,0.045,0,,,,"eight queue gates clocked one buffer later: gate enables +0.026 ns at global route against -0.128 ns; six padding passes moved the whole spread 0.2 ns later (rejected); ECO trials on r27: three clock trunk nets left in pieces by the ECO's router, found and routed again, routed setup -0.005 ns (r28_gate_clock_trial.rst)"
 r29,55ccf17,release build: detailed route and full sign-off of the base revision,-0.106,-0.106,0.029,0,0,970644,41.6,"SIGNOFF OPEN (open: slack): setup -0.106 ns on one issue-loop gate enable; DRC, LVS, antennas, electrical, clocks, IR, benches, coverage, mutants pass; own clock latency skew 0.624 ns (r29_release_build.rst)"
 r29e,55ccf17,release build: ECO revision and its full sign-off,-0.050,-0.050,0.018,,0,974104,41.8,"SIGNOFF OPEN (open: slack, electrical): 435 of 58,063 cells touched (0.75%) and 9 diodes; setup -0.050 ns at a snoop-port register; 22 input port-net pins over 0.8 ns (0.972 ns); DRC, LVS, frozen, equivalence pass; the first two ECO runs stopped on DRT-0352 and then failed DRC on lost minimum-area patches (r29_release_build.rst)"
+r30,55ccf17,detailed route and final (trial from r29's global route: clock edits on routed arrivals; setup repair by sizing alone),0.010,0,0.029,0,,,,"sign-off subset (slack, clocks, electrical, parasitics): setup +0.010 ns, hold +0.029 ns; own clock skew 0.575 ns (0.624 in r29); pin swaps had read +0.034 ns where r29 routed -0.106 ns; DRC, LVS and function checks not run (r30_routed_clock_edits.rst)"

@@ -376,28 +376,87 @@ detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -v
 # the congestion that the ECO's global route accepts, which marks their guides
 # congested, and the router then refused to start (DRT-0352 on the release
 # build). Those nets are therefore routed again with -allow_congestion.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  set present {}
-  foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
-  set locked [lock_unchanged]
-  repair_antennas -ratio_margin 10
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+proc repair_routed_antennas {out} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    set present {}
+    foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
+    set locked [lock_unchanged]
+    repair_antennas -ratio_margin 10
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set_global_routing_layers
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+      if {[dict exists $present [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    straighten_port_guides
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+}
+repair_routed_antennas $out
+mend_opens $out
+
+# setup on the ECO's own extraction
+# The repairs above time their new nets from placement, and the routed
+# layouts of runs r27, r29 and r30 read 0.12 ns worse at one snoop-port
+# endpoint than the estimate had. The last extraction of mend_opens gives
+# one more round on the routed wires. It sizes cells only: a swapped pin or
+# a new net has no extracted wire and would be timed as a lumped load.
+foreach corner {slow fast} scale {1.12 0.88} {
+  set spef $out/parasitics/routed_$corner.spef
+  exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $out/parasitics/opens.spef > $spef
+  if {[exec grep -m1 {^\*C_UNIT} $spef] ne "*C_UNIT $scale PF"} { error "eco: $spef has no capacitance unit of $scale PF" }
+  read_corner_spef $corner $spef
+}
+report_figures extracted
+if {[sta::worst_slack_cmd max] < 0.03e-9} {
+  set states {}
+  foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
   set_global_routing_layers
   global_route -start_incremental
+  repair_timing -setup -setup_margin 0.03 -repair_tns 0 -max_iterations 30 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  set resized {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $present [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
+    set name [$inst getName]
+    if {![dict exists $states $name] || [cell_state $inst] ne [dict get $states $name]} {
+      lappend resized $inst
+      dict set changed_cells $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  set rerouted {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  puts "eco: [llength $resized] cells resized or added on the extracted layout, [dict size $rerouted] nets to reroute"
   global_route -end_incremental -allow_congestion
   straighten_port_guides
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[llength $resized]} {
+    detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_routed_antennas $out
+    mend_opens $out
+  }
 }
-mend_opens $out
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

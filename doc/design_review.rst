@@ -364,7 +364,9 @@ built.
        endpoints (run r25). The gates on the loop now take a buffer ahead
        of their clock pin where their registers have slack to give, which
        met the enables at global route (+0.026 ns), but routed one enable
-       still misses by 0.106 ns (run r29), listed as open.
+       still missed by 0.106 ns (run r29). The route stage now corrects the
+       gates' clocks on the routed arrivals and repairs by sizing alone,
+       and the worst gate enable is +0.051 ns in sign-off (run r31).
        Issue-loop report of every stage (``*_issue_loop.rpt``).
    * - FP3-2
      - The pin channels are dead-end pockets that can usefully hold only

@@ -86,9 +86,18 @@ needs. The design check failed in this run because the trial's copy of the
 repository left out doc/, and passed on its own once doc/ was copied in.
 Goals could not judge the bench's throughput and latency figures, since the
 bench was not run; the ECO's budget goal (0.76% of cells) passed. Lock,
-bench, coverage, mutants and record were not run, and neither were the own
-checks (scan shift, four-state reset, clock slew and latency, hold share,
-TopMetal2) or the views on this layout.
+bench, coverage, mutants and record were not run, nor were the views built
+from this layout. The own checks ran on it with the ECO's settings, as make
+signoff-eco runs them, and passed::
+
+  scan-shift: pass, 9 chains of 54 to 732 flops (5908 in all) shift 17877 bits out as sent
+  reset-x: pass, 11 control outputs low in reset and known after it, in 433 clk and 81 ring_clk samples
+  clock-slew: pass, 45356 pin readings, 0 misses, worst 0.199 ns (slow func clkbuf_leaf_3_clk_tap_band_east_clock/A)
+  clock-latency: pass, slow corner, func mode: clk up to 2.094 ns with skew 0.574 ns, ring_clk up to 0.925 ns with skew 0.058 ns
+  hold-share: pass, hold buffers 0.81% of standard-cell area, under 10%; utilization 41.8%
+  topmetal2: pass, no shape on TopVia2 (133), TopMetal2 (134) in zojila_sf of build/zojila_sf/eco/final.gds
+
+Their bad cases were not run here.
 
 .. list-table::
    :header-rows: 1

@@ -44,9 +44,9 @@ $(STAMPS)/gpl.hash: FORCE
 $(STAMPS)/dpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl flow/routing_layers.tcl flow/issue_loop.tcl
 $(STAMPS)/cts.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/cts.tcl flow/issue_loop.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/cts.tcl flow/clock_edits.tcl flow/issue_loop.tcl
 $(STAMPS)/repair.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/cts_repair.tcl flow/issue_loop.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/cts_repair.tcl flow/clock_edits.tcl flow/issue_loop.tcl
 $(STAMPS)/grt.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/route_global.tcl flow/routing_layers.tcl flow/issue_loop.tcl
 $(STAMPS)/route.hash: FORCE

@@ -15,7 +15,7 @@ and why they were left are summarized at the end.
 
 The floorplan, pin and clock-trunk figures are those of the final build in
 run r22, which later runs repeat unchanged. Timing by stage is that of run
-r29, the release build, and the parasitics those of runs r25 and r27. Other detailed
+r31, the release build, and the parasitics those of runs r25 and r27. Other detailed
 routing and sign-off figures are kept in the run records.
 
 Outline
@@ -388,10 +388,10 @@ clock once more on the extracted layout before its repair. A leaf net whose
 registers all come more than 0.58 ns before the latest register gets a
 ``sg13g2_buf_2`` ahead of its driver, and an issue-loop gate whose enable is
 still short of 0.05 ns gets one ahead of its clock pin, where its registers
-keep 0.3 ns of launch slack and stay 0.15 ns below the latest. In run r30
-the two leaf nets of core 3's band registers (1.475 ns, the earliest six)
-and core 0's queue 1 gate took one each, and the skew went from 0.624 to
-0.575 ns.
+keep 0.3 ns of launch slack and stay 0.15 ns below the latest. In runs r30
+and r31 the two leaf nets of core 3's band registers (1.475 ns, the earliest
+six) and core 0's queue 1 gate took one each, and the skew went from 0.624
+ns (run r29) to 0.575 ns.
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
@@ -470,16 +470,17 @@ about 400 to 720 um below its pins.
 The loop's endpoints are the ``A_ADDR``, ``A_MEN`` and ``A_REN`` pins of all 14
 macros (140 pins) and the enables of the R, head and queue clock gates (22).
 The loop meets timing where the placer left it at every stage except on the
-tree before its repair and once routed, where one gate enable misses (Timing
-by stage). In run r29 the worst ``A_ADDR`` is in bank 0 at every stage but
-global routing, where it is in bank 1, and the worst enables are those of
-core 0's queue 1 and core 2's queue 0.
+tree before its repair and once routed before the route stage's repair
+(Timing by stage). In run r31 the worst ``A_ADDR`` is in bank 0 at every
+stage but global routing, where it is in bank 1, and the worst enables are
+those of core 0's queue 1, core 2's queue 0 and, in sign-off, core 2's
+queue 1.
 
 Timing by stage
 ~~~~~~~~~~~~~~~
 
 At the slow corner, with the functional SDC, scan flops, clock gates, OCV
-derates and uncertainty (run r29, the release build):
+derates and uncertainty (run r31, the release build):
 
 .. list-table::
    :header-rows: 1
@@ -497,14 +498,14 @@ derates and uncertainty (run r29, the release build):
      - +0.014 ns
      - -0.123 ns
      - -0.150 ns
-     - -0.106 ns
+     - +0.010 ns
    * - setup TNS
      - 0
      - -1.335 ns
      - 0
      - -0.167 ns
      - -0.420 ns
-     - -0.106 ns
+     - 0
    * - hold WNS
      - -0.145 ns
      - -0.297 ns
@@ -518,23 +519,26 @@ derates and uncertainty (run r29, the release build):
      - +1.582 ns
      - +1.308 ns
      -
-     - +1.276 ns
+     - +1.261 ns
    * - issue loop, gate enables
      - +0.776 ns
      - -0.229 ns
      - +0.168 ns
      - +0.026 ns
      -
-     - -0.106 ns
+     - +0.051 ns
 
 The global route has no overflow. From the tree on, the worst setup paths are
 the issue loop's gate enables of the ingress queues, where the path from the
 far bank's tracker must make up the gate's early clock. The repair stage
 clocks eight queue gates one buffer later and brings the enables to +0.168 ns
 on the placement estimate, and global routing keeps +0.026 ns of that. Once
-routed, one enable misses by 0.106 ns: its path came out 0.17 ns slower than
-in run r27, and the one repair round on the extracted layout recovers only
-0.04 ns.
+routed, the worst setup is -0.150 ns at a way's hit register and core 0's
+queue 1 enable reads -0.110 ns. On the extracted layout the route stage
+clocks that gate one buffer later and sizes eight cells, and
+sign-off reads +0.010 ns at a way's hit register in bank 1 and +0.051 ns at
+the worst gate enable. Run r29, whose repair round also swapped pins, read
++0.034 ns on its own estimate and -0.106 ns in sign-off.
 
 Parasitics
 ~~~~~~~~~~

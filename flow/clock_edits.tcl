@@ -1,4 +1,4 @@
-# Clock buffers added to the built tree on the extracted layout
+# Clock buffers added to the built tree
 
 # late arrival of the rising clock at a pin, in ns
 proc clock_arrival {pin} {

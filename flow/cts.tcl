@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/issue_loop.tcl
+source flow/clock_edits.tcl
 open_stage $build/6_dpl.odb
 set_dont_use $dont_use
 file mkdir $build/reports
@@ -191,12 +192,6 @@ puts "cts: $gates_moved clock gates moved beside their first buffer"
 # latest first, as long as no register below it comes before the earliest
 # register today, until the registers fit a 0.55 ns window. The trunk stays as
 # built, and a driver left without loads is removed.
-# late arrival of the rising clock at a pin, in ns
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} { return "" }
-  return [expr {1e9 * [$path arrival]}]
-}
 
 # buffers and clock gates of the tree
 proc tree_cell {inst} {
@@ -387,19 +382,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   if {![llength $leaves]} break
   foreach driver $leaves {
-    set input [$driver findITerm A]
-    set upper_net [$input getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_pad_$padded]
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_pad_${padded}_clock]
-    $net setSigType CLOCK
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm A] connect $upper_net
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
+    insert_clock_buffer [$driver findITerm A] clk_pad_$padded
     incr padded
   }
   # A pad at its driver's place can be legalized far away (340 um in run
@@ -535,19 +518,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {$early < 0.08} continue
     set buffer [net_driver [[lindex $pins 0] getNet]]
     for {set count [expr {max(1, int($early / 0.15))}]} {$count > 0} {incr count -1} {
-      set input [$buffer findITerm A]
-      set upper_net [$input getNet]
-      set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_macro_stage_$stages]
-      $stage setLocation {*}[$buffer getLocation]
-      $stage setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clk_macro_stage_${stages}_clock]
-      $net setSigType CLOCK
-      $input disconnect
-      $input connect $net
-      [$stage findITerm A] connect $upper_net
-      [$stage findITerm X] connect $net
-      [$stage findITerm VDD] connect [$block findNet VDD]
-      [$stage findITerm VSS] connect [$block findNet VSS]
+      insert_clock_buffer [$buffer findITerm A] clk_macro_stage_$stages
       incr stages
       incr added
     }

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/issue_loop.tcl
+source flow/clock_edits.tcl
 set ::clock_tree_built 1
 open_stage $build/7_cts.odb
 set_dont_use $dont_use
@@ -25,28 +26,6 @@ foreach bterm [$block getBTerms] {
 # sg13g2_buf_2 ahead of its clock pin, up to two, as long as the registers
 # behind it keep 0.3 ns of launch slack and stay below the latest register
 # (a buffer adds about 0.12 ns there).
-proc late_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} { return "" }
-  return [expr {1e9 * [$path arrival]}]
-}
-
-proc gated_registers {net} {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL"} continue
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      if {[$output getNet] ne "NULL"} { lappend registers {*}[gated_registers [$output getNet]] }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend registers $inst
-    }
-  }
-  return $registers
-}
-
 set block [ord::get_db_block]
 set delayed_gates 0
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -55,7 +34,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set latest 0.0
   foreach pin [sta::all_registers -clock_pins -clock clk] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    set arrival [late_arrival $pin]
+    set arrival [clock_arrival $pin]
     if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
   }
   set chosen {}
@@ -66,11 +45,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$slack >= 0.15} continue
     set launch 1e9
     set last 0.0
-    foreach register [gated_registers [[$inst findITerm GCLK] getNet]] {
+    foreach register [clocked_registers [[$inst findITerm GCLK] getNet]] {
       set register_name [$register getName]
       set output [[$register getFirstOutput] getMTerm]
       set launch [expr {min($launch, [get_property [get_pins $register_name/[$output getName]] slack_max])}]
-      set last [expr {max($last, [late_arrival [get_pins $register_name/CLK]])}]
+      set last [expr {max($last, [clock_arrival [get_pins $register_name/CLK]])}]
     }
     if {$launch < 0.3 || $last + 0.12 > $latest} {
       puts [format "repair: gate %s at %.3f ns stays, its registers' launch slack %.3f ns, latest %.3f ns" $name $slack $launch $last]
@@ -81,19 +60,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   if {![llength $chosen]} break
   foreach inst $chosen {
-    set clock_pin [$inst findITerm CLK]
-    set upper_net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_gate_delay_$delayed_gates]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_gate_delay_${delayed_gates}_clock]
-    $net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm A] connect $upper_net
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
+    insert_clock_buffer [$inst findITerm CLK] clk_gate_delay_$delayed_gates
     incr delayed_gates
   }
   detailed_placement

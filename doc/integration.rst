@@ -11,10 +11,11 @@ which the ``CONFIG`` register reads back. Ports, protocols and registers are
 given in the Zojila-SF interface. This document collects what the chip needs
 around the block.
 
-The figures below come from run r29, the build of release 1.0. Neither
-revision of it is signed off: the base misses setup by 0.106 ns on one
-endpoint, and the ECO revision by 0.050 ns and on the transition of 22 input
-port-net pins. The figures are renewed from the run that is signed off.
+The figures below come from run r31, the build of release 1.0. Its base
+revision is signed off. Its ECO revision misses setup by 0.040 ns at one
+snoop-port register; the ECO's later sizing round on its own extraction
+meets it (run r32), and that revision is handed off once a release build
+has signed it off.
 
 Clocks
 ------
@@ -40,9 +41,9 @@ corner.
 ============ ========= ============== ============== ==================
 clock        corner    earliest (ns)  latest (ns)    register mean (ns)
 ============ ========= ============== ============== ==================
-``clk``      slow      1.320          1.914          1.775
-``clk``      typical   0.837          1.254          1.147
-``clk``      fast      0.576          0.872          0.786
+``clk``      slow      1.367          1.914          1.775
+``clk``      typical   0.864          1.254          1.147
+``clk``      fast      0.592          0.872          0.786
 ``ring_clk`` slow      0.606          0.665          0.849
 ``ring_clk`` typical   0.388          0.429          0.540
 ``ring_clk`` fast      0.273          0.293          0.362
@@ -55,11 +56,11 @@ count. It includes the 5% late derate and the port's driving cell, both of
 which the models leave out, so for ``ring_clk`` it lies above the model's
 latest arc. All figures start at the pin, so the chip's own clock driver
 comes on top of them. The table gives the base revision, and the ECO
-revision's tree arcs lie within 4 ps of it (``clk`` 1.318 to 1.910 ns at the
-slow corner). The block's own clock latency check reads ``clk`` at 1.475 to
-2.098 ns at the slow corner with the late derate, a skew of 0.624 ns against
-the specification's 0.6 ns (an open item), and the SRAM clock pins 0.011 ns
-after the registers' mean.
+revision's tree arcs lie within 4 ps of it (``clk`` 1.363 to 1.910 ns at the
+slow corner). The block's own clock latency check reads ``clk`` at 1.524 to
+2.098 ns at the slow corner with the late derate, a skew of 0.575 ns against
+the specification's 0.6 ns, and the SRAM clock pins 0.011 ns after the
+registers' mean.
 
 Port budgets
 ------------
@@ -305,7 +306,8 @@ views                           ``build/views/base``           ``build/views/eco
 Pins, outline, SRAMs, clock tree and grid are the same in both revisions, so
 the LEF views are interchangeable. The netlists, parasitics and timing models
 differ, and each revision is handed off with its own. In the release build
-the ECO revision adds 250 cells (63 delay cells and 187 buffers) and 9
-antenna diodes, resizes 104 and moves 81, 0.75% of the base's 58,063. The
+the ECO revision adds 260 cells (73 delay cells and 187 buffers) and 11
+antenna diodes, resizes 103 and moves 78, 0.76% of the base's 58,066. The
 clock-to-output delays that ``make views`` samples at seven ports differ
-from the base's by at most 11 ps. Neither revision is signed off.
+from the base's by at most 16 ps. The base revision of that build is signed
+off and its ECO revision is not (setup -0.040 ns).

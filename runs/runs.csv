@@ -37,4 +37,6 @@ r28,55ccf17,global route (trial: later clocks for issue-loop gates; six padding 
 r29,55ccf17,release build: detailed route and full sign-off of the base revision,-0.106,-0.106,0.029,0,0,970644,41.6,"SIGNOFF OPEN (open: slack): setup -0.106 ns on one issue-loop gate enable; DRC, LVS, antennas, electrical, clocks, IR, benches, coverage, mutants pass; own clock latency skew 0.624 ns (r29_release_build.rst)"
 r29e,55ccf17,release build: ECO revision and its full sign-off,-0.050,-0.050,0.018,,0,974104,41.8,"SIGNOFF OPEN (open: slack, electrical): 435 of 58,063 cells touched (0.75%) and 9 diodes; setup -0.050 ns at a snoop-port register; 22 input port-net pins over 0.8 ns (0.972 ns); DRC, LVS, frozen, equivalence pass; the first two ECO runs stopped on DRT-0352 and then failed DRC on lost minimum-area patches (r29_release_build.rst)"
 r30,55ccf17,detailed route and final (trial from r29's global route: clock edits on routed arrivals; setup repair by sizing alone),0.010,0,0.029,0,,,,"sign-off subset (slack, clocks, electrical, parasitics): setup +0.010 ns, hold +0.029 ns; own clock skew 0.575 ns (0.624 in r29); pin swaps had read +0.034 ns where r29 routed -0.106 ns; DRC, LVS and function checks not run (r30_routed_clock_edits.rst)"
+r31,55ccf17,release build: one uninterrupted make signoff of both revisions from a clean clone (commit 34beb78),0.010,0,0.029,0,0,970691,41.6,"SIGNOFF PASS zojila_sf; every own check passes (clock skew 0.575 ns); final.odb bit-identical to trial r30 (r31_release_build.rst)"
+r31e,55ccf17,release build: ECO revision and its full sign-off,-0.040,-0.040,0.046,,0,974351,41.8,"SIGNOFF OPEN (open: slack): 441 of 58,066 cells touched (0.76%) and 11 diodes; setup -0.040 ns at snp_addr[9]; no port-net pin over 0.8 ns; DRC, LVS, frozen, equivalence, own checks pass (r31_release_build.rst)"
 r32,55ccf17,ECO on the r30 base (= r31's base) with a sizing round on its own extraction; GDS; sign-off without lock/bench/coverage/mutants/record,0.090,0,0.046,,0,974353,,"setup -0.040 -> +0.090 ns (one cell resized after routing); no port-net pin over 0.8 ns with straight guides; DRC, LVS, equiv, frozen, electrical, clocks, routing pass; slack fails only on its pending row; own checks and views not run (r32_eco_routed_sizing.rst)"

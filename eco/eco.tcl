@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/routing_layers.tcl
 source eco/mend_opens.tcl
 source eco/port_guides.tcl
+source eco/slew_misses.tcl
 set base_odb $::env(ECO_BASE_ODB)
 set out $::env(ECO_BUILD)
 file mkdir $out/reports $out/parasitics
@@ -52,21 +53,12 @@ proc report_figures {stage} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -scenes $corner -digits 3 -no_line_splits
     set report [sta::redirect_string_end]
-    set misses {}
-    foreach line [split $report "\n"] {
-      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} continue
-      lassign [expr {[dict exists $misses $limit] ? [dict get $misses $limit] : {0 0 {}}}] count worst where
-      if {$slew > $worst} {
-        set worst $slew
-        set where $pin
-      }
-      dict set misses $limit [list [incr count] $worst $where]
-    }
+    set misses [slew_misses $report]
     set slews [lmap limit [lsort -real -decreasing [dict keys $misses]] {
       lassign [dict get $misses $limit] count worst where
       format "%d pins over %s ns (worst %.3f at %s)" $count $limit $worst $where
     }]
-    if {$slews eq ""} { set slews "no slew over its limit" }
+    if {$slews eq ""} { set slews [list "no slew over its limit"] }
     puts [format "eco: %s, %s: setup %.3f ns, hold %.3f ns, %s" $stage $corner \
       [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}] [join $slews ", "]]
   }

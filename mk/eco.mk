@@ -17,7 +17,7 @@ ECO_ORFS_LOGS = $(CURDIR)/$(ECO_BUILD)/orfs/logs/ihp-sg13g2/zojila_sf/eco
 .PHONY: eco eco-gds signoff-eco check-eco-frozen check-eco-frozen-bad
 
 $(ECO_BUILD)/stamps/eco.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) $(ECO_SDC) eco/eco.tcl eco/mend_opens.tcl eco/port_guides.tcl eco/extract_copy.tcl flow/routing_layers.tcl
+	@scripts/stamp.sh $@ $(COMMON) $(ECO_SDC) eco/eco.tcl eco/mend_opens.tcl eco/port_guides.tcl eco/slew_misses.tcl eco/extract_copy.tcl flow/routing_layers.tcl
 
 # repair, legalization and incremental routing
 eco: $(ECO_BUILD)/final.odb
@@ -83,3 +83,7 @@ signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "signoff-eco: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The ECO's slew figures stop on a report line that they cannot read.
+check-eco-slew-report:
+	$(OPENROAD) -no_splash -no_init -exit -threads 1 eco/slew_misses_check.tcl

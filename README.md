@@ -60,7 +60,9 @@ from a report, a review or a failing test, written in its commit.
 | hold buffers | under 10% of cell area | 0.69% (`make check-hold-share`) | 0.81% |
 | static IR drop | 3% per rail | 0.054% | 0.054% |
 | power, typical corner, workload activity | | 100.3 mW | 100.3 mW |
-| equivalence, gate-level benches | pass | pass | pass (against the frozen RTL), pass |
+| equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | the same, against the frozen RTL's synthesis |
+| equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 22,054 compare points (bit 0 of bank 0's `r_addr`, `d_addr`, `e_addr` and `m_addr`, of its twelve result entries' `stored_beat` and of the four cores' ingress `head_addr`), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL |
+| gate-level benches | pass | pass | pass |
 | DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked | clean, clean, clean; frozen clock tree, pins, outline, SRAMs and grid pass |
 | scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass |
 | nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same |

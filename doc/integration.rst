@@ -125,7 +125,7 @@ The block's supply pins are its TopMetal1 straps, which run north to south over
 the whole height of the block. They are 4.0 um wide and repeat every 60 um, the
 ``VSS`` straps from x = 28.08 um and the ``VDD`` straps from x = 36.08 um (40
 of ``VSS`` and 39 of ``VDD``). Inside the block, Metal1 rails follow the rows and Metal5
-straps cross the SRAMs. Signals use Metal1 to Metal5. Nothing is drawn on
+straps cross the SRAMs. Signals are routed on Metal2 to Metal5, and Metal1 is used only inside the cells. Nothing is drawn on
 TopMetal2, which belongs to the chip. The chip connects its TopMetal2 grid
 down to the TopMetal1 straps, and its own straps over the block must keep 5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by side

@@ -121,15 +121,15 @@ trunk, and ``ring_clk`` one pin to its east.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run north to south over
-the whole height of the block. They are 4.0 um wide and repeat every 60 um, the
-``VSS`` straps from x = 28.08 um and the ``VDD`` straps from x = 36.08 um (40
-of ``VSS`` and 39 of ``VDD``). Inside the block, Metal1 rails follow the rows and Metal5
-straps cross the SRAMs. Signals are routed on Metal2 to Metal5, and Metal1 is used only inside the cells. Nothing is drawn on
-TopMetal2, which belongs to the chip. The chip connects its TopMetal2 grid
-down to the TopMetal1 straps, and its own straps over the block must keep 5 um
-between TopMetal2 lines where one is wider than 5 um and they run side by side
-for over 50 um (the kit's TM2.bR).
+The block's supply pins are its TopMetal1 straps, which run north to south over the
+whole height of the block. They are 4.0 um wide and repeat every 60 um, the ``VSS``
+straps from x = 28.08 um and the ``VDD`` straps from x = 36.08 um (40 of ``VSS`` and 39
+of ``VDD``). Inside the block, Metal1 rails follow the rows and Metal5 straps cross the
+SRAMs. Signals are routed on Metal2 to Metal5, and Metal1 is used only inside the cells.
+Nothing is drawn on TopMetal2, which belongs to the chip. The chip connects its
+TopMetal2 grid down to the TopMetal1 straps, and its own straps over the block must keep
+5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for
+over 50 um (the kit's TM2.bR).
 
 The block is signed off for a static drop of at most 3% on each rail, measured
 from its TopMetal1 pins. The chip's grid drop down to those pins adds to it,

@@ -39,6 +39,12 @@ wires detoured through the row gaps (runs r17 to r21).
 RTL freeze: the RTL is frozen at commit 55ccf17. From there on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
 
+## Releases
+
+| release | commit | run | base revision (`zojila_sf`) | ECO revision (`zojila_sf_eco`) |
+| --- | --- | --- | --- | --- |
+| 1.0 | 34beb78 | r31 | SIGNOFF PASS | SIGNOFF OPEN (setup -0.040 ns at one snoop-port register) |
+
 ## Targets and results
 
 | target | specification | base revision, run r31 | ECO revision, run r31 |

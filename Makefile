@@ -184,7 +184,7 @@ include $(wildcard mk/*.mk)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-crossing check-floorplan-crossing-bad check-scan-shift check-scan-shift-bad \
   check-reset-x check-reset-x-bad check-clock-slew check-clock-slew-bad \
-  check-clock-latency check-clock-latency-bad check-hold-share check-hold-share-bad \
+  check-clock-latency check-clock-latency-bad check-clock-mean-bad check-hold-share check-hold-share-bad \
   check-topmetal2 check-topmetal2-bad
 
 signoff: $(FINAL_GDS) $(FINAL_V) | $(LOGS)

@@ -65,7 +65,7 @@ check-eco-frozen-bad:
 # beside the bad input that it must reject. Every part runs; the target fails
 # if any did.
 ECO_OWN_CHECKS := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
-  check-clock-slew check-clock-slew-bad check-clock-latency check-clock-latency-bad \
+  check-clock-slew check-clock-slew-bad check-clock-latency check-clock-latency-bad check-clock-mean-bad \
   check-hold-share check-hold-share-bad check-topmetal2 check-topmetal2-bad \
   check-eco-frozen check-eco-frozen-bad
 ECO_CHECK_VARS = FINAL_ODB=$(ECO_BUILD)/final.odb FINAL_GDS=$(ECO_BUILD)/final.gds FINAL_V=$(ECO_BUILD)/final.v \

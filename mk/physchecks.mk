@@ -12,6 +12,14 @@ CLOCK_SLEW_MAX := 0.5
 CLOCK_LATENCY_MAX := 3.0
 CLOCK_SKEW_MAX := 0.6
 HOLD_SHARE_MAX := 10
+SRAM_OFFSET_MAX := 0.1
+
+# hand-off clock
+# The registers' mean clk arrival at the slow corner in release 1.1 (run
+# r31). The core cluster and the L2 controller are balanced to it without
+# top-level delay, so a later release keeps it within 0.05 ns.
+CLOCK_MEAN_HANDOFF := 1.864
+CLOCK_MEAN_TOLERANCE := 0.05
 
 # Parasitics come from the sign-off run's SPEF, else from an own extraction.
 # CHECK_PARASITICS=placement estimates them on a database that is not routed yet.
@@ -23,9 +31,10 @@ HOLD_BUFFER_PATTERN ?= hold[0-9]*
 PHYSCHECK_STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 CLOCK_CHECK_ENV = CHECK_ODB=$(FINAL_ODB) CHECK_OUT=$(PHYSCHECKS_OUT) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) \
   CHECK_PARASITICS=$(CHECK_PARASITICS) CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX) \
-  CLOCK_LATENCY_MAX=$(CLOCK_LATENCY_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX)
+  CLOCK_LATENCY_MAX=$(CLOCK_LATENCY_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) SRAM_OFFSET_MAX=$(SRAM_OFFSET_MAX) \
+  CLOCK_MEAN_HANDOFF=$(CLOCK_MEAN_HANDOFF) CLOCK_MEAN_TOLERANCE=$(CLOCK_MEAN_TOLERANCE)
 
-.PHONY: physchecks check-clock-slew check-clock-slew-bad check-clock-latency check-clock-latency-bad \
+.PHONY: physchecks check-clock-slew check-clock-slew-bad check-clock-latency check-clock-latency-bad check-clock-mean-bad \
   check-hold-share check-hold-share-bad check-topmetal2 check-topmetal2-bad
 
 physchecks: check-clock-slew check-clock-latency check-hold-share check-topmetal2
@@ -85,6 +94,18 @@ check-clock-latency-bad: | $(PHYSCHECKS_OUT)
 	  echo "clock-latency-bad: the check failed, but not at the delayed leaf, see $$log"; exit 1; fi; \
 	echo "$$late"; \
 	echo "clock-latency-bad: rejected, as it must be"
+
+# A delay cell behind the clk entry and another ahead of each SRAM clock
+# buffer must move the registers' mean off the hand-off and the SRAMs off it.
+check-clock-mean-bad: | $(PHYSCHECKS_OUT)
+	@log=$(PHYSCHECKS_OUT)/clock_mean_bad.log; \
+	if $(CLOCK_CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func CHECK_PATCH=tests/cases/clock_entry_delayed.tcl \
+	  $(PHYSCHECK_STAGE) scripts/check_clock_latency.tcl > $$log 2>&1; then \
+	  echo "clock-mean-bad: the delayed clock entry passed"; exit 1; fi; \
+	grep "^FAIL slow func clk: registers' mean\|^FAIL slow func clk: SRAM clock pins" $$log; \
+	if [ `grep -c "^FAIL slow func clk: registers' mean\|^FAIL slow func clk: SRAM clock pins" $$log` != 2 ]; then \
+	  echo "clock-mean-bad: the check failed without naming both the mean and the SRAMs, see $$log"; exit 1; fi; \
+	echo "clock-mean-bad: rejected, as it must be"
 
 # hold buffers' share of standard-cell area, and the utilization for information
 check-hold-share: | $(PHYSCHECKS_OUT)

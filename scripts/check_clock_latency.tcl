@@ -3,6 +3,9 @@
 source scripts/load_corner.tcl
 set latency_max $::env(CLOCK_LATENCY_MAX)
 set skew_max $::env(CLOCK_SKEW_MAX)
+set handoff_mean $::env(CLOCK_MEAN_HANDOFF)
+set handoff_tolerance $::env(CLOCK_MEAN_TOLERANCE)
+set sram_offset_max $::env(SRAM_OFFSET_MAX)
 set failures 0
 proc fail {message} {
   puts "FAIL $message"
@@ -116,9 +119,27 @@ foreach clock [all_clocks] {
   puts "    earliest $earliest_pin, latest $latest_pin"
   lappend summary [format "%s up to %.3f ns with skew %.3f ns" $clock_name $latest $skew]
   if {[llength $macro_latencies]} {
+    set offset [expr {[mean $macro_latencies] - [mean $register_latencies]}]
     puts [format "    SRAM clock pins %.3f to %.3f ns, mean %.3f ns against the registers' %.3f ns, offset %+.3f ns" \
       [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies] \
-      [mean $macro_latencies] [mean $register_latencies] [expr {[mean $macro_latencies] - [mean $register_latencies]}]]
+      [mean $macro_latencies] [mean $register_latencies] $offset]
+    if {abs($offset) > $sram_offset_max} {
+      fail [format "%s %s %s: SRAM clock pins %+.3f ns from the registers' mean, over %s ns" \
+        $corner $mode $clock_name $offset $sram_offset_max]
+    }
+  }
+
+  # The core cluster and the L2 controller are balanced to the registers'
+  # mean clk arrival of the hand-off release at the slow corner, without
+  # top-level delay, so a new tree must keep it.
+  if {$clock_name eq "clk" && $corner eq "slow"} {
+    set register_mean [mean $register_latencies]
+    puts [format "    registers' mean %.3f ns against the hand-off's %.3f ns, %+.3f ns" \
+      $register_mean $handoff_mean [expr {$register_mean - $handoff_mean}]]
+    if {abs($register_mean - $handoff_mean) > $handoff_tolerance} {
+      fail [format "%s %s clk: registers' mean %.3f ns, %+.3f ns from the hand-off's %.3f ns, over %s ns" \
+        $corner $mode $register_mean [expr {$register_mean - $handoff_mean}] $handoff_mean $handoff_tolerance]
+    }
   }
   if {$latest > $latency_max} {
     set late 0

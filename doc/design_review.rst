@@ -426,3 +426,63 @@ built.
        (Clocking, run r22). Clock latency check on the routed layout (run
        records). Figures of r19 and r20 in Earlier floorplans and run r21.
 
+
+Power recovery review
+---------------------
+
+The first job after release 1.1 recovers power at the same function, speed
+and outline. Before any work it was read by one independent reviewer, given
+the requirements, the plan and the release's records, who looked for ways in
+which the job would break a target, a budget or a mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW-1
+     - A power goal in the base's sign-off configuration alone leaves the
+       ECO's added and resized cells (260 and 103 in run r31) unjudged.
+     - serious
+     - The same ``power_mw`` goal in both configurations, pending rows under
+       both names, and power in hand in the base for the ECO's cells.
+     - Sign-off ``goals`` of both revisions in the release build.
+   * - PW-2
+     - Down-sizing to the base's 1.2 ns pushes data nets past the ECO's
+       0.8 ns, and each becomes an ECO touch. In run r31 the 306 pins already
+       over 0.8 ns took 333 of the ECO's touches.
+     - serious
+     - Recovery only on paths that keep 0.15 ns of setup and never past
+       0.8 ns on a net that meets it.
+     - The ECO's touched-cell goal and setup in the release build.
+   * - PW-3
+     - Leaves sized until the 150 ps typical clock-pin bar binds give about
+       0.23 ns of slew at the slow corner, and clock-to-Q of
+       ``sg13g2_sdfrbpq_1`` rises from about 0.435 to 0.488 ns, at paths that
+       the floorplan remedies do not reach.
+     - serious
+     - Today's slow-corner clock slew kept at the registers of the worst
+       paths, and setup won back at the path that binds.
+     - Sign-off ``slack`` and the power record's tree table.
+   * - PW-4
+     - Insertion and port-register skew alone let the tree's mean arrival
+       move by about 1 ns, which the chip's single-cycle transfers would lose.
+     - serious
+     - The registers' mean ``clk`` arrival and the Liberty ``clk`` arcs at
+       every corner within 0.05 ns of release 1.1's.
+     - Clock latency check (mean against the hand-off's 1.864 ns, and its
+       bad case ``check-clock-mean-bad``), and the views' Liberty arcs.
+   * - PW-5
+     - A read enable gated by the same-cycle issue decision ends the issue
+       loop on ``A_MEN`` (0.32 to 0.97 ns of setup), and a write-back skipped
+       whenever the new entry equals the corrected one leaves a corrected
+       error in the SRAM.
+     - serious
+     - Read enables from registers only, and every entry or pointer word
+       that D corrected written back.
+     - The bench's ECC runs, equivalence, and the issue-loop report at every
+       stage.

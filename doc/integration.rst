@@ -11,11 +11,10 @@ which the ``CONFIG`` register reads back. Ports, protocols and registers are
 given in the Zojila-SF interface. This document collects what the chip needs
 around the block.
 
-The figures below come from run r31, the build of release 1.0. Its base
-revision is signed off. Its ECO revision misses setup by 0.040 ns at one
-snoop-port register; the ECO's later sizing round on its own extraction
-meets it (run r32), and that revision is handed off once a release build
-has signed it off.
+The figures below come from run r33, the build of release 1.1, in which both
+revisions are signed off. Its base revision is bit for bit that of release
+1.0 (run r31), and its views give the same clock arcs. Where the ECO revision
+differs, both are given.
 
 Clocks
 ------
@@ -307,7 +306,7 @@ Pins, outline, SRAMs, clock tree and grid are the same in both revisions, so
 the LEF views are interchangeable. The netlists, parasitics and timing models
 differ, and each revision is handed off with its own. In the release build
 the ECO revision adds 260 cells (73 delay cells and 187 buffers) and 11
-antenna diodes, resizes 103 and moves 78, 0.76% of the base's 58,066. The
+antenna diodes, resizes 104 and moves 79, 0.763% of the base's 58,066. The
 clock-to-output delays that ``make views`` samples at seven ports differ
-from the base's by at most 16 ps. The base revision of that build is signed
-off and its ECO revision is not (setup -0.040 ns).
+from the base's by at most 16 ps. Both revisions of that build are signed
+off (ECO setup +0.090 ns, hold +0.046 ns).

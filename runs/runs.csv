@@ -40,3 +40,5 @@ r30,55ccf17,detailed route and final (trial from r29's global route: clock edits
 r31,55ccf17,release build: one uninterrupted make signoff of both revisions from a clean clone (commit 34beb78),0.010,0,0.029,0,0,970691,41.6,"SIGNOFF PASS zojila_sf; every own check passes (clock skew 0.575 ns); final.odb bit-identical to trial r30 (r31_release_build.rst)"
 r31e,55ccf17,release build: ECO revision and its full sign-off,-0.040,-0.040,0.046,,0,974351,41.8,"SIGNOFF OPEN (open: slack): 441 of 58,066 cells touched (0.76%) and 11 diodes; setup -0.040 ns at snp_addr[9]; no port-net pin over 0.8 ns; DRC, LVS, frozen, equivalence, own checks pass (r31_release_build.rst)"
 r32,55ccf17,ECO on the r30 base (= r31's base) with a sizing round on its own extraction; GDS; sign-off without lock/bench/coverage/mutants/record,0.090,0,0.046,,0,974353,,"setup -0.040 -> +0.090 ns (one cell resized after routing); no port-net pin over 0.8 ns with straight guides; DRC, LVS, equiv, frozen, electrical, clocks, routing pass; slack fails only on its pending row; own checks and views not run (r32_eco_routed_sizing.rst)"
+r33,55ccf17,release build of release 1.1: one uninterrupted make signoff of both revisions from a clean clone (commit 489eb3b),0.010,0,0.029,0,0,970691,41.6,"SIGNOFF PASS zojila_sf; every own check passes; final.odb bit-identical to r31 (r33_release_build.rst)"
+r33e,55ccf17,release build of release 1.1: ECO revision with its sizing round on its own extraction and its full sign-off,0.090,0,0.046,,0,974353,41.8,"SIGNOFF PASS zojila_sf_eco: 443 of 58,066 cells touched (0.763%) and 11 diodes; DRC, LVS, frozen, equivalence, own checks pass; final.odb bit-identical to trial r32 (r33_release_build.rst)"

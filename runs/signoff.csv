@@ -20,17 +20,17 @@ zojila_sf_eco,bench_idle_latency_cycles,6
 zojila_sf_eco,bench_lookups_per_cycle,1.9277
 zojila_sf_eco,bench_workload_end_ns,16991.3
 zojila_sf_eco,bench_workload_start_ns,5471.4
-zojila_sf_eco,cell_area_um2,974351
+zojila_sf_eco,cell_area_um2,974353
 zojila_sf_eco,core_area_um2,3.72704e+06
 zojila_sf_eco,die_area_um2,3.79487e+06
-zojila_sf_eco,eco_touched_cells_pct,0.759337
+zojila_sf_eco,eco_touched_cells_pct,0.76278
 zojila_sf_eco,excepted_endpoints,2692
 zojila_sf_eco,exceptions,12
-zojila_sf_eco,hold_slack_ns,0.046261
+zojila_sf_eco,hold_slack_ns,0.046258
 zojila_sf_eco,max_delays_ns,7.5
 zojila_sf_eco,period_ns,7.5
 zojila_sf_eco,power_mw,100.326
-zojila_sf_eco,setup_slack_ns,-0.039888
+zojila_sf_eco,setup_slack_ns,0.090334
 zojila_sf_eco,synth_cells,41717
 zojila_sf_eco,timed_endpoints,27615
-zojila_sf_eco,wire_length_um,4.40727e+06
+zojila_sf_eco,wire_length_um,4.40729e+06

@@ -8,27 +8,25 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf, base revision of the release build, run r31](runs/routed.png)
+![Routed layout of zojila_sf, base revision of release 1.1 (run r33, the same database as run r31)](runs/routed.png)
 
-Release 1.0 is declared at commit 34beb78: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of that commit, with an empty build folder and eight threads (run r31,
-`runs/r31_release_build.rst`), built both revisions, signed them off, ran every own check and
-wrote the hand-off views. The figures below are that run's.
+Release 1.1 is declared at commit 489eb3b: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of that commit, with an empty build folder and eight threads (run r33,
+`runs/r33_release_build.rst`), built both revisions, signed them off, ran every own check
+beside its bad case and wrote the hand-off views of both. The figures below are that run's.
 
 - The base revision is signed off: SIGNOFF PASS for `zojila_sf`, and every own check passes.
-- The ECO revision is not signed off: SIGNOFF OPEN for `zojila_sf_eco`, with one class open
-  (setup, -0.040 ns at one snoop-port register), which stood in `signoff/pending` at that
-  commit. Every other class, the ECO's 4% budget, equivalence to the frozen RTL and every own
-  check pass.
+- The ECO revision is signed off: SIGNOFF PASS for `zojila_sf_eco`, within 0.763% of its 4%
+  budget, and every own check passes.
 
-After the release, the ECO gained one round of setup sizing on its own extraction (commit
-7060869). Run r32 ran that ECO on the base database of trial r30, which is bit for bit the
-release's, and its sign-off reads +0.090 ns of setup, with DRC, LVS, equivalence, frozen,
-electrical and the own checks passing (`runs/r32_eco_routed_sizing.rst`). Its pending row is
-therefore gone from `signoff/pending`. The bench, coverage, mutant and lock checks were not
-part of that trial. The flow's clock buffer insertion was also gathered into one file (commit
-ab801cf), and the cts and repair stages rebuilt with it from the release's placement gave
-bit-identical databases. A `make signoff` of the current commit has not been run.
+The base's final database is bit for bit that of release 1.0 (run r31). Against release 1.0
+the ECO gained a round of setup sizing on its own extraction, which met the one endpoint that
+release 1.0 had left open.
+
+After release 1.1 the clock latency check also holds the registers' mean `clk` arrival within
+0.05 ns of release 1.1's 1.864 ns and the SRAMs within 0.1 ns of the registers, and
+`make power-report` reads a database's power with the workload's activity. The power recovery
+that follows release 1.1 is under way and not yet released (`runs/r34_power_record.rst`).
 
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs
@@ -44,10 +42,11 @@ from a report, a review or a failing test, written in its commit.
 | release | commit | run | base revision (`zojila_sf`) | ECO revision (`zojila_sf_eco`) |
 | --- | --- | --- | --- | --- |
 | 1.0 | 34beb78 | r31 | SIGNOFF PASS | SIGNOFF OPEN (setup -0.040 ns at one snoop-port register) |
+| 1.1 | 489eb3b | r33 | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Targets and results
 
-| target | specification | base revision, run r31 | ECO revision, run r31 |
+| target | specification | base revision, run r33 | ECO revision, run r33 |
 | --- | --- | --- | --- |
 | lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | same RTL |
 | latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | same RTL |
@@ -55,17 +54,17 @@ from a report, a review or a failing test, written in its commit.
 | mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | same |
 | synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8; 58,066 placed | 58,337 placed |
 | outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 52.9% at first placement | same |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.010 ns | -0.040 ns, 1 endpoint (a snoop-port register) |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.010 ns | +0.090 ns |
 | hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.029 ns (fast) | +0.046 ns (fast) |
 | data transition | 1.2 ns (base), 0.8 ns (ECO) | pass | pass (no input port-net pin over 0.8 ns) |
 | SRAM pin limits | the SRAMs' own | pass | pass |
 | clock transition, every clock-tree pin | at most 0.5 ns | 0.198 ns (`make check-clock-slew`) | 0.199 ns |
 | clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.098 ns, 0.575 ns (`make check-clock-latency`) | 2.094 ns, 0.574 ns |
-| SRAMs clocked at the registers' mean | within 0.1 ns, not early | +0.011 ns on average | frozen |
+| SRAMs clocked at the registers' mean | within 0.1 ns, not early | +0.011 ns on average | +0.010 ns (frozen tree) |
 | sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (port-register skew 0.324 ns) | pass (port-register skew 0.324 ns) |
 | hold buffers | under 10% of cell area | 0.69% (`make check-hold-share`) | 0.81% |
 | static IR drop | 3% per rail | 0.054% | 0.054% |
-| power, typical corner, workload activity | | 100.3 mW | 100.3 mW |
+| power, typical corner, workload activity | | 100.26 mW | 100.33 mW |
 | equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | the same, against the frozen RTL's synthesis |
 | equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 22,054 compare points (bit 0 of bank 0's `r_addr`, `d_addr`, `e_addr` and `m_addr`, of its twelve result entries' `stored_beat` and of the four cores' ingress `head_addr`), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL |
 | gate-level benches | pass | pass | pass |
@@ -73,8 +72,8 @@ from a report, a review or a failing test, written in its commit.
 | scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass |
 | nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same |
 | global-route overflow | 0 | 0 | |
-| cells touched by the ECO | at most 4% | | 441 of 58,066 (0.76%): 260 added, 103 resized, 78 moved; and 11 antenna diodes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (open: slack) |
+| cells touched by the ECO | at most 4% | | 443 of 58,066 (0.763%): 260 added, 104 resized, 79 moved; and 11 antenna diodes |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Figures from `signoff run` are its own (`runs/signoff.csv`, written by `--record`); those of
 the project's own checks name their `make` target. The flow's figures by stage are in
@@ -114,19 +113,23 @@ sign-off. `make model` needs Debian's `rumur`.
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/zojila_sf.toml` in full (both modes, slow and fast corners), every own check beside its bad case, the ECO revision (`make eco`, `signoff-eco`) and the hand-off views (`make views`); hours, outside CI |
 | `make check-floorplan-crossing` | the floorplan check with the count of nets across the bank stacks judged |
 | `make views` | GDS, LEF, Liberty at the slow, typical and fast corners (each in a session of its own), netlist, SPEF per corner and SDC per mode, for each revision, in `build/views/` |
+| `make power-report POWER_STAGE=...` | power of a stage's database (`final`, or `7_cts` and the like on the placement estimate) at the typical corner with the last sign-off's workload activity: by class, by cell type, the clock tree by level, clock gates and SRAM enables |
+| `make sram-access-probe` | the workload run of the RTL bench with a probe that counts SRAM reads without a lookup and way writes of unchanged entries |
 | `make model` | both Murphi models, and one run with each rule removed that must fail (about 15 minutes, outside CI) |
 
 `.ci/run` calls `make test`.
 
 ## Open items
 
-`signoff/pending` is empty at the current commit. At the release commit it held one row, the
-ECO revision's setup miss below.
+`signoff/pending` is empty: both revisions of release 1.1 are signed off with nothing open.
+Closed with release 1.1: the ECO revision's setup (-0.040 ns in release 1.0, +0.090 ns now),
+the slew figures of the ECO's progress lines, and the equivalence rows above, which now say
+what sign-off proved. Still open, and not a miss of any target:
 
-- ECO setup in the release build: -0.040 ns at `g_snoop[0].u_snoop_out.snp_addr[9]`, where the
-  ECO's estimate read +0.084 ns. The ECO's sizing round on its own extraction (commit 7060869)
-  met it in trial r32 (+0.090 ns), which is not a release build: a `make signoff` of the
-  current commit has not been run.
+- Power recovery (release 1.2, at most 85.2 mW in both revisions): not reached yet. A first
+  attempt with lighter clock tree levels read 89.90 mW in sign-off but missed setup
+  (-0.216 ns), own clock skew (0.856 ns) and the hand-off clock (+0.082 ns), and is not taken
+  further (`runs/r34_power_record.rst`).
 - The base's margins are thin: setup +0.010 ns at a way's hit register in bank 1, the worst
   issue-loop gate enable +0.051 ns, and hold +0.029 ns over the 40 ps uncertainty. The
   issue-loop cluster of the third floorplan's review (FP3-1) is not placed as a group.

@@ -69,3 +69,9 @@ reason = "test_mode bypasses the reset synchronizers in scan shift"
 what = "constant_output"
 names = ["snp*_tag[3]", "snp*_tag[4]", "snp*_type[1]"]
 reason = "at a tracker depth of 8 the slot number fits in three bits, and snoop types 2 and 3 are reserved and never sent"
+
+# power recovery after release 1.1: at least 15% below its 100.26 mW at the
+# typical corner with the workload's activity (run r33)
+[[goal]]
+figure = "power_mw"
+max = 85.2

@@ -89,3 +89,9 @@ layers = ["TopMetal1", "TopVia1"]
 figure = "eco_touched_cells_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4
+
+# power recovery after release 1.1: at least 15% below its 100.26 mW at the
+# typical corner with the workload's activity (run r33)
+[[goal]]
+figure = "power_mw"
+max = 85.2

@@ -467,7 +467,8 @@ which the job would break a target, a budget or a mode.
      - serious
      - Today's slow-corner clock slew kept at the registers of the worst
        paths, and setup won back at the path that binds.
-     - Sign-off ``slack`` and the power record's tree table.
+     - Sign-off ``slack`` and the power record's tree table (run r34:
+       release 1.1's leaves reach 0.11 to 0.13 ns at the slow corner).
    * - PW-4
      - Insertion and port-register skew alone let the tree's mean arrival
        move by about 1 ns, which the chip's single-cycle transfers would lose.
@@ -475,7 +476,8 @@ which the job would break a target, a budget or a mode.
      - The registers' mean ``clk`` arrival and the Liberty ``clk`` arcs at
        every corner within 0.05 ns of release 1.1's.
      - Clock latency check (mean against the hand-off's 1.864 ns, and its
-       bad case ``check-clock-mean-bad``), and the views' Liberty arcs.
+       bad case ``check-clock-mean-bad``), and the views' Liberty arcs. The
+       first attempt's lighter tree failed it by +0.082 ns (run r34).
    * - PW-5
      - A read enable gated by the same-cycle issue decision ends the issue
        loop on ``A_MEN`` (0.32 to 0.97 ns of setup), and a write-back skipped

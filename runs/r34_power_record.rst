@@ -413,6 +413,55 @@ The route stage's clock corrections only pad early leaves, so they cannot
 pull the late branches back. Attempt 1 is not taken further, and the goal's
 rows stand in ``signoff/pending`` with release 1.1's figures.
 
+Attempt 2: T6 routed
+--------------------
+
+T6's tree, with the leaf drivers sized to their loads under sg13g2_buf_16
+levels, went through the same stages, the same sign-off checks and the own
+clock checks::
+
+  route repair 1, before: setup WNS -0.068 ns, TNS -0.082 ns, hold WNS -0.074 ns
+  clock edits: 25 leaf buffers, 2 gate buffers
+  final: setup WNS 0.049 ns, TNS 0.000 ns, hold WNS 0.026 ns
+  figures: power_mw=90.831 period_ns=7.5 setup_slack_ns=0.049355 hold_slack_ns=0.025716
+  PASS  parasitics, electrical, slack, clocks, power
+  slow func clk: 5854 register and 28 SRAM clock pins, insertion 1.628 to 2.237 ns, skew 0.609 ns
+    SRAM clock pins 1.773 to 2.002 ns, mean 1.905 ns against the registers' 1.891 ns, offset +0.014 ns
+    registers' mean 1.891 ns against the hand-off's 1.864 ns, +0.027 ns
+  FAIL slow func clk: skew 0.609 ns from g_bank[1].u_bank.u_result.write_pointer[3]$_DFFE_PN0P_/CLK
+       to g_bank[1].u_bank.g_way[4].u_way.entry[2]$_DFF_P_/CLK, over 0.6 ns
+  clock-slew: pass, 39428 pin readings, 0 misses, worst 0.273 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release 1.1 (r33)
+     - attempt 2 (T6)
+   * - power
+     - 100.26 mW
+     - 90.83 mW (-9.4%)
+   * - clock network
+     - 25.35 mW
+     - 16.04 mW
+   * - setup, hold (slow, fast)
+     - +0.010, +0.029 ns
+     - +0.049, +0.026 ns
+   * - registers' mean clk arrival, own skew
+     - 1.864 ns, 0.575 ns
+     - 1.891 ns, 0.609 ns
+   * - port-register skew
+     - 0.324 ns
+     - 0.251 ns
+
+T6 keeps the hand-off clock (+0.027 ns), improves setup by 39 ps and the
+port-register skew by 73 ps, and passes every sign-off check that it was
+given, but the own skew misses by 9 ps. The 15 latest registers are bank 1
+way 4's decode registers, the way slice's hit and entry registers at the end
+of the worst paths (PW-3), behind leaves sized down to sg13g2_buf_4 with
+eight loads; the earliest are the south bands' registers. Run T6b keeps the
+decode registers' leaves at sg13g2_buf_16.
+
 What the record points to
 -------------------------
 

@@ -126,10 +126,12 @@ Closed with release 1.1: the ECO revision's setup (-0.040 ns in release 1.0, +0.
 the slew figures of the ECO's progress lines, and the equivalence rows above, which now say
 what sign-off proved. Still open, and not a miss of any target:
 
-- Power recovery (release 1.2, at most 85.2 mW in both revisions): not reached yet. A first
-  attempt with lighter clock tree levels read 89.90 mW in sign-off but missed setup
-  (-0.216 ns), own clock skew (0.856 ns) and the hand-off clock (+0.082 ns), and is not taken
-  further (`runs/r34_power_record.rst`).
+- Power recovery (release 1.2, at most 85.2 mW in both revisions): not reached yet, and the
+  goal stands in `signoff/pending` for both revisions. A first attempt with lighter clock tree
+  levels read 89.90 mW in sign-off but missed setup (-0.216 ns), own clock skew (0.856 ns) and
+  the hand-off clock (+0.082 ns). A second, with strong levels and leaf drivers sized to their
+  loads, read 90.83 mW with setup +0.049 ns and the hand-off clock kept (+0.027 ns), and missed
+  the own skew by 9 ps. Neither is in the flow yet (`runs/r34_power_record.rst`).
 - The base's margins are thin: setup +0.010 ns at a way's hit register in bank 1, the worst
   issue-loop gate enable +0.051 ns, and hold +0.029 ns over the 40 ps uncertainty. The
   issue-loop cluster of the third floorplan's review (FP3-1) is not placed as a group.

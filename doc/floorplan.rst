@@ -345,9 +345,15 @@ Every trunk net keeps its rule through global routing.
 
 The tree builder builds the tree below each tap and below every clock gate, in
 clusters of eight for the library's fanout limit with a buffer every 200 um.
-Of the buffers that it is given (``sg13g2_buf_2`` to ``sg13g2_buf_16``) it
-uses ``sg13g2_buf_16`` throughout, 1,651 of them, and it adds 779 dummy loads
-to balance its branches. Every clock gate that drives a single buffer is moved
+Its levels are ``sg13g2_buf_16``, and it adds no dummy loads. Each buffer
+that drives registers only is then sized to its load: the smallest of
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` that keeps its output slew within
+0.12 ns at the slow corner on the placement estimate, else it stays a
+``sg13g2_buf_16`` (trial T6 of run r34: 946 and 103 of them). In release 1.1
+every tree buffer was a ``sg13g2_buf_16`` and the tree builder hung 754
+dummy loads on its branches; the clock network then took 25.35 of the
+block's 100.26 mW. Lighter levels (``sg13g2_buf_8``) made the gated branches
+0.3 ns later once routed and broke the skew and the hand-off clock. Every clock gate that drives a single buffer is moved
 next to it, since the gate (``sg13g2_slgcp_1``) comes in one size only. Each
 branch whose registers all lie more than 0.55 ns before the late end of the
 spread gets one ``sg13g2_buf_2`` ahead of it, pass by pass. Each pass is
@@ -386,12 +392,15 @@ Both corrections rest on placement estimates, which put gated registers up
 to 0.2 ns away from their routed arrivals, so the route stage corrects the
 clock once more on the extracted layout before its repair. A leaf net whose
 registers all come more than 0.58 ns before the latest register gets a
-``sg13g2_buf_2`` ahead of its driver, and an issue-loop gate whose enable is
+``sg13g2_buf_2`` ahead of its driver for each 0.08 ns that it lies below
+that floor, up to three, and an issue-loop gate whose enable is
 still short of 0.05 ns gets one ahead of its clock pin, where its registers
 keep 0.3 ns of launch slack and stay 0.15 ns below the latest. In runs r30
 and r31 the two leaf nets of core 3's band registers (1.475 ns, the earliest
 six) and core 0's queue 1 gate took one each, and the skew went from 0.624
-ns (run r29) to 0.575 ns.
+ns (run r29) to 0.575 ns. With the leaves sized to their loads the south
+bands' four leaf nets lay 0.10 to 0.14 ns below the floor and took two each
+(trial T6c of run r34, skew 0.588 ns).
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22

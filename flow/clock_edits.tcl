@@ -88,14 +88,21 @@ proc correct_clocks {window margin} {
     }
     if {$driver eq "" || $other_loads || ![llength $register_arrivals]} continue
     if {![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-    if {[tcl::mathfunc::max {*}$register_arrivals] >= $floor} continue
-    lappend early $driver
+    set last [tcl::mathfunc::max {*}$register_arrivals]
+    if {$last >= $floor} continue
+    lappend early [list $driver $last]
   }
+  # A sg13g2_buf_2 adds about 0.08 ns on a leaf, so a leaf far below the
+  # floor gets up to three.
   set padded 0
-  foreach driver $early {
-    insert_clock_buffer [$driver findITerm A] clk_skew_pad_$padded
-    puts "clock edits: buffer ahead of [$driver getName]"
-    incr padded
+  foreach item $early {
+    lassign $item driver last
+    set count [expr {min(3, max(1, int(ceil(($floor - $last) / 0.08))))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_clock_buffer [$driver findITerm A] clk_skew_pad_$padded
+      incr padded
+    }
+    puts [format "clock edits: %d buffers ahead of %s, its registers up to %.3f ns" $count [$driver getName] $last]
   }
 
   # issue-loop gates

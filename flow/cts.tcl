@@ -144,7 +144,11 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 # leaf trees
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most 8 sinks. The tree builder is given the tap nets, every gated clock net
-# and ring_clk, and leaves the trunk alone.
+# and ring_clk, and leaves the trunk alone. Its levels keep sg13g2_buf_16,
+# which set the latency: with sg13g2_buf_8 levels the gated branches came
+# 0.3 ns later once routed and broke the skew and the hand-off clock (run
+# r34). Dummy loads are left out, since the latency trim and padding below
+# balance the branches; in release 1.1 the tree builder hung 754 of them.
 set leaf_nets [lmap tap [dict values $taps] { [lindex $tap 2] getName }]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
@@ -156,11 +160,55 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets " "] \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 \
+  -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 200 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# leaf buffers sized to their loads
+# Each buffer that drives registers only gets the smallest of sg13g2_buf_4
+# and sg13g2_buf_8 that keeps its output slew within 0.12 ns at the slow
+# corner on the placement estimate, else stays a sg13g2_buf_16. Release
+# 1.1's leaves were all sg13g2_buf_16 with 40 to 70 fF, and the tree took a
+# quarter of the block's power (25.35 of 100.26 mW).
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+      if {[[[$iterm getInst] getMaster] isBlock]} { set leaf 0; break }
+    }
+    if {$leaf} { lappend leaves $inst }
+  }
+  return $leaves
+}
+proc output_slew {inst} {
+  set vertex [lindex [[get_pins [$inst getName]/X] vertices] 0]
+  tcl::mathfunc::max {*}[lmap edge {rise fall} { $vertex slew_scenes_string $edge [list [sta::find_scene slow]] max 0 3 }]
+}
+set leaves [leaf_buffers]
+set sized {}
+foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  set master [[ord::get_db] findMaster $size]
+  foreach inst $leaves { $inst swapMaster $master }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set over {}
+  foreach inst $leaves {
+    if {$size ne "sg13g2_buf_16" && [output_slew $inst] > 0.12} { lappend over $inst } else { dict incr sized $size }
+  }
+  set leaves $over
+}
+puts "cts: leaf buffers sized to their loads: $sized"
 
 # clock gates beside their trees
 # A sg13g2_slgcp_1 is the only size of the gate, and the tree builder puts a

@@ -459,8 +459,43 @@ port-register skew by 73 ps, and passes every sign-off check that it was
 given, but the own skew misses by 9 ps. The 15 latest registers are bank 1
 way 4's decode registers, the way slice's hit and entry registers at the end
 of the worst paths (PW-3), behind leaves sized down to sg13g2_buf_4 with
-eight loads; the earliest are the south bands' registers. Run T6b keeps the
-decode registers' leaves at sg13g2_buf_16.
+eight loads; the earliest are the south bands' registers.
+
+Two variants followed, each from the stage that it changes:
+
+- T6b keeps the decode registers' leaves at sg13g2_buf_16 (901 leaves sized
+  to sg13g2_buf_4 and 100 to sg13g2_buf_8). The decode registers then
+  capture earlier, and the paths that end there lose what the late clock had
+  given them: global route read -0.177 ns (T6 -0.032 ns), and the final
+  stage -0.218 ns of setup, TNS -1.153 ns, with an issue-loop gate enable at
+  -0.174 ns. Not taken further: the late decode clock is useful skew, not a
+  fault.
+- T6c keeps T6's tree and routes it again from T6's global route, with the
+  route stage's clock corrections putting as many sg13g2_buf_2 (up to three,
+  about 0.08 ns each) ahead of an early leaf as bring its registers to the
+  floor. The south bands' four leaves, whose registers reached only 1.52 to
+  1.56 ns against a floor of 1.657 ns, took two each. It is T6 in every
+  figure but the skew::
+
+    final: setup WNS 0.049 ns, TNS 0.000 ns, hold WNS 0.026 ns
+    figures: power_mw=90.845 period_ns=7.5 setup_slack_ns=0.049337 hold_slack_ns=0.025716
+    PASS  parasitics, electrical, slack, clocks, power
+    slow func clk: 5854 register and 28 SRAM clock pins, insertion 1.650 to 2.237 ns, skew 0.588 ns
+      SRAM clock pins 1.773 to 2.002 ns, mean 1.905 ns against the registers' 1.891 ns, offset +0.014 ns
+      registers' mean 1.891 ns against the hand-off's 1.864 ns, +0.027 ns
+    clock-latency: pass
+    clock-slew: pass, 39460 pin readings, 0 misses, worst 0.273 ns (slow func g_bank[1].u_bank.g_way[3].u_way.u_capture_gate.u_cell/CLK)
+
+The worst clock slew rose from 0.198 ns (release 1.1) to 0.273 ns, at a way's
+capture gate, well inside 0.5 ns, and the sign-off's 150 ps bar at typical
+clock pins passes.
+
+T6c's tree and clock corrections are now the flow's (``flow/cts.tcl``,
+``flow/clock_edits.tcl``). The trials ran the tree stage at four threads and
+the route stage at six, so a ``make signoff`` at eight threads need not give
+the same database bit for bit. Not run on T6c: DRC, LVS, equivalence, the
+benches, the other own checks, the ECO and the views. At 90.85 mW the base
+is 5.6 mW above the goal, so the goal's rows stay in ``signoff/pending``.
 
 What the record points to
 -------------------------

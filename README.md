@@ -131,7 +131,12 @@ what sign-off proved. Still open, and not a miss of any target:
   levels read 89.90 mW in sign-off but missed setup (-0.216 ns), own clock skew (0.856 ns) and
   the hand-off clock (+0.082 ns). A second, with strong levels and leaf drivers sized to their
   loads, read 90.83 mW with setup +0.049 ns and the hand-off clock kept (+0.027 ns), and missed
-  the own skew by 9 ps. Neither is in the flow yet (`runs/r34_power_record.rst`).
+  the own skew by 9 ps. With more padding of early leaves in the route stage (trial T6c) it
+  reads 90.85 mW, setup +0.049 ns, hold +0.026 ns, skew 0.588 ns and the mean +0.027 ns from
+  the hand-off. That tree is now the flow's, so the flow at the current commit no longer
+  rebuilds release 1.1's base, which stays at 489eb3b. A `make signoff` of the current commit
+  has not been run, and DRC, LVS, equivalence, the benches, the ECO and the views were not run
+  on the trial (`runs/r34_power_record.rst`).
 - The base's margins are thin: setup +0.010 ns at a way's hit register in bank 1, the worst
   issue-loop gate enable +0.051 ns, and hold +0.029 ns over the 40 ps uncertainty. The
   issue-loop cluster of the third floorplan's review (FP3-1) is not placed as a group.

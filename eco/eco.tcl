@@ -90,6 +90,18 @@ proc is_counted {inst} {
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
+# pins of a clock net other than antenna diodes, which the antenna repair may
+# add (the sign-off's frozen clock tree, its cells, places and sinks, passed
+# with one such diode in run r38)
+proc clock_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend pins [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+  }
+  return [lsort $pins]
+}
 set base_cells {}
 foreach inst [$block getInsts] {
   if {![is_counted $inst]} continue
@@ -165,7 +177,7 @@ set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   $net setDoNotTouch 1
-  dict set clock_nets [$net getName] [net_pins $net]
+  dict set clock_nets [$net getName] [clock_net_pins $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -368,14 +380,37 @@ detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -v
 # the congestion that the ECO's global route accepts, which marks their guides
 # congested, and the router then refused to start (DRT-0352 on the release
 # build). Those nets are therefore routed again with -allow_congestion.
+# A frozen net that the incremental global router took up has lost its base
+# wires, and its new ones can break the antenna rule: in run r37 a clock tap
+# net did, and repair_antennas stopped on its dont_touch (ODB-0373). Such a
+# net is opened for the repair only, so that it gets a diode like any other
+# net; its driver, its sinks and their places stay, and each diode on a
+# frozen net is listed.
 proc repair_routed_antennas {out} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     set present {}
     foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 0
+        lappend held $net
+      }
+    }
     set locked [lock_unchanged]
     repair_antennas -ratio_margin 10
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach net $held { $net setDoNotTouch 1 }
+    foreach inst [$block getInsts] {
+      if {[dict exists $present [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+          puts "eco: antenna diode [$inst getName] on the frozen [string tolower [$net getSigType]] net [$net getName]"
+        }
+      }
+    }
     set_global_routing_layers
     global_route -start_incremental
     foreach inst [$block getInsts] {
@@ -465,7 +500,7 @@ foreach name [dict keys $tree_cells] {
 }
 foreach name [dict keys $clock_nets] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [net_pins $net] ne [dict get $clock_nets $name]} {
+  if {$net eq "NULL" || [clock_net_pins $net] ne [dict get $clock_nets $name]} {
     error "eco: clock net $name was changed"
   }
 }

@@ -67,6 +67,44 @@ proc correct_clocks {window margin} {
   set floor [expr {$latest - $window}]
   puts [format "clock edits: registers up to %.3f ns, leaf nets below %.3f ns get a buffer" $latest $floor]
 
+  # slow leaves
+  # The leaf buffers were sized on the placement estimate (cts stage). A
+  # routed leaf net that detours round a pin channel can exceed that: in run
+  # r37 one sg13g2_buf_4 with five registers gave 0.275 ns at the slow corner
+  # and 169 ps at typical, against the sign-off's 150 ps clock-pin slew there.
+  # The typical slew was 0.61 of the slow one, so a leaf buffer whose
+  # registers read over 0.21 ns at the slow corner (about 130 ps typical)
+  # takes the next size.
+  set resized_leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst; continue }
+      if {![dict exists $arrivals [$inst getName]]} {
+        # an antenna diode or a dummy load launches nothing
+        if {[$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} continue
+        set leaf 0
+        break
+      }
+      set worst [expr {max($worst, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+    if {!$leaf || $driver eq "" || $worst <= 0.21} continue
+    set size [[$driver getMaster] getName]
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    if {![dict exists $sizes $size]} {
+      puts [format "clock edits: leaf %s (%s) stays, its registers' slew %.3f ns" [$driver getName] $size $worst]
+      continue
+    }
+    set next [dict get $sizes $size]
+    $driver swapMaster [[ord::get_db] findMaster $next]
+    incr resized_leaves
+    puts [format "clock edits: leaf %s from %s to %s, its registers' slew %.3f ns" [$driver getName] $size $next $worst]
+  }
+
   # early leaf nets
   # Antenna diodes and the tree builder's dummy loads on a leaf net launch
   # nothing and are passed over.
@@ -128,5 +166,5 @@ proc correct_clocks {window margin} {
     puts [format "clock edits: gate %s at %.3f ns clocked later, its registers' launch slack %.3f ns, latest %.3f ns" $name $slack $launch $last]
     incr delayed
   }
-  puts "clock edits: $padded leaf buffers, $delayed gate buffers"
+  puts "clock edits: $resized_leaves leaf buffers resized, $padded leaf buffers, $delayed gate buffers"
 }

@@ -53,3 +53,4 @@ r36-t10,cca9627,power attempt 3 trial to global route: gates keep their placed t
 r37,2a3a5ce,release build of commit abbd5eb (power attempt 3: RTL read enable and clock gating; gates moved to their registers before the tree),-0.003,-0.003,0.034,23,0,931791,40.0,"SIGNOFF FAIL zojila_sf: power 81.12 mW meets the goal; setup -0.003 ns at an issue-loop gate enable, 14 pins over 1.2 ns slew, 5 clock pins over 150 ps at typical, 3 Metal5 shorts (routing, lvs); own clock checks pass, mean +0.034 ns; clk arcs up to +0.085 ns from release 1.1; the ECO stopped on ODB-0373 in its antenna repair (r37_release_build.rst)"
 r36-t11,2a3a5ce,global route trial from r37's tree: 100 congestion iterations,-1.278,-4.119,-0.514,8,,,,"before repair only; stopped (r36_power_rtl.rst)"
 r36-t12,2a3a5ce,global route trial from r37's tree: Metal2-Metal3 adjustment 0.25,-0.141,-0.141,0.050,3,,,,"issue-loop A_ADDR +1.126 ns; detailed route stopped at 60% of its first pass (r36_power_rtl.rst)"
+r38,2a3a5ce,ECO trial on r37's base: antenna repair opens frozen nets,0.083,,0.048,,,,,"one diode on clock net clk_tap_east_north_clock; the stage's own clock-net guard stopped it; sign-off frozen check on its last routed database passed 8 of 8 (r38_eco_antenna_trial.rst)"

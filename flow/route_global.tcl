@@ -9,13 +9,19 @@ set_dont_use $dont_use
 file mkdir $build/reports
 
 # Metal2 and Metal4 are the only vertical layers, and over the macros neither
-# is free. Metal2 and Metal3 keep 25% of their tracks back for the router's
-# pin access, Metal4 and Metal5 15%. Release 1.1 kept 30% on Metal2 and
+# is free. Metal2 keeps 25% of its tracks back for the router's pin access,
+# Metal3 20%, Metal4 and Metal5 15%. Release 1.1 kept 30% on Metal2 and
 # Metal3 (run r15); with the netlist of the power change the global route
-# then overflowed on 23 gcell edges at the mouth of bank 0's pin channel 2,
-# and at 25% on 3 (runs r36 and r37, trial t12).
+# then overflowed on 23 gcell edges at the mouth of bank 0's pin channel 2
+# (runs r36 and r37). At 25% on both it overflowed on 3 (trial t12), one of
+# them a net from inside the channel that climbed over way 4's pin edge,
+# where no vertical layer is free, and the detailed router left it in a
+# Metal5 short with a VSS strap in every pass (trial t14). With 20% on
+# Metal3 the first global route has no overflow, and 2 horizontal edges at
+# the mouth are one track over after the repairs (trial t17).
 set_global_routing_layers
-set_global_routing_layer_adjustment Metal2-Metal3 0.25
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/reports/9_grt_congestion.rpt -verbose

@@ -56,5 +56,5 @@ What this trial does not show
 
 The stage with the new guard was not run to its end here, and no full
 sign-off of an ECO revision was run on r37's base, which itself fails the
-sign-off (run r37). The release build r41 runs the changed stage on a new
+sign-off (run r37). The release build r40 runs the changed stage on a new
 base.

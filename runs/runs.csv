@@ -54,3 +54,7 @@ r37,2a3a5ce,release build of commit abbd5eb (power attempt 3: RTL read enable an
 r36-t11,2a3a5ce,global route trial from r37's tree: 100 congestion iterations,-1.278,-4.119,-0.514,8,,,,"before repair only; stopped (r36_power_rtl.rst)"
 r36-t12,2a3a5ce,global route trial from r37's tree: Metal2-Metal3 adjustment 0.25,-0.141,-0.141,0.050,3,,,,"issue-loop A_ADDR +1.126 ns; detailed route stopped at 60% of its first pass (r36_power_rtl.rst)"
 r38,2a3a5ce,ECO trial on r37's base: antenna repair opens frozen nets,0.083,,0.048,,,,,"one diode on clock net clk_tap_east_north_clock; the stage's own clock-net guard stopped it; sign-off frozen check on its last routed database passed 8 of 8 (r38_eco_antenna_trial.rst)"
+r39-t14,2a3a5ce,route trial from t12's global route (Metal2-Metal3 adjustment 0.25) with routed leaf sizing,0.003,0.000,0.041,3,5,,,"5 Metal5 shorts on net _01327_ against a VSS strap at way 4's pin edge; sign-off slack and clocks pass, electrical 4 pins to 1.307 ns (r39_routing_trials.rst)"
+r39-t15,2a3a5ce,t14's routed database: violating nets rerouted with new global routes,,,,,2,,,"same net's jog across the strap kept; not adopted (r39_routing_trials.rst)"
+r39-t17,2a3a5ce,global route trial: Metal2 adjustment 0.25 and Metal3 0.20,-0.167,-0.167,0.050,2,,,,"no overflow in the first global route; 2 edges one track over after the repairs (r39_routing_trials.rst)"
+r39-t19,2a3a5ce,tree trial: leaf buffers sized to 0.10 ns instead of 0.12 ns,,,,,,,,"253 sg13g2_buf_8 leaves against 112; the trim ends at the same registers' mean (2.001 ns) (r39_routing_trials.rst)"

@@ -196,6 +196,9 @@ signoff: $(FINAL_GDS) $(FINAL_V) | $(LOGS)
 	done; \
 	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: the ECO revision failed"; status=1; }; \
 	$(MAKE) --no-print-directory views || { echo "signoff: the hand-off views failed"; status=1; }; \
+	for check in check-views-handoff check-views-handoff-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 test: ci

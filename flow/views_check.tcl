@@ -117,6 +117,22 @@ dict for {pin attributes} $slow {
 }
 puts "views: $compared clock-to-output and clock tree delays fall from slow to fast"
 
+# hand-off clock
+# The chip balances the core cluster and the L2 controller to release 1.1's
+# clk tree arcs without top-level delay, so every later model keeps its
+# earliest and latest arc within the tolerance of those at each corner.
+set handoff [expr {[info exists ::env(VIEW_CLK_HANDOFF)] ? $::env(VIEW_CLK_HANDOFF) : ""}]
+foreach {corner earliest latest} $handoff {
+  set tolerance $::env(VIEW_CLK_TOLERANCE)
+  set model [dict get $models $corner]
+  foreach type {min_clock_tree_path max_clock_tree_path} reference [list $earliest $latest] {
+    set value [arc $model clk $type]
+    set offset [expr {$value - $reference}]
+    puts [format "views: %s clk %s %.3f ns, release 1.1 %.3f ns, %+.3f ns" $corner $type $value $reference $offset]
+    if {abs($offset) > $tolerance} { fail [format "%s clk %s moved %+.3f ns from release 1.1, over %.3f ns" $corner $type $offset $tolerance] }
+  }
+}
+
 # figures for the integration notes
 foreach pin {req0_ready snp0_valid snp0_addr[0] l2_res0_valid l2_res1_addr[0] ring_out_valid scan_out[0]} {
   set related [expr {[string match ring_* $pin] ? "ring_clk" : "clk"}]

@@ -7,11 +7,36 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 VIEW_STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(VIEW_THREADS)
 
+# hand-off clock
+# Release 1.1's clk tree arcs (run r33), earliest and latest by corner. The
+# chip is balanced to them, so a later release keeps them within 0.05 ns.
+VIEW_CLK_HANDOFF := slow_1p08V_125C 1.367 1.914 typ_1p20V_25C 0.864 1.254 fast_1p32V_m40C 0.592 0.872
+VIEW_CLK_TOLERANCE := 0.05
+VIEW_CHECK_ENV = VIEW_CLK_HANDOFF="$(VIEW_CLK_HANDOFF)" VIEW_CLK_TOLERANCE=$(VIEW_CLK_TOLERANCE)
+
 # The ECO revision is handed off once it has a sign-off configuration.
 VIEW_REVISIONS ?= base $(if $(wildcard signoff/zojila_sf_eco.toml),eco)
 
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-eco check-views-handoff check-views-handoff-bad
 views: $(addprefix views-,$(VIEW_REVISIONS))
+
+# Each revision's models against release 1.1's arcs, once all are written.
+check-views-handoff: views
+	@status=0; for revision in $(VIEW_REVISIONS); do \
+	  VIEW_OUT=$(VIEWS_OUT)/$$revision $(VIEW_CHECK_ENV) $(VIEW_STAGE) flow/views_check.tcl \
+	    > $(VIEWS_OUT)/logs/handoff_$$revision.log 2>&1 || status=1; \
+	  grep '^views: .* clk m.._clock_tree_path\|^FAIL' $(VIEWS_OUT)/logs/handoff_$$revision.log | sed "s/^/$$revision: /"; \
+	done; exit $$status
+
+# The base's models against a slow-corner reference 0.3 ns later must fail.
+check-views-handoff-bad: views-base
+	@if VIEW_OUT=$(VIEWS_OUT)/base VIEW_CLK_TOLERANCE=$(VIEW_CLK_TOLERANCE) \
+	  VIEW_CLK_HANDOFF="$(shell echo '$(VIEW_CLK_HANDOFF)' | awk '{ $$2 += 0.3; $$3 += 0.3; print }')" \
+	  $(VIEW_STAGE) flow/views_check.tcl > $(VIEWS_OUT)/logs/handoff_bad.log 2>&1; then \
+	  echo "check-views-handoff-bad: a 0.3 ns shift passed"; exit 1; fi
+	@grep '^FAIL views: slow_1p08V_125C clk min_clock_tree_path moved' $(VIEWS_OUT)/logs/handoff_bad.log \
+	  || { echo "check-views-handoff-bad: the shift was not named"; exit 1; }
+	@echo "check-views-handoff-bad: rejected, as it must be"
 
 # rules of one revision: name, database, GDS, netlist, mode SDC with % for the mode
 # The inputs are named by absolute path, so that make compares their times but

@@ -341,13 +341,7 @@ proc trim_pass {root_net} {
     set upper_net [$input getNet]
     set driver [net_driver $upper_net]
     if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-    # A cell below a tap may move up to the trunk net that feeds the tap.
-    # The latest registers sit four levels below a wide clock gate (bank 0's
-    # way and M-stage views, about 190 registers on one sg13g2_slgcp_1) that
-    # hangs on a tap's cluster buffer, and nothing below the tap could move
-    # for them (trial t22). Skipping the tap, the latest register came
-    # 0.05 ns earlier at the tree stage (trial t23).
-    if {[regexp {^clk_(root|trunk|entry)} [$driver getName]] || [regexp {^clk_(root|trunk|tap)} [$cell getName]]} continue
+    if {[regexp {^clk_(root|trunk|tap|entry)} [$driver getName]] || [regexp {^clk_(root|trunk|tap)} [$cell getName]]} continue
     set target_net [[$driver findITerm A] getNet]
     # A clock gate drives its first buffer only: a sg13g2_slgcp_1 with eight
     # loads gave 1.6 ns of slew (run r20).
@@ -423,11 +417,8 @@ set sorted [lsort -real [dict values $arrivals]]
 set late_end [lindex $sorted [expr {int(0.97 * [llength $sorted])}]]
 set early_end [expr {$late_end - 0.55}]
 puts [format "cts: registers from %.3f to %.3f ns, window %.3f to %.3f ns" [lindex $sorted 0] [lindex $sorted end] $early_end $late_end]
-# Three passes: with four, the earliest registers came 0.085 ns after
-# release 1.1's at sign-off (run r37), and the route stage pads early leaves
-# against the routed latest register anyway.
 set padded 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   set ::sink_arrival $arrivals
   set ::spread {}
   net_spread $entry_net

@@ -58,3 +58,8 @@ r39-t14,2a3a5ce,route trial from t12's global route (Metal2-Metal3 adjustment 0.
 r39-t15,2a3a5ce,t14's routed database: violating nets rerouted with new global routes,,,,,2,,,"same net's jog across the strap kept; not adopted (r39_routing_trials.rst)"
 r39-t17,2a3a5ce,global route trial: Metal2 adjustment 0.25 and Metal3 0.20,-0.167,-0.167,0.050,2,,,,"no overflow in the first global route; 2 edges one track over after the repairs (r39_routing_trials.rst)"
 r39-t19,2a3a5ce,tree trial: leaf buffers sized to 0.10 ns instead of 0.12 ns,,,,,,,,"253 sg13g2_buf_8 leaves against 112; the trim ends at the same registers' mean (2.001 ns) (r39_routing_trials.rst)"
+r40,2a3a5ce,release build of commit dd26f9d (routing fixes after r37: global route Metal3 kept 20%; routed leaf sizing; slew split; ECO antenna guard),0.010,0.000,0.037,0,0,927979,39.8,"SIGNOFF PASS zojila_sf: power 81.24 mW against the goal of 85.2 mW; own checks pass, mean +0.042 ns, insertion 1.632 to 2.195 ns; ECO revision and views in r40_release_build.rst"
+r41-t21,2a3a5ce,tree trial from r40's placement: buffers above the latest tenth of registers made sg13g2_buf_16 before the padding; three padding passes,-0.727,-3.675,-0.245,,,,,"tree stage only: registers 1.522 to 2.199 ns, mean 1.956 ns (r41_release_build.rst)"
+r41-t22,2a3a5ce,tree trial: the same sizing after the trim for registers beyond its window; three padding passes,-0.786,-5.157,-0.299,,,,,"tree stage only: registers 1.512 to 2.196 ns; the cluster buffer ahead of the late gate kept its arrival (r41_release_build.rst)"
+r41-t23,2a3a5ce,tree trial: the trim may move a branch from below a tap to the trunk net; three padding passes,-0.045,-0.073,0.050,0,,,,"global route: registers 1.504 to 2.160 ns, mean 1.954 ns, against 1.548 to 2.088 ns in release 1.1 (r41_release_build.rst)"
+r41,2a3a5ce,release build of commit 28563b6 (t23's tree),-0.323,-0.334,0.030,0,0,927600,39.8,"SIGNOFF FAIL zojila_sf: setup -0.323 ns at bank 0's way 5 hit register (data path 0.55 ns slower than r40's), one SRAM data pin 0.609 ns against 0.595 ns; power 81.07 mW; clk arcs within 0.061 ns of release 1.1 (3 of 6 over 0.05 ns); stopped in its ECO (r41_release_build.rst)"

@@ -5,6 +5,7 @@ source flow/routing_layers.tcl
 source eco/mend_opens.tcl
 source eco/port_guides.tcl
 source eco/slew_misses.tcl
+source flow/slew_split.tcl
 set base_odb $::env(ECO_BASE_ODB)
 set out $::env(ECO_BUILD)
 file mkdir $out/reports $out/parasitics
@@ -14,7 +15,10 @@ read_db $base_odb
 set ::flow_test_pins_free 1
 read_sdc eco/zojila_sf_eco_func.sdc
 set_layers
-set_dont_use $dont_use
+# sg13g2_buf_1 is left out, as in the base's route stage: the ECO's
+# repair_design drove three capture gate enables of bank 0 over 400 um with
+# one, at 1.219 ns once routed (run r40).
+set_dont_use [concat $dont_use sg13g2_buf_1]
 
 # Fillers come out before the parasitics are read, since any later change of
 # the netlist leaves the estimate in a state that the resizer refuses (EST-0104).
@@ -434,8 +438,9 @@ mend_opens $out
 # The repairs above time their new nets from placement, and the routed
 # layouts of runs r27, r29 and r30 read 0.12 ns worse at one snoop-port
 # endpoint than the estimate had. The last extraction of mend_opens gives
-# one more round on the routed wires. It sizes cells only: a swapped pin or
-# a new net has no extracted wire and would be timed as a lumped load.
+# one more round on the routed wires. Its setup repair sizes cells only: a
+# swapped pin or a new net has no extracted wire and would be timed as a
+# lumped load.
 foreach corner {slow fast} scale {1.12 0.88} {
   set spef $out/parasitics/routed_$corner.spef
   exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $out/parasitics/opens.spef > $spef
@@ -443,46 +448,50 @@ foreach corner {slow fast} scale {1.12 0.88} {
   read_corner_spef $corner $spef
 }
 report_figures extracted
+# Routed nets can still exceed 0.8 ns where the repair judged them on
+# estimated wires (run r40: a 2-pin net read 0.906 ns), so each such net is
+# split by a buffer, as in the base's route stage, with a 10% margin.
+set states {}
+foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
+set_global_routing_layers
+global_route -start_incremental
+split_slow_nets 0.72
 if {[sta::worst_slack_cmd max] < 0.03e-9} {
-  set states {}
-  foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
-  set_global_routing_layers
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0.03 -repair_tns 0 -max_iterations 30 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-  set resized {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $states $name] || [cell_state $inst] ne [dict get $states $name]} {
-      lappend resized $inst
-      dict set changed_cells $name 1
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $states $name] || [cell_state $inst] ne [dict get $states $name]} {
+    lappend resized $inst
+    dict set changed_cells $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  set rerouted {}
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set rerouted {}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "eco: [llength $resized] cells resized or added on the extracted layout, [dict size $rerouted] nets to reroute"
-  global_route -end_incremental -allow_congestion
-  straighten_port_guides
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  if {[llength $resized]} {
-    detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-    repair_routed_antennas $out
-    mend_opens $out
-  }
+}
+puts "eco: [llength $resized] cells resized or added on the extracted layout, [dict size $rerouted] nets to reroute"
+global_route -end_incremental -allow_congestion
+straighten_port_guides
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+if {[llength $resized]} {
+  detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  repair_routed_antennas $out
+  mend_opens $out
 }
 check_antennas -report_file $out/reports/eco_antennas.rpt
 

@@ -450,7 +450,9 @@ which the job would break a target, a budget or a mode.
      - serious
      - The same ``power_mw`` goal in both configurations, pending rows under
        both names, and power in hand in the base for the ECO's cells.
-     - Sign-off ``goals`` of both revisions in the release build.
+     - Sign-off ``goals`` of both revisions in the release build. Run r40:
+       the base reads 81.24 mW and its goal passes; its ECO revision's
+       goals passed too, but that revision failed on slew (open).
    * - PW-2
      - Down-sizing to the base's 1.2 ns pushes data nets past the ECO's
        0.8 ns, and each becomes an ECO touch. In run r31 the 306 pins already
@@ -458,7 +460,9 @@ which the job would break a target, a budget or a mode.
      - serious
      - Recovery only on paths that keep 0.15 ns of setup and never past
        0.8 ns on a net that meets it.
-     - The ECO's touched-cell goal and setup in the release build.
+     - The ECO's touched-cell goal and setup in the release build. Run r40:
+       362 base pins over 0.8 ns before the ECO (306 in r31), 418 of 57,260
+       cells touched (0.73%), ECO setup +0.029 ns.
    * - PW-3
      - Leaves sized until the 150 ps typical clock-pin bar binds give about
        0.23 ns of slew at the slow corner, and clock-to-Q of
@@ -468,7 +472,9 @@ which the job would break a target, a budget or a mode.
      - Today's slow-corner clock slew kept at the registers of the worst
        paths, and setup won back at the path that binds.
      - Sign-off ``slack`` and the power record's tree table (run r34:
-       release 1.1's leaves reach 0.11 to 0.13 ns at the slow corner).
+       release 1.1's leaves reach 0.11 to 0.13 ns at the slow corner). Run
+       r40: setup +0.010 ns at bank 0's way 5 hit register, clock-pin slew
+       up to 0.244 ns at the slow corner on the clock slew check.
    * - PW-4
      - Insertion and port-register skew alone let the tree's mean arrival
        move by about 1 ns, which the chip's single-cycle transfers would lose.
@@ -479,8 +485,11 @@ which the job would break a target, a budget or a mode.
        bad case ``check-clock-mean-bad``), and the views' Liberty arcs. The
        first attempt's lighter tree failed it by +0.082 ns (run r34). The
        second kept the mean (+0.027 ns) but its arcs moved by up to
-       +0.133 ns at the slow corner, which no check holds yet (run r35):
-       open.
+       +0.133 ns at the slow corner (run r35). ``make check-views-handoff``
+       now holds the arcs at every corner, with its bad case
+       ``check-views-handoff-bad``. Run r40 keeps the mean (+0.042 ns) and
+       fails the arcs by up to +0.106 ns; the tree of run r41 came within
+       0.061 ns but missed setup: open.
    * - PW-5
      - A read enable gated by the same-cycle issue decision ends the issue
        loop on ``A_MEN`` (0.32 to 0.97 ns of setup), and a write-back skipped

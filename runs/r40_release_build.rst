@@ -11,9 +11,9 @@ nets (runs r38, r39). A first build of the same flow (commit 702a415) was
 cut off in detailed routing when the machine restarted, and its build folder
 was lost with it.
 
-The base revision is signed off with the power goal met. The hand-off clock
-moved by about 0.1 ns (below), and the ECO revision and the views are given
-further down.
+The base revision is signed off with the power goal met. The ECO revision
+failed the sign-off on 11 pins over its 0.8 ns transition limit, and the
+hand-off clock moved by about 0.1 ns, so this build is not release 1.2.
 
 Base revision
 -------------
@@ -121,6 +121,38 @@ The total is 19.0% below release 1.1's. The sign-off counts the enable of
 each SRAM port twice (``runs/r36_power_rtl.rst``); with each enable counted
 once the saving would be about 14.5%.
 
+ECO revision
+------------
+
+The ECO touched 418 of the base's 57,260 cells by its own count (0.72% by the
+sign-off's, against 4%):
+32 delay cells and 228 buffers added, 90 cells resized, 63 moved, and 5
+antenna diodes. It found three clock tap nets left in pieces by its
+detailed router and routed them again. Its own figures after routing::
+
+  eco: routed, slow: setup 0.029 ns, hold 0.138 ns, 11 pins over 0.800 ns (worst 1.219 at ANTENNA_177/A)
+  eco: routed, fast: setup 2.241 ns, hold 0.043 ns, no slew over its limit
+
+Sign-off failed on transition only::
+
+  FAIL  electrical   17 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 11 pins over; worst ANTENNA_177/A 1.219 ns (at most 0.8), g_bank[0].u_bank.g_way[0].u_way.u_capture_gate.u_cell/GATE 1.219 ns (at most 0.8)
+  PASS  slack        39 of 39 items passed
+  PASS  frozen       8 of 8 items passed
+  PASS  goals        6 of 6 items passed
+  SIGNOFF FAIL zojila_sf_eco (not signed off): 29 passed; failed: electrical
+
+Ten of the 11 pins lie on one net, the enable of ways 0 to 2's capture gates
+in bank 0 with its antenna diodes, which the ECO's ``repair_design`` gave a
+``sg13g2_buf_1`` (``fanout33166``) for its fanout. That cell drives the net
+over about 400 um, from y 1030 to 1416 um, at 1.219 ns once routed. The base
+drove it with a ``sg13g2_buf_4``. The eleventh pin, ``place21355/A``, is a
+2-pin net at 0.906 ns that the repair had judged on estimated wires. The
+base's route stage leaves ``sg13g2_buf_1`` out for the same reason (run
+r25), and the ECO stage now does too and splits routed nets over 0.72 ns
+(commit 75bf456, run r42). Power reads 81.29 mW, setup +0.029 ns and hold
++0.043 ns.
+
 The hand-off clock
 ------------------
 
@@ -128,6 +160,19 @@ The registers' mean arrival stays within 0.05 ns of release 1.1's
 (+0.042 ns), but the whole window moved later: the earliest register by
 0.108 ns and the latest by 0.097 ns on the clock latency check. The route
 stage's clock corrections read the latest register at 2.196 ns and padded
-every leaf below 1.616 ns. The Liberty arcs are given under the views below.
-This build's commit has no check on the arcs; the check that followed it
-(commit 28c9918) was run by hand on its models.
+every leaf below 1.616 ns. This build's commit has no check on the Liberty arcs. The check that
+followed it (commit 28c9918) was run on models written from this build's
+final database by the view scripts in a folder of their own::
+
+  views: slow_1p08V_125C clk tree 1.473 to 2.009 ns
+  views: typ_1p20V_25C clk tree 0.948 to 1.306 ns
+  views: fast_1p32V_m40C clk tree 0.644 to 0.912 ns
+  FAIL views: slow_1p08V_125C clk min_clock_tree_path moved +0.106 ns from release 1.1, over 0.050 ns
+  FAIL views: slow_1p08V_125C clk max_clock_tree_path moved +0.095 ns from release 1.1, over 0.050 ns
+  FAIL views: typ_1p20V_25C clk min_clock_tree_path moved +0.084 ns from release 1.1, over 0.050 ns
+  FAIL views: typ_1p20V_25C clk max_clock_tree_path moved +0.052 ns from release 1.1, over 0.050 ns
+  FAIL views: fast_1p32V_m40C clk min_clock_tree_path moved +0.052 ns from release 1.1, over 0.050 ns
+
+Only the fast corner's latest arc (+0.040 ns) is within 0.05 ns, so the base
+of this build would not drop into the chip in place of release 1.1 (PW-4).
+Run r41 tried a tree that brings the late end back.

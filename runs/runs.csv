@@ -63,3 +63,4 @@ r41-t21,2a3a5ce,tree trial from r40's placement: buffers above the latest tenth 
 r41-t22,2a3a5ce,tree trial: the same sizing after the trim for registers beyond its window; three padding passes,-0.786,-5.157,-0.299,,,,,"tree stage only: registers 1.512 to 2.196 ns; the cluster buffer ahead of the late gate kept its arrival (r41_release_build.rst)"
 r41-t23,2a3a5ce,tree trial: the trim may move a branch from below a tap to the trunk net; three padding passes,-0.045,-0.073,0.050,0,,,,"global route: registers 1.504 to 2.160 ns, mean 1.954 ns, against 1.548 to 2.088 ns in release 1.1 (r41_release_build.rst)"
 r41,2a3a5ce,release build of commit 28563b6 (t23's tree),-0.323,-0.334,0.030,0,0,927600,39.8,"SIGNOFF FAIL zojila_sf: setup -0.323 ns at bank 0's way 5 hit register (data path 0.55 ns slower than r40's), one SRAM data pin 0.609 ns against 0.595 ns; power 81.07 mW; clk arcs within 0.061 ns of release 1.1 (3 of 6 over 0.05 ns); stopped in its ECO (r41_release_build.rst)"
+r42,2a3a5ce,ECO trial on r40's base: no sg13g2_buf_1; routed nets over 0.72 ns split,0.029,,0.042,,,,,"2 pins over 0.8 ns (worst 0.841 ns at a split buffer's input) against 11 (1.219 ns) in r40's ECO; 425 cells touched (0.74%); no sign-off run (r42_eco_slew_trial.rst)"

@@ -80,8 +80,9 @@ snoop ports' rotation behind clock gates; the ECO revision's frozen RTL is the c
 | cells touched by the ECO | at most 4% |  |  | 443 of 58,066 (0.763%): 260 added, 104 resized, 79 moved; and 11 antenna diodes |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Figures from `signoff run` are its own (`runs/signoff.csv`, written by `--record`); those of
-the project's own checks name their `make` target. The flow's figures by stage are in
+Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r40, written by
+`--record`, and release 1.1's stand in its record r33. Those of the project's own checks name
+their `make` target. The flow's figures by stage are in
 `runs/runs.csv`, with a record of each run that decided something.
 
 ## Layout of the repository
@@ -142,9 +143,11 @@ nothing open.
 - The ECO revision of run r40 failed the sign-off's electrical check: 11 pins over the ECO's
   0.8 ns, 10 of them on one net where the ECO's `repair_design` drove three capture gate
   enables of bank 0 over 400 um with a `sg13g2_buf_1` (1.219 ns), and one 2-pin net at
-  0.906 ns. Its slack, frozen checks, power (goal met) and the rest passed. The ECO stage now
-  leaves `sg13g2_buf_1` out and splits routed nets over 0.72 ns (run r42 on r40's base). The
-  current commit's ECO revision has not been through a full `make signoff`.
+  0.906 ns. Its slack, frozen checks, power (81.29 mW, goal met), the rest of the sign-off and
+  every own check passed. The ECO stage now leaves `sg13g2_buf_1` out and splits routed nets
+  over 0.72 ns. Run on r40's base (run r42), it left 2 pins over 0.8 ns on its own extraction
+  (worst 0.841 ns, the input of a split buffer) against 11 (1.219 ns). The current commit's
+  ECO revision has not been through a full `make signoff`.
 - The hand-off clock (PW-4). The registers' mean `clk` arrival stays within 0.05 ns of release
   1.1's (+0.042 ns in r40), but the Liberty `clk` arcs of r40 lie up to 0.106 ns late (slow
   1.473 to 2.009 ns against 1.367 to 1.914 ns), so release 1.2 would not drop into the chip in

@@ -128,6 +128,8 @@ r40's base.
 What was not run
 ----------------
 
-No routed trial of t23 was run apart from r41. r41's ECO, its views through
-``make views`` and its record were not made. The cause of the slower data
-path was read on one path only.
+No routed trial of t23 was run apart from r41. r41's ECO revision and its
+views through ``make views`` were not made, and its ``--record`` figures
+stayed in its clone. The cause of the slower data path was read on one path
+only; whether a second sizing round on the routed layout would have met it
+was not tried.

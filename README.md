@@ -24,10 +24,10 @@ The power recovery that follows release 1.1 (release 1.2, at least 15% less powe
 function, speed and outline) is not released. Run r40, the release build of commit dd26f9d,
 whose flow the current commit keeps, signs off the base revision with 81.24 mW against the
 goal of 85.2 mW (19.0% under release 1.1's 100.26 mW), and every own check passes. Two things
-keep it from being release 1.2 (Open items): its ECO revision failed the sign-off's 0.8 ns
-transition limit on one net, which the ECO stage now mends, and its clock tree moved the
-hand-off clock by about 0.1 ns, so it would not drop into the chip in place of release 1.1
-(PW-4). Release 1.1 stays the current release.
+keep it from being release 1.2 (Open items). Its ECO revision failed the sign-off's 0.8 ns
+transition limit on 11 pins, and the changed ECO stage leaves 2 of them (run r42). Its clock
+tree moved the hand-off clock by about 0.1 ns, so it would not drop into the chip in place of
+release 1.1 (PW-4). Release 1.1 stays the current release.
 
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs

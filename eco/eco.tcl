@@ -450,12 +450,13 @@ foreach corner {slow fast} scale {1.12 0.88} {
 report_figures extracted
 # Routed nets can still exceed 0.8 ns where the repair judged them on
 # estimated wires (run r40: a 2-pin net read 0.906 ns), so each such net is
-# split by a buffer, as in the base's route stage, with a 10% margin.
+# split by a buffer, as in the base's route stage, with a 10% margin and the
+# buffer kept off the stacks.
 set states {}
 foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
 set_global_routing_layers
 global_route -start_incremental
-split_slow_nets 0.72
+split_slow_nets 0.72 1
 if {[sta::worst_slack_cmd max] < 0.03e-9} {
   repair_timing -setup -setup_margin 0.03 -repair_tns 0 -max_iterations 30 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal

@@ -8,9 +8,25 @@
 # between its driver and the centre of its loads. Nets that the repairs
 # leave alone (dont_touch: ports and pin channel buffers) and clock nets are
 # listed and kept.
-proc split_slow_nets {limit} {
+#
+# Halfway can lie over a bank's stack, and the legalizer then moves the
+# buffer to the nearest row, which may be beside the load: in run r42 a
+# sg13g2_nand2_2 still drove 336 um into such a buffer at 0.841 ns. With
+# clear_of_macros set, the buffer steps back toward the driver until it
+# stands outside every macro and its 20 um margin, at the driver itself if
+# need be. The base's route stage keeps the plain midpoint, with which its
+# signed-off layout was built.
+proc split_slow_nets {limit {clear_of_macros 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set margin [expr {20 * $dbu}]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
   set nets {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
@@ -43,8 +59,27 @@ proc split_slow_nets {limit} {
       }
     }
     if {$driver eq "" || $loads == 0} continue
-    set x [expr {([lindex $driver 0] + $sum_x / double($loads)) / 2.0 / $dbu}]
-    set y [expr {([lindex $driver 1] + $sum_y / double($loads)) / 2.0 / $dbu}]
+    lassign $driver driver_x driver_y
+    set load_x [expr {$sum_x / double($loads)}]
+    set load_y [expr {$sum_y / double($loads)}]
+    set fractions [expr {$clear_of_macros ? {0.5 0.4 0.3 0.2 0.1 0.0} : {0.5}}]
+    foreach fraction $fractions {
+      if {$fraction == 0.5} {
+        set x [expr {($driver_x + $load_x) / 2.0}]
+        set y [expr {($driver_y + $load_y) / 2.0}]
+      } else {
+        set x [expr {$driver_x + $fraction * ($load_x - $driver_x)}]
+        set y [expr {$driver_y + $fraction * ($load_y - $driver_y)}]
+      }
+      set blocked 0
+      foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set blocked 1; break }
+      }
+      if {!$blocked} break
+    }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $name -location [list $x $y] \
       -buffer_name slew_split -net_name slew_split_net
     puts [format "slew split: %s, %d loads, buffer at %.1f %.1f um" $name $loads $x $y]

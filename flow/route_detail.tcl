@@ -5,6 +5,8 @@ source flow/routing_layers.tcl
 source flow/extraction.tcl
 source flow/clock_edits.tcl
 source flow/slew_split.tcl
+source flow/clock_handoff.tcl
+source flow/route_changes.tcl
 set ::clock_tree_built 1
 open_stage $build/9_grt.odb
 set_dont_use $dont_use
@@ -66,11 +68,7 @@ for {set round 1} {$round <= 1} {incr round} {
   report_stage_timing "route repair $round, before"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/10_route_repair_${round}_before.rpt
 
-  # cells as routed
-  set routed {}
-  foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
+  set routed [routed_cells]
 
   remove_fillers
   set_global_routing_layers
@@ -82,57 +80,28 @@ for {set round 1} {$round <= 1} {incr round} {
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
 
-  # Only new and resized cells are legalized. Left free, legalization moved
-  # 24,277 routed cells for 31 repairs and 40,796 nets lost their wires (run
-  # r23).
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  if {[route_changes $routed {} "route repair $round" $build/reports/10_route_repair_congestion.rpt] == 0} break
+}
 
-  # Nets whose pins were added, resized or moved lose their wires, and the
-  # incremental global route gives them new guides.
-  set rerouted {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set rerouted $net 1
-    }
-  }
-  foreach net [dict keys $rerouted] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "route repair $round: $changed cells added, resized or moved, [dict size $rerouted] nets rerouted"
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_route_repair_congestion.rpt
-
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  if {$changed == 0} break
-  detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
-  foreach net $held_nets { $net setDoNotTouch 0 }
-  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  foreach net $held_nets { $net setDoNotTouch 1 }
+# hand-off clock
+# Release 1.1's slow clk arcs, 1.367 and 1.914 ns, stand for 1.521 and 2.096
+# ns of routed arrival here (an arc was the arrival less 0.086 ns, over 1.05,
+# in run r40's models). The late end is held to 2.10 ns, and the early end is
+# brought below 1.565 ns where the registers stay within 0.59 ns, 10 ps inside
+# the specification's skew. The trim reads the repaired layout's own
+# extraction, so it follows the repair round, and its few changes are routed
+# in the same way. Routing a resized leaf reroutes its driver's whole net,
+# which moved its neighbours: in trial r45 a way's capture leaves came 0.024
+# ns over the limit, so a second round trims what the first one's routing
+# left.
+for {set round 1} {$round <= 2} {incr round} {
+  extract_corners $build/10_route_handoff.spef
+  set routed [routed_cells]
+  remove_fillers
+  set_global_routing_layers
+  global_route -start_incremental
+  set handoff_nets [trim_handoff_clock 2.100 1.565 0.59]
+  if {[route_changes $routed $handoff_nets "clock hand-off $round" $build/reports/10_route_handoff_congestion.rpt] == 0} break
 }
 check_antennas -report_file $build/reports/10_route_antennas.rpt
 

@@ -1,0 +1,195 @@
+# Hand-off clock trim on the routed layout
+#
+# The core cluster and the L2 controller are balanced to release 1.1's
+# Liberty clk arcs, so the registers' earliest and latest routed arrival must
+# stay within 0.05 ns of that release's. The tree of run r40 met the
+# registers' mean (+0.042 ns) but came 0.106 ns late at its early end and
+# 0.095 ns at its late end. The late end is brought in by larger tree
+# buffers, by a leaf one level higher, or by one buffer less ahead of a gate
+# whose enable has room, and the early end by one padding buffer less. The
+# routed arrivals at the slow corner decide. In run r40 the flow's
+# extraction gave the same earliest, latest and mean arrival as the
+# sign-off's (1.632, 2.195 and 1.906 ns).
+
+# drivers of a clock pin, from its own net up to the entry
+proc clock_drivers {iterm} {
+  set drivers {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} break
+    lappend drivers $driver
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm CLK] }
+    if {$iterm eq "NULL"} break
+  }
+  return $drivers
+}
+
+proc register_arrivals_routed {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins -clock clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} { lappend arrivals [list $arrival $inst [sta::sta_to_db_pin $pin]] }
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc report_spread {stage arrivals} {
+  set sum 0.0
+  foreach item $arrivals { set sum [expr {$sum + [lindex $item 0]}] }
+  puts [format "clock hand-off: %s, registers from %.3f to %.3f ns, mean %.3f ns" $stage \
+    [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {$sum / [llength $arrivals]}]]
+}
+
+# Returns the nets whose pins changed.
+proc trim_handoff_clock {late_limit early_limit window} {
+  set arrivals [register_arrivals_routed]
+  report_spread "as routed" $arrivals
+
+  # late end
+  # Each register after the limit gets the highest tree builder's buffer
+  # above it that is not yet a sg13g2_buf_16 one size up, so that one
+  # cluster buffer above a gate serves all its registers. The walk stops at
+  # a clock gate whose enable has less than 0.2 ns, since an earlier gate
+  # clock shortens its enable, and at the flow's own buffers (trunk, taps,
+  # padding), whose delay is wanted.
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  set lifts 0
+  set lifted {}
+  set bypassed {}
+  set changed_nets {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set chosen {}
+    foreach item [lreverse $arrivals] {
+      lassign $item arrival inst iterm
+      if {$arrival <= $late_limit} break
+      set highest ""
+      foreach driver [clock_drivers $iterm] {
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+          if {[get_property [get_pins [$driver getName]/GATE] slack_max] < 0.2} break
+          continue
+        }
+        if {![string match clkbuf_* [$driver getName]]} break
+        if {[dict exists $sizes $master]} { set highest $driver }
+      }
+      if {$highest ne ""} {
+        dict set chosen [$highest getName] $highest
+        continue
+      }
+      # With every buffer at full size, the register's leaf buffer moves up
+      # to its driver's input net, one tree level higher, where a
+      # sg13g2_buf_16 drives that net within the fanout limit of 8.
+      lassign [clock_drivers $iterm] leaf driver above
+      if {$above ne "" && [string match clkbuf_* [$leaf getName]] && [string match clkbuf_* [$driver getName]]
+          && [[$above getMaster] getName] eq "sg13g2_buf_16" && ![dict exists $lifted [$leaf getName]]} {
+        set upper [[$driver findITerm A] getNet]
+        set loads [expr {[llength [$upper getITerms]] - 1}]
+        dict for {name move} $lifted { if {[lindex $move 1] eq $upper} { incr loads } }
+        if {$loads < 8} { dict set lifted [$leaf getName] [list $leaf $upper] }
+        continue
+      }
+      # A buffer that the repairs put ahead of a gate's clock pin for its
+      # enable goes where the enable keeps 0.1 ns beyond its delay.
+      foreach candidate [clock_drivers $iterm] {
+        if {![regexp {^clk_gate_(delay|late)_} [$candidate getName]]} continue
+        set gate ""
+        foreach load [[[$candidate findITerm X] getNet] getITerms] {
+          if {![$load isOutputSignal]} { set gate [$load getInst] }
+        }
+        if {$gate eq "" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} break
+        set delay [expr {[clock_arrival [get_pins [$candidate getName]/X]] - [clock_arrival [get_pins [$candidate getName]/A]]}]
+        if {[get_property [get_pins [$gate getName]/GATE] slack_max] - $delay >= 0.1} {
+          dict set bypassed [$candidate getName] $candidate
+        }
+        break
+      }
+    }
+    if {![dict size $chosen] && ![dict size $lifted] && ![dict size $bypassed]} break
+    dict for {name driver} $chosen {
+      set master [[$driver getMaster] getName]
+      set next [dict get $sizes $master]
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      puts "clock hand-off: $name from $master to $next"
+      incr resized
+    }
+    dict for {name move} $lifted {
+      lassign $move leaf upper
+      set input [$leaf findITerm A]
+      lappend changed_nets [$input getNet] $upper
+      $input disconnect
+      $input connect $upper
+      puts "clock hand-off: $name moved up to [$upper getName]"
+      incr lifts
+    }
+    dict for {name buffer} $bypassed {
+      set upper [[$buffer findITerm A] getNet]
+      set lower [[$buffer findITerm X] getNet]
+      foreach load [$lower getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $upper
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $lower
+      lappend changed_nets $upper
+      puts "clock hand-off: $name removed ahead of its gate"
+      incr lifts
+    }
+    set lifted {}
+    set bypassed {}
+    set arrivals [register_arrivals_routed]
+  }
+  report_spread "late end trimmed by $resized buffers and $lifts moves" $arrivals
+
+  # early end
+  # The padding buffers above the earliest register are weighed by their
+  # own delay. Of those that keep every register within the window of the
+  # latest, the one that brings that register nearest below the limit is
+  # removed, and its loads go to its input net. A smaller leaf buffer gives
+  # no delay here: on these light loads it came out as fast or faster.
+  lassign [lindex $arrivals 0] earliest inst iterm
+  set latest [lindex $arrivals end 0]
+  set floor [expr {$latest - $window}]
+  if {$earliest > $early_limit} {
+    set best ""
+    foreach driver [clock_drivers $iterm] {
+      if {![regexp {^clk_(skew_)?pad_} [$driver getName]]} continue
+      set delay [expr {[clock_arrival [get_pins [$driver getName]/X]] - [clock_arrival [get_pins [$driver getName]/A]]}]
+      set lowered [expr {$earliest - $delay}]
+      set fits [expr {$lowered >= $floor && $lowered <= $early_limit}]
+      if {$lowered < $floor} continue
+      if {$best eq "" || ($fits && (![lindex $best 3] || $lowered > [lindex $best 1])) || (![lindex $best 3] && $lowered < [lindex $best 1])} {
+        set best [list $driver $lowered $delay $fits]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock hand-off: no padding buffer above %s keeps it above %.3f ns" [$inst getName] $floor]
+    } else {
+      lassign $best driver lowered delay
+      set upper [[$driver findITerm A] getNet]
+      set lower [[$driver findITerm X] getNet]
+      foreach load [$lower getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $upper
+      }
+      puts [format "clock hand-off: %s removed (%.3f ns), %s from %.3f to about %.3f ns" \
+        [$driver getName] $delay [$inst getName] $earliest $lowered]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $lower
+      lappend changed_nets $upper
+    }
+  }
+  report_spread "early end trimmed" [register_arrivals_routed]
+  return $changed_nets
+}

@@ -402,6 +402,25 @@ ns (run r29) to 0.575 ns. With the leaves sized to their loads the south
 bands' four leaf nets lay 0.10 to 0.14 ns below the floor and took two each
 (trial T6c of run r34, skew 0.588 ns).
 
+The chip's core cluster and L2 controller are balanced to release 1.1's
+Liberty ``clk`` arcs, so the earliest and latest register must stay within
+0.05 ns of that release's. With the leaves sized to their loads the tree met
+the registers' mean but came about 0.1 ns late at both ends (run r40: 1.632
+and 2.195 ns of routed arrival at the slow corner, against 1.521 and 2.096 ns
+that release 1.1's arcs stand for). Once the repair round is routed, the route
+stage therefore trims the clock on its own extraction, in two rounds. Each
+register after 2.10 ns gets the highest tree buffer above it one size up,
+never above a gate whose enable has less than 0.2 ns. Where every such
+buffer is already a ``sg13g2_buf_16``, its leaf moves one level up, or a
+buffer that the repairs put ahead of its gate goes if the enable keeps 0.1 ns.
+Then the earliest register loses one padding buffer where every register stays
+within 0.59 ns of the latest. On run r40's layout (trial r45) the first round
+resized 63 leaves, moved one, removed one gate buffer and one pad, and left
+1.528 to 2.124 ns, because routing a resized leaf reroutes its driver's whole
+net. The second round resized four capture leaves and left 1.528 to 2.093 ns.
+The models' arcs after the first round were within 0.034 ns of release 1.1's
+at every corner.
+
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
 ================================= =================== ==================

@@ -64,3 +64,7 @@ r41-t22,2a3a5ce,tree trial: the same sizing after the trim for registers beyond 
 r41-t23,2a3a5ce,tree trial: the trim may move a branch from below a tap to the trunk net; three padding passes,-0.045,-0.073,0.050,0,,,,"global route: registers 1.504 to 2.160 ns, mean 1.954 ns, against 1.548 to 2.088 ns in release 1.1 (r41_release_build.rst)"
 r41,2a3a5ce,release build of commit 28563b6 (t23's tree),-0.323,-0.334,0.030,0,0,927600,39.8,"SIGNOFF FAIL zojila_sf: setup -0.323 ns at bank 0's way 5 hit register (data path 0.55 ns slower than r40's), one SRAM data pin 0.609 ns against 0.595 ns; power 81.07 mW; clk arcs within 0.061 ns of release 1.1 (3 of 6 over 0.05 ns); stopped in its ECO (r41_release_build.rst)"
 r42,2a3a5ce,ECO trial on r40's base: no sg13g2_buf_1; routed nets over 0.72 ns split,0.029,,0.042,,,,,"2 pins over 0.8 ns (worst 0.841 ns at a split buffer's input) against 11 (1.219 ns) in r40's ECO; 425 cells touched (0.74%); no sign-off run (r42_eco_slew_trial.rst)"
+r43,2a3a5ce,ECO trial on r40's base: split buffers kept off the stacks,0.029,,0.042,,,,,"no pin over 0.8 ns on the ECO's own extraction (r42: 2 up to 0.841 ns); 425 cells touched (0.74%); no sign-off run (r43_eco_split_trial.rst)"
+r45-t24,2a3a5ce,tree trial from r40's placement: every leaf a sg13g2_buf_8,-0.682,-3.476,-0.284,,,,,"tree stage only: registers 1.586 to 2.212 ns against 1.612 to 2.228 ns; clock network 16.29 mW against 14.31 mW (flow's estimate); rejected (r45_handoff_trim.rst)"
+r45-h3,2a3a5ce,hand-off clock trim on r40's routed base: one round,0.013,0.000,0.032,,,,,"routed registers 1.528 to 2.124 ns, mean 1.886 ns; models' clk arcs within 0.034 ns of release 1.1 at every corner; flow's final timing, no sign-off (r45_handoff_trim.rst)"
+r45-h4,2a3a5ce,hand-off clock trim: second round on h3,0.019,0.000,0.031,,,,,"routed registers 1.528 to 2.093 ns, mean 1.886 ns; flow's final timing, no models, no sign-off (r45_handoff_trim.rst)"

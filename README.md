@@ -114,7 +114,7 @@ sign-off. `make model` needs Debian's `rumur`.
 | `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement, each stage saving a database under `build/zojila_sf/` |
 | `make cts`, `repair`, `grt` | the clock trunk, leaf trees, padding and trim; timing repair on the trees; global routing with repair on its parasitics |
-| `make route` | fillers, detailed routing and antenna repair, then clock corrections and timing repair by sizing on the extracted layout with incremental routing, in one session |
+| `make route` | fillers, detailed routing and antenna repair, then clock corrections and timing repair by sizing on the extracted layout with incremental routing, and two rounds of the hand-off clock trim on the routed arrivals, in one session |
 | `make final`, `gds` | final database, DEF, netlist and SPEF, then the GDS merged with the cells' and SRAMs' layouts |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/zojila_sf.toml` in full (both modes, slow and fast corners), every own check beside its bad case, the ECO revision (`make eco`, `signoff-eco`) and the hand-off views (`make views`); hours, outside CI |
 | `make check-floorplan-crossing` | the floorplan check with the count of nets across the bank stacks judged |

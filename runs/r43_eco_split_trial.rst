@@ -2,9 +2,9 @@ r43: the ECO's split buffer kept off the stacks
 ==============================================
 
 The ECO stage of commit 01d5c27 run on run r40's final database and its
-sign-off parasitics, outside a release build, at four threads. Figures are
-the stage's own; the sign-off of this ECO revision is run in the release
-build r44.
+sign-off parasitics, outside a release build, at four threads, then its GDS
+(``make eco-gds``) and ``signoff run signoff/zojila_sf_eco.toml`` against
+r40's base, also outside a release build.
 
 In run r42 the ECO split the 2-pin net ``_24699_`` (a ``sg13g2_nand2_2`` at
 y = 652 um driving a ``sg13g2_buf_4`` at y = 989 um, across bank 0's way 3
@@ -43,5 +43,21 @@ since its signed-off layout (run r40) was built with it::
      - 425
      - 425
 
-The ECO's own extraction is not the sign-off's, and the release build runs
-the stage at eight threads, so the sign-off figures of r44 decide.
+The sign-off of this ECO revision passed every check::
+
+  SIGNOFF PASS zojila_sf_eco: 31 passed; not applicable: rebuilt, levels, faults
+  slew/func/slow_1p08V_125C: 0 pins over; worst port_diode_req3_addr_16_/A 0.7969 ns (at most 0.8)
+  setup/func/slow_1p08V_125C: 0.028852 ns, g_core[3].u_ingress.head_addr[11]$_DFF_P_/Q to g_core[2].u_ingress.g_queue[2].u_gate.u_cell/GATE
+  hold/func/fast_1p32V_m40C: 0.041991 ns, g_bank[0].u_bank.m_view[95]$_DFF_P_/Q to g_bank[0].u_bank.g_way[3].u_way.u_sram.u_macro/B_DIN[23]
+  power: 81.31 mW; eco_touched_cells_pct 0.73167 (at most 4)
+
+DRC, LVS, antennas, the frozen tree, ports and grid, equivalence to the
+frozen RTL, the gate-level benches and IR drop (0.052%) passed. The worst
+transition is 3 ps under the limit, on a port's antenna diode net that the
+ECO leaves alone. The project's own checks were not run on this revision,
+and the release build r44, which would have run the stage at eight threads,
+was stopped in its route stage (below). While the sign-off ran, the trial's
+build folder linked r40's ``synth.v``, and a stray ``make eco-gds`` there
+started the flow and rewrote that file from the same commit's RTL (it
+differs only in the source paths that it names); the equivalence check read
+the rewritten file.

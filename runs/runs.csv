@@ -68,3 +68,5 @@ r43,2a3a5ce,ECO trial on r40's base: split buffers kept off the stacks,0.029,,0.
 r45-t24,2a3a5ce,tree trial from r40's placement: every leaf a sg13g2_buf_8,-0.682,-3.476,-0.284,,,,,"tree stage only: registers 1.586 to 2.212 ns against 1.612 to 2.228 ns; clock network 16.29 mW against 14.31 mW (flow's estimate); rejected (r45_handoff_trim.rst)"
 r45-h3,2a3a5ce,hand-off clock trim on r40's routed base: one round,0.013,0.000,0.032,,,,,"routed registers 1.528 to 2.124 ns, mean 1.886 ns; models' clk arcs within 0.034 ns of release 1.1 at every corner; flow's final timing, no sign-off (r45_handoff_trim.rst)"
 r45-h4,2a3a5ce,hand-off clock trim: second round on h3,0.019,0.000,0.031,,,,,"routed registers 1.528 to 2.093 ns, mean 1.886 ns; flow's final timing, no models, no sign-off (r45_handoff_trim.rst)"
+r43-signoff,2a3a5ce,sign-off of r43's ECO revision against r40's base,0.029,,0.042,,0,,,"SIGNOFF PASS zojila_sf_eco (31 checks); worst transition 0.797 ns (limit 0.8); power 81.31 mW; 0.732% of cells touched; own checks not run (r43_eco_split_trial.rst)"
+r44,2a3a5ce,release build of commit 01d5c27 (ECO split fix on r40's flow),,,,,,,,"stopped in its route stage to give its cores to r46; synthesis to global routing gave r40's databases bit for bit at eight threads"

@@ -6,10 +6,12 @@
 # registers' mean (+0.042 ns) but came 0.106 ns late at its early end and
 # 0.095 ns at its late end. The late end is brought in by larger tree
 # buffers, by a leaf one level higher, or by one buffer less ahead of a gate
-# whose enable has room, and the early end by one padding buffer less. The
-# routed arrivals at the slow corner decide. In run r40 the flow's
-# extraction gave the same earliest, latest and mean arrival as the
-# sign-off's (1.632, 2.195 and 1.906 ns).
+# whose enable has room, and the early end by one padding buffer less or by
+# larger tree buffers above the earliest register. Before that, a path short
+# of setup loses the padding buffers above its launching register where the
+# registers below them have room. The routed arrivals at the slow corner
+# decide. In run r40 the flow's extraction gave the same earliest, latest and
+# mean arrival as the sign-off's (1.632, 2.195 and 1.906 ns).
 
 # drivers of a clock pin, from its own net up to the entry
 proc clock_drivers {iterm} {
@@ -49,10 +51,79 @@ proc report_spread {stage arrivals} {
     [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {$sum / [llength $arrivals]}]]
 }
 
+# registers below a clock net, with the worst setup slack at their data pins
+proc register_data_slack {net} {
+  set worst 1e9
+  set earliest 1e9
+  foreach register [clocked_registers $net] {
+    foreach pin [get_pins -quiet [$register getName]/D] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    set arrival [clock_arrival [get_pins [$register getName]/CLK]]
+    if {$arrival ne ""} { set earliest [expr {min($earliest, $arrival)}] }
+  }
+  return [list $worst $earliest]
+}
+
+# setup through the clock
+# The padding buffers balance the spread, and one above a launching register
+# can cost its path more than the repair made up: in run r46 a way's read
+# capture registers launched 0.25 ns late below two pads, and the path to its
+# hit register missed setup by 0.26 ns. For each path short of the margin,
+# the pad nearest its launching register goes, while every register below
+# that pad keeps 0.1 ns beyond the pad's delay at its data pin and stays
+# above the floor of the spread. Returns the nets whose pins changed.
+proc launch_pads_for_setup {margin floor} {
+  set changed_nets {}
+  for {set step 0} {$step < 6} {incr step} {
+    set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    set removed 0
+    set starts {}
+    foreach path_end $ends {
+      lappend starts [list [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] [get_property $path_end slack]]
+    }
+    foreach item $starts {
+      lassign $item start path_slack
+      set clock_pin [$start findITerm CLK]
+      if {$clock_pin eq "NULL"} continue
+      foreach driver [clock_drivers $clock_pin] {
+        if {![regexp {^clk_(skew_)?pad_} [$driver getName]]} continue
+        set delay [expr {[clock_arrival [get_pins [$driver getName]/X]] - [clock_arrival [get_pins [$driver getName]/A]]}]
+        set lower [[$driver findITerm X] getNet]
+        lassign [register_data_slack $lower] data_slack earliest
+        if {$data_slack - $delay < 0.1 || $earliest - $delay < $floor} {
+          puts [format "clock hand-off: %s stays above %s, its registers' setup %.3f ns, earliest %.3f ns" \
+            [$driver getName] [$start getName] $data_slack $earliest]
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+        foreach load [$lower getITerms] {
+          if {[$load isOutputSignal]} continue
+          $load disconnect
+          $load connect $upper
+        }
+        puts [format "clock hand-off: %s removed (%.3f ns) above %s, path slack %.3f ns" \
+          [$driver getName] $delay [$start getName] $path_slack]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $lower
+        lappend changed_nets $upper
+        set removed 1
+        break
+      }
+      if {$removed} break
+    }
+    if {!$removed} break
+  }
+  return $changed_nets
+}
+
 # Returns the nets whose pins changed.
 proc trim_handoff_clock {late_limit early_limit window} {
   set arrivals [register_arrivals_routed]
   report_spread "as routed" $arrivals
+  set changed_nets [launch_pads_for_setup 0.02 [expr {$late_limit - $window}]]
+  set arrivals [register_arrivals_routed]
 
   # late end
   # Each register after the limit gets the highest tree builder's buffer
@@ -66,7 +137,6 @@ proc trim_handoff_clock {late_limit early_limit window} {
   set lifts 0
   set lifted {}
   set bypassed {}
-  set changed_nets {}
   for {set pass 0} {$pass < 6} {incr pass} {
     set chosen {}
     foreach item [lreverse $arrivals] {
@@ -157,6 +227,8 @@ proc trim_handoff_clock {late_limit early_limit window} {
   # latest, the one that brings that register nearest below the limit is
   # removed, and its loads go to its input net. A smaller leaf buffer gives
   # no delay here: on these light loads it came out as fast or faster.
+  # Where no pad fits (run r46: the earliest registers, a way's decode
+  # leaves, had none), the earliest register's tree buffers are sized up.
   lassign [lindex $arrivals 0] earliest inst iterm
   set latest [lindex $arrivals end 0]
   set floor [expr {$latest - $window}]
@@ -188,6 +260,37 @@ proc trim_handoff_clock {late_limit early_limit window} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $lower
       lappend changed_nets $upper
+    }
+
+    # Where no pad fits, the earliest register's own tree buffers take the
+    # next size, leaf first, never above a gate whose enable has less than
+    # 0.2 ns, until that register comes below the limit.
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    for {set step 0} {$step < 6} {incr step} {
+      set arrivals [register_arrivals_routed]
+      lassign [lindex $arrivals 0] earliest inst iterm
+      if {$earliest <= $early_limit} break
+      set lowest ""
+      foreach driver [clock_drivers $iterm] {
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+          if {[get_property [get_pins [$driver getName]/GATE] slack_max] < 0.2} break
+          continue
+        }
+        if {![string match clkbuf_* [$driver getName]]} break
+        if {[dict exists $sizes $master]} {
+          set lowest $driver
+          break
+        }
+      }
+      if {$lowest eq ""} {
+        puts [format "clock hand-off: no tree buffer above %s to resize" [$inst getName]]
+        break
+      }
+      set master [[$lowest getMaster] getName]
+      $lowest swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+      puts [format "clock hand-off: %s from %s to %s, %s at %.3f ns" \
+        [$lowest getName] $master [dict get $sizes $master] [$inst getName] $earliest]
     }
   }
   report_spread "early end trimmed" [register_arrivals_routed]

@@ -421,6 +421,16 @@ net. The second round resized four capture leaves and left 1.528 to 2.093 ns.
 The models' arcs after the first round were within 0.034 ns of release 1.1's
 at every corner.
 
+Two more steps follow from run r46, whose repair stage gave another layout.
+Its earliest registers had no pad above them, so where no pad fits, the
+earliest register's own tree buffers take the next size, leaf first. And
+before either end is trimmed, a path short of setup loses the padding buffers
+above its launching register, one by one, while the registers below each pad
+keep 0.1 ns of setup beyond its delay. After the trim the layout is sized once
+more on its own extraction. On r46's layout these steps took bank 0 way 5's
+hit path from -0.260 to -0.117 ns, and the sizing read +0.031 ns before it
+was routed (trials h5 and h6 of run r47).
+
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
 ================================= =================== ==================

@@ -1,0 +1,64 @@
+r47: setup and early end in the hand-off trim, on r46's layout
+=============================================================
+
+Trials on run r46's routed database with its own extraction, outside a
+release build, with the trim of commit 6af0c7e. Figures are the flow's
+(``flow/final.tcl``), not the sign-off's.
+
+Trial h5 ran one trim round. Before the late and early ends, the path short
+of setup lost the two padding buffers below its launching register's gate,
+and where no pad fitted above the earliest register, its decode leaf took the
+next size::
+
+  clock hand-off: clk_pad_17 removed (0.137 ns) above g_bank\[0\].u_bank.g_way\[5\].u_way.captured_word\[11\]$_DFF_P_, path slack -0.260 ns
+  clock hand-off: clk_pad_50 removed (0.144 ns) above g_bank\[0\].u_bank.g_way\[5\].u_way.captured_word\[11\]$_DFF_P_, path slack -0.153 ns
+  clock hand-off: clk_pad_16 stays above g_bank\[0\].u_bank.g_way\[5\].u_way.captured_word\[11\]$_DFF_P_, its registers' setup 1000000000.000 ns, earliest 1.238 ns
+  clock hand-off: clkbuf_2_3__f_g_bank\[0\].u_bank.g_way\[5\].u_way.decode_clk from sg13g2_buf_4 to sg13g2_buf_8, g_bank\[0\].u_bank.g_way\[5\].u_way.entry\[12\]$_DFF_P_ at 1.600 ns
+  clock hand-off: early end trimmed, registers from 1.548 to 2.098 ns, mean 1.885 ns
+  final: setup WNS -0.117 ns, TNS -0.117 ns, hold WNS 0.025 ns
+
+The third pad stands above the gate itself, where the check counts no
+registers (the walk below a pad passes buffers only), and the spread's floor
+kept it. With the gate's output now loading a ``sg13g2_buf_16`` directly,
+the two pads gave 0.143 ns, not their 0.281 ns. Routed, the registers came
+1.544 to 2.096 ns (mean 1.876 ns, spread 0.552 ns), which stand for slow
+arcs of about 1.389 and 1.914 ns against release 1.1's 1.367 and 1.914 ns.
+No models were written for h5.
+
+Trial h6 sized h5's layout once more on its extraction (sizing only, as the
+route stage's repair and the ECO's last round do)::
+
+  probe before: setup -0.117 hold 0.025
+  [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+  probe sized, old wires: setup 0.031 hold 0.025
+
+Its detailed routing then stopped::
+
+  Error: clk_tap_east_north_clock 3 pin not visited #guides = 14
+  [ERROR DRT-0206] checkConnectivity error.
+
+The router broke a trunk tap net (non-default rule) that the ten rerouted
+nets pass, as it leaves such nets in pieces in the ECO (runs r28, r29, r31 and r40).
+This trial read its database back from disk; the route stage runs the round
+in its own session, as it runs the repair round. Whether the error comes
+there too is not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r46 (two rounds, commit b1675f9)
+     - h5 (trim of 6af0c7e)
+     - h6 (sizing, before routing)
+   * - setup (slow)
+     - -0.260 ns
+     - -0.117 ns
+     - +0.031 ns
+   * - hold (fast)
+     - +0.030 ns
+     - +0.025 ns
+     - +0.025 ns
+   * - registers, earliest to latest
+     - 1.600 to 2.098 ns
+     - 1.544 to 2.096 ns
+     - not routed

@@ -489,7 +489,11 @@ which the job would break a target, a budget or a mode.
        now holds the arcs at every corner, with its bad case
        ``check-views-handoff-bad``. Run r40 keeps the mean (+0.042 ns) and
        fails the arcs by up to +0.106 ns; the tree of run r41 came within
-       0.061 ns but missed setup: open.
+       0.061 ns but missed setup. The route stage now trims the routed
+       clock's ends: within 0.034 ns on r40's layout (run r45), late end
+       within 0.003 ns and early end +0.076 ns in release build r46, whose
+       earliest registers had no padding; the current trim also sizes those
+       up (run r47). Open until a release build passes.
    * - PW-5
      - A read enable gated by the same-cycle issue decision ends the issue
        loop on ``A_MEN`` (0.32 to 0.97 ns of setup), and a write-back skipped

@@ -101,26 +101,22 @@ for {set round 1} {$round <= 2} {incr round} {
   set_global_routing_layers
   global_route -start_incremental
   set handoff_nets [trim_handoff_clock 2.100 1.565 0.59]
+  # The trim moves clocks by up to a pad's delay, and the repair round can
+  # leave a weak driver on a path that then binds (run r46: a sg13g2_buf_1
+  # on 0.108 pF in a way's hit path). So each round also sizes cells where
+  # setup is short of 0.03 ns, and its changes are routed with the trim's.
+  # Sized after the trim on r46's layout, in a routing round of its own, five
+  # cells read +0.031 ns, and that routing stopped on DRT-0206 at a trunk tap
+  # net (trial r47).
+  report_stage_timing "clock hand-off $round, trimmed"
+  if {[sta::worst_slack_cmd max] < 0.03e-9} {
+    repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 300 \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+    report_stage_timing "clock hand-off $round, sized"
+  }
   if {[route_changes $routed $handoff_nets "clock hand-off $round" $build/reports/10_route_handoff_congestion.rpt] == 0} break
 }
 
-# setup on the trimmed layout
-# The trim moves clocks by up to a pad's delay, and the repair round can
-# leave a weak driver on a path that then binds (run r46: a sg13g2_buf_1 on
-# 0.108 pF in a way's hit path). So the layout is sized once more on its own
-# extraction, as the ECO does. On r46's trimmed layout (trial r47) five
-# cells took setup from -0.117 to +0.031 ns.
-extract_corners $build/10_route_sizing.spef
-report_stage_timing "route sizing, before"
-if {[sta::worst_slack_cmd max] < 0.03e-9} {
-  set routed [routed_cells]
-  remove_fillers
-  set_global_routing_layers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 300 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-  route_changes $routed {} "route sizing" $build/reports/10_route_sizing_congestion.rpt
-}
 check_antennas -report_file $build/reports/10_route_antennas.rpt
 
 save_stage $build/10_route.odb

@@ -43,6 +43,19 @@ This trial read its database back from disk; the route stage runs the round
 in its own session, as it runs the repair round. Whether the error comes
 there too is not known.
 
+The route stage therefore sizes within each trim round, before its routing,
+so that the sizing adds no routing round of its own. Trial h7 ran that
+round on r46's layout: the same trim, then the same five cells, routed with
+the trim's changes in one pass, without the error::
+
+  probe trimmed, old wires: setup -0.096 hold 0.030
+  [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+  probe sized, old wires: setup 0.031 hold 0.030
+  clock hand-off: 6 cells added, resized or moved, 14 nets rerouted
+  final: setup WNS 0.031 ns, TNS 0.000 ns, hold WNS 0.025 ns
+
+Routed, its registers came 1.544 to 2.096 ns, mean 1.876 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -50,15 +63,19 @@ there too is not known.
      - r46 (two rounds, commit b1675f9)
      - h5 (trim of 6af0c7e)
      - h6 (sizing, before routing)
+     - h7 (trim and sizing, one round)
    * - setup (slow)
      - -0.260 ns
      - -0.117 ns
      - +0.031 ns
+     - +0.031 ns
    * - hold (fast)
      - +0.030 ns
+     - +0.025 ns
      - +0.025 ns
      - +0.025 ns
    * - registers, earliest to latest
      - 1.600 to 2.098 ns
      - 1.544 to 2.096 ns
      - not routed
+     - 1.544 to 2.096 ns

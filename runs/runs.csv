@@ -73,3 +73,4 @@ r44,2a3a5ce,release build of commit 01d5c27 (ECO split fix on r40's flow),,,,,,,
 r46,2a3a5ce,release build of commit b1675f9 (hand-off trim in two rounds),-0.260,-0.260,0.030,0,,,,"repair stage differed from r40's at eight threads (one more mirrored cell); base sign-off: slack FAIL at bank 0 way 5's hit register, every other finished class passed, DRC unfinished; clk arcs: late end within 0.003 ns, early end +0.076 ns (slow) and +0.061 ns (typical); own checks, ECO and views not reached (r46_release_build.rst)"
 r47-h5,2a3a5ce,hand-off trim of commit 6af0c7e on r46's routed base,-0.117,-0.117,0.025,,,,,"two pads above the launching capture registers removed, one decode leaf sized up; routed registers 1.544 to 2.096 ns; flow's final timing, no models, no sign-off (r47_handoff_setup_trial.rst)"
 r47-h6,2a3a5ce,sizing round on h5's extraction,0.031,,0.025,,,,,"five cells sized up; figures before routing; detailed routing stopped on DRT-0206 at a trunk tap net (r47_handoff_setup_trial.rst)"
+r47-h7,2a3a5ce,hand-off trim and sizing in one round (current route stage) on r46's routed base,0.031,0.000,0.025,,,,,"routed registers 1.544 to 2.096 ns, mean 1.876 ns; flow's final timing, no sign-off (r47_handoff_setup_trial.rst)"

@@ -22,12 +22,16 @@ and beside them those of the base revision of run r40.
 
 The power recovery that follows release 1.1 (release 1.2, at least 15% less power at the same
 function, speed and outline) is not released. Run r40, the release build of commit dd26f9d,
-whose flow the current commit keeps, signs off the base revision with 81.24 mW against the
-goal of 85.2 mW (19.0% under release 1.1's 100.26 mW), and every own check passes. Two things
-keep it from being release 1.2 (Open items). Its ECO revision failed the sign-off's 0.8 ns
-transition limit on 11 pins, and the changed ECO stage leaves 2 of them (run r42). Its clock
-tree moved the hand-off clock by about 0.1 ns, so it would not drop into the chip in place of
-release 1.1 (PW-4). Release 1.1 stays the current release.
+signs off the base revision with 81.24 mW against the goal of 85.2 mW (19.0% under release
+1.1's 100.26 mW), and every own check passes. Its ECO revision, rebuilt by the changed ECO stage
+(split buffers kept off the stacks, run r43), is signed off against that base outside a
+release build: SIGNOFF PASS, 81.31 mW, 0.73% of cells touched. Its clock tree moved the
+hand-off clock by about 0.1 ns (PW-4). The route stage now trims the routed clock toward
+release 1.1's arcs (runs r45 to r47). Run r46, the release build of the first trim, met the
+late arcs within 0.003 ns but left the early arcs 0.076 ns late and, on a layout that its
+repair stage made differently from r40's at the same thread count, missed setup by 0.260 ns.
+The current commit's trim adds the steps that r46 lacked; a `make signoff` of it has not been
+run. Release 1.1 stays the current release.
 
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs
@@ -128,42 +132,39 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-`signoff/pending` lists the misses that the current commit's `make signoff` is known to have,
-from run r40 and the ECO trial r42 on its base. Release 1.1 (run r33) is signed off with
-nothing open.
+`signoff/pending` lists the misses that the current commit's `make signoff` is known to have.
+It is empty: the current commit has not been through a full `make signoff`, and the misses of
+run r46 are those of an earlier commit. Release 1.1 (run r33) is signed off with nothing open.
 
 - Power recovery (release 1.2, at most 85.2 mW in both revisions). Three attempts were made.
   The first, lighter clock tree levels, read 89.90 mW and missed setup, skew and the hand-off
   clock (r34). The second, leaf drivers sized to their loads, passed every check but the goal
   in a full release build, at 90.85 mW (base) and 90.90 mW (ECO) (r35). The third adds the RTL
   change above and moves clock gates to their registers before the tree (r36, r37). With the
-  routing fixes that followed (global routing keeps 20% of Metal3 back, routed leaf sizing, a
-  buffer on each routed net over 1.08 ns of slew), its base is signed off at 81.24 mW (run
-  r40). The goal is met in the base; the ECO revision is not yet signed off (next item).
-- The ECO revision of run r40 failed the sign-off's electrical check: 11 pins over the ECO's
-  0.8 ns, 10 of them on one net where the ECO's `repair_design` drove three capture gate
-  enables of bank 0 over 400 um with a `sg13g2_buf_1` (1.219 ns), and one 2-pin net at
-  0.906 ns. Its slack, frozen checks, power (81.29 mW, goal met), the rest of the sign-off and
-  every own check passed. The ECO stage now leaves `sg13g2_buf_1` out and splits routed nets
-  over 0.72 ns. Run on r40's base (run r42), it left 2 pins over 0.8 ns on its own extraction
-  (worst 0.841 ns, the input of a split buffer) against 11 (1.219 ns). The current commit's
-  ECO revision has not been through a full `make signoff`.
-- The hand-off clock (PW-4). The registers' mean `clk` arrival stays within 0.05 ns of release
-  1.1's (+0.042 ns in r40), but the Liberty `clk` arcs of r40 lie up to 0.106 ns late (slow
-  1.473 to 2.009 ns against 1.367 to 1.914 ns), so release 1.2 would not drop into the chip in
-  place of release 1.1. `make check-views-handoff` now holds the arcs and fails on r40's
-  models. A tree whose trim may move a late gated branch up to the trunk (run r41) brought the
-  arcs to within 0.061 ns at every corner (3 of 6 arcs over 0.05 ns), but its base missed
-  setup by 0.323 ns on a data path that its routed repair left slow, so the current commit
-  keeps r40's tree.
+  routing fixes that followed, its base is signed off at 81.24 mW (run r40) and its ECO
+  revision at 81.31 mW (run r43, outside a release build). The goal is met in both.
+- The hand-off clock (PW-4). The Liberty `clk` arcs of r40 lie up to 0.106 ns late (slow
+  1.473 to 2.009 ns against 1.367 to 1.914 ns). Shifting the whole tree was measured three
+  ways and rejected (r45: larger leaves cost 2 mW for 0.02 ns, a trunk level less and wider
+  trunk wires gained under 0.05 ns). The route stage now trims the ends on the routed
+  arrivals. On r40's layout one round brought every arc within 0.034 ns (trial h3 of r45). In
+  r46 the late end met within 0.003 ns, but its earliest registers had no padding to remove
+  (slow +0.076 ns, typical +0.061 ns). The current commit sizes up such registers' tree
+  buffers (1.600 to 1.548 ns on r46's layout, r47); no models were written after that step.
+- The base's setup is at the mercy of small changes on bank 0 way 5's capture-to-hit path:
+  +0.010 ns in r40, -0.323 ns in r41 and -0.260 ns in r46, whose repair stage mirrored one cell
+  more than r40's at the same eight threads and so gave another layout. The path launches
+  below the capture gate's padding and passes a `sg13g2_buf_1` on 0.108 pF in r46. The
+  current commit's trim removes padding above a launching register short of setup, and each
+  trim round sizes cells where setup is short of 0.03 ns, routed with the trim's changes. On
+  r46's layout that round gave +0.031 ns of setup and +0.025 ns of hold on the flow's
+  extraction (trial h7 of r47), not signed off. A trial that routed the sizing in a round of
+  its own stopped on DRT-0206 at a trunk tap net.
 - The sign-off's power takes an SRAM's two enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`)
   as independent signals, although one net drives each pair, so an enable's duty enters
   squared. Release 1.1's 100.26 mW and the goal of 85.2 mW follow the same count. With each
   enable counted once, release 1.1 would read about 113.8 mW and run r37 about 97.3 mW, 14.5%
   less rather than 19.1% (`runs/r36_power_rtl.rst`); run r40 reads within 0.2 mW of r37.
-- The base's margins are thin: setup +0.010 ns at bank 0's way 5 hit register, and hold
-  +0.037 ns over the 40 ps uncertainty (run r40). The issue-loop cluster of the third
-  floorplan's review (FP3-1) is not placed as a group.
 - The repair on the extracted base layout runs one round, sizing only after its buffering. A
   second round stopped on the global router's state of the first (RSZ-0074), and a variant
   crashed (r27). In run r41 it left a `sg13g2_buf_2` driving 0.196 pF on the worst path.

@@ -426,10 +426,11 @@ Its earliest registers had no pad above them, so where no pad fits, the
 earliest register's own tree buffers take the next size, leaf first. And
 before either end is trimmed, a path short of setup loses the padding buffers
 above its launching register, one by one, while the registers below each pad
-keep 0.1 ns of setup beyond its delay. After the trim the layout is sized once
-more on its own extraction. On r46's layout these steps took bank 0 way 5's
-hit path from -0.260 to -0.117 ns, and the sizing read +0.031 ns before it
-was routed (trials h5 and h6 of run r47).
+keep 0.1 ns of setup beyond its delay. Each round then sizes cells where
+setup is short of 0.03 ns, and routes them with the trim's changes. On r46's
+layout these steps took bank 0 way 5's hit path from -0.260 to +0.031 ns on
+the flow's extraction, with the registers from 1.544 to 2.096 ns (trial h7
+of run r47).
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22

@@ -2,12 +2,12 @@ r46: release build of commit b1675f9 (hand-off trim, two rounds)
 =================================================================
 
 One ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a clean clone of
-commit b1675f9 with an empty build folder, started at 09:23. It ran beside
-the first part of release build r44 and the trials of r45 and r47. The run
-was still in its base sign-off (DRC) when this record was written and was
-ended with the session, so its own checks, ECO revision and views did not
-run in it. Its models were written by hand from its final database, in the
-same way as trial h3's.
+commit b1675f9 with an empty build folder. It ran beside the first part of
+release build r44 and the trials of r45 and r47. It finished its base
+sign-off and own checks and was in its ECO stage when this record was
+written; the ECO revision's sign-off and the views did not run in it. Its
+base models were written by hand from its final database, in the same way
+as trial h3's.
 
 Same commit, other layout
 -------------------------
@@ -61,12 +61,21 @@ were a way's decode leaves, with no pad above them, so the early end stayed
 Sign-off of the base
 --------------------
 
-Every class that had finished passed but slack::
+The base failed on slack alone::
 
+  SIGNOFF FAIL zojila_sf (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
   fail setup/func/slow_1p08V_125C: -0.25966 ns (at least 0), g_bank[0].u_bank.g_way[5].u_way.captured_word[11]$_DFF_P_/Q to g_bank[0].u_bank.g_way[5].u_way.hit$_DFF_P_/D; 1 of 12623 endpoints miss, by 0.2597 ns in all
 
-Electrical, clocks, power, parasitics, routing, antennas, LVS, IR, the
-benches, equivalence, coverage and mutants passed. DRC had not finished.
+DRC, LVS, antennas, electrical (worst SRAM data pin 0.570 ns against 0.595
+ns), clocks (port-register skew 0.266 ns, clock-pin slew 107.8 ps at
+typical), IR drop (0.05%), the benches, equivalence, coverage, mutants and
+the goals passed. Hold was +0.030 ns and power 81.25 mW (macros 33.81,
+sequential 19.46, clock 14.95, combinational 13.03 mW). Every own check and
+bad case passed; the clock latency check read::
+
+  slow func clk: 5854 register and 28 SRAM clock pins, insertion 1.600 to 2.098 ns, skew 0.498 ns
+    SRAM clock pins 1.681 to 1.957 ns, mean 1.846 ns against the registers' 1.886 ns, offset -0.040 ns
+    registers' mean 1.886 ns against the hand-off's 1.864 ns, +0.022 ns
 
 The fixes that followed (trial r47, commit 6af0c7e) take out the padding
 above a launching register short of setup, size up the earliest register's

@@ -79,18 +79,18 @@ proc copy_opens {out} {
   return [open_nets $out/parasitics/opens.spef]
 }
 
-proc mend_opens {out} {
+proc mend_opens {out {label eco}} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 3} {incr round} {
     set opens [copy_opens $out]
-    puts "eco: [llength $opens] nets in pieces after routing [lrange $opens 0 9]"
+    puts "$label: [llength $opens] nets in pieces after routing [lrange $opens 0 9]"
     if {![llength $opens]} return
     set_global_routing_layers
     global_route -start_incremental
     foreach name $opens {
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL"} { error "eco: net $name of the extraction is not in the database" }
+      if {$net eq "NULL"} { error "$label: net $name of the extraction is not in the database" }
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
@@ -100,5 +100,5 @@ proc mend_opens {out} {
     detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   }
   set opens [copy_opens $out]
-  if {[llength $opens]} { error "eco: [llength $opens] nets still in pieces after three rounds: [lrange $opens 0 9]" }
+  if {[llength $opens]} { error "$label: [llength $opens] nets still in pieces after three rounds: [lrange $opens 0 9]" }
 }

@@ -7,6 +7,8 @@ source flow/clock_edits.tcl
 source flow/slew_split.tcl
 source flow/clock_handoff.tcl
 source flow/route_changes.tcl
+source eco/port_guides.tcl
+source eco/mend_opens.tcl
 set ::clock_tree_built 1
 open_stage $build/9_grt.odb
 set_dont_use $dont_use
@@ -117,6 +119,14 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[route_changes $routed $handoff_nets "clock hand-off $round" $build/reports/10_route_handoff_congestion.rpt] == 0} break
 }
 
+# nets in pieces
+# The router also rips up parts of nets that it was not asked to touch. In
+# trial h7 of run r47 it left the trunk tap net clk_tap_east_north_clock open
+# without a word, and trial h6 stopped on DRT-0206 at the same net. The ECO's
+# mending finds such nets in an extraction of a saved copy and routes them
+# again.
+file mkdir $build/parasitics
+mend_opens $build route
 check_antennas -report_file $build/reports/10_route_antennas.rpt
 
 save_stage $build/10_route.odb

@@ -54,7 +54,15 @@ the trim's changes in one pass, without the error::
   clock hand-off: 6 cells added, resized or moved, 14 nets rerouted
   final: setup WNS 0.031 ns, TNS 0.000 ns, hold WNS 0.025 ns
 
-Routed, its registers came 1.544 to 2.096 ns, mean 1.876 ns.
+Routed, its registers came 1.544 to 2.096 ns, mean 1.876 ns, and its
+models (written by hand as for trial h3) meet the hand-off at every corner::
+
+  views: slow_1p08V_125C clk min_clock_tree_path 1.389 ns, release 1.1 1.367 ns, +0.022 ns
+  views: slow_1p08V_125C clk max_clock_tree_path 1.915 ns, release 1.1 1.914 ns, +0.001 ns
+  views: typ_1p20V_25C clk min_clock_tree_path 0.894 ns, release 1.1 0.864 ns, +0.030 ns
+  views: typ_1p20V_25C clk max_clock_tree_path 1.251 ns, release 1.1 1.254 ns, -0.003 ns
+  views: fast_1p32V_m40C clk min_clock_tree_path 0.607 ns, release 1.1 0.592 ns, +0.015 ns
+  views: fast_1p32V_m40C clk max_clock_tree_path 0.865 ns, release 1.1 0.872 ns, -0.007 ns
 
 .. list-table::
    :header-rows: 1

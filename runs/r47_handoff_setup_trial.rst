@@ -64,6 +64,42 @@ models (written by hand as for trial h3) meet the hand-off at every corner::
   views: fast_1p32V_m40C clk min_clock_tree_path 0.607 ns, release 1.1 0.592 ns, +0.015 ns
   views: fast_1p32V_m40C clk max_clock_tree_path 0.865 ns, release 1.1 0.872 ns, -0.007 ns
 
+The sign-off of h7's layout (``signoff run signoff/zojila_sf.toml`` on its
+final database, outside a release build) passed slack, electrical, clocks,
+antennas, power, IR, the benches and equivalence, but failed routing and
+LVS on one net::
+
+  fail opens: 1 of 57427 signal nets open: clk_tap_east_north_clock (clk_tap_east_north/X on Metal1 at 1609.500 1192.595 um does not reach clk_pad_78/A)
+  fail opens: 1 opens: clk_tap_east_north_clock is in 2 pieces, the smallest with clk_tap_east_north/X (1604.40, 1192.59)
+
+The router had left the trunk tap net that h6 stopped on in two pieces,
+without a word. The route stage now ends with the ECO's mending of such
+nets. Trial h8 ran it on h7's layout::
+
+  route: 1 nets in pieces after routing clk_tap_east_north_clock
+  route: 0 nets in pieces after routing
+  final: setup WNS 0.031 ns, TNS 0.000 ns, hold WNS 0.030 ns
+
+and the sign-off classes that h7 failed or that the mending could move,
+run on h8's layout (``--only routing,lvs,slack,electrical,clocks,antenna``),
+passed::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          11 of 11 items passed
+  setup, slow: 0.031281 ns at g_core[1].u_ingress.g_queue[2].u_gate.u_cell/GATE
+  hold, fast: 0.029937 ns at g_bank[1].u_bank.g_way[0].u_way.u_sram.u_macro/B_DIN[16]
+
+DRC, power and the other classes were not run on h8's layout; the mending
+rerouted one clock net and no cell.
+
+None of these trials is a release build. The route stage that they add up
+to (commit 7b50a0b) runs the trim, sizing and mending in the session of its
+own routing, which no run has done yet.
+
 .. list-table::
    :header-rows: 1
 

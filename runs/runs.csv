@@ -74,3 +74,5 @@ r46,2a3a5ce,release build of commit b1675f9 (hand-off trim in two rounds),-0.260
 r47-h5,2a3a5ce,hand-off trim of commit 6af0c7e on r46's routed base,-0.117,-0.117,0.025,,,,,"two pads above the launching capture registers removed, one decode leaf sized up; routed registers 1.544 to 2.096 ns; flow's final timing, no models, no sign-off (r47_handoff_setup_trial.rst)"
 r47-h6,2a3a5ce,sizing round on h5's extraction,0.031,,0.025,,,,,"five cells sized up; figures before routing; detailed routing stopped on DRT-0206 at a trunk tap net (r47_handoff_setup_trial.rst)"
 r47-h7,2a3a5ce,hand-off trim and sizing in one round (current route stage) on r46's routed base,0.031,0.000,0.025,,,,,"routed registers 1.544 to 2.096 ns, mean 1.876 ns; flow's final timing, no sign-off (r47_handoff_setup_trial.rst)"
+r47-h7-signoff,2a3a5ce,sign-off of trial h7's layout,0.031,,0.025,,,,,"slack, electrical, clocks, antennas, power, IR, benches and equivalence pass; routing and LVS fail on one open trunk tap net (clk_tap_east_north_clock); models' clk arcs within 0.030 ns of release 1.1 (r47_handoff_setup_trial.rst)"
+r47-h8,2a3a5ce,mending of nets in pieces on h7's layout,0.031,0.000,0.030,,,,,"one net in pieces found and routed again; sign-off slack (+0.031 ns, hold +0.030 ns), electrical, clocks, routing and antenna pass; LVS pass; DRC and other classes not run (r47_handoff_setup_trial.rst)"

@@ -30,8 +30,13 @@ hand-off clock by about 0.1 ns (PW-4). The route stage now trims the routed cloc
 release 1.1's arcs (runs r45 to r47). Run r46, the release build of the first trim, met the
 late arcs within 0.003 ns but left the early arcs 0.076 ns late and, on a layout that its
 repair stage made differently from r40's at the same thread count, missed setup by 0.260 ns.
-The current commit's trim adds the steps that r46 lacked; a `make signoff` of it has not been
-run. Release 1.1 stays the current release.
+The current commit's route stage adds the steps that r46 lacked (padding out above a launching
+register short of setup, larger buffers above the earliest register, sizing in each trim round,
+and the mending of nets left in pieces). Run on r46's routed layout outside a release build, they
+gave every Liberty `clk` arc within 0.030 ns of release 1.1's and passed the sign-off's slack
+(+0.031 ns), electrical, clocks, routing, LVS and antenna checks (run r47; DRC and the other
+classes were not run on that layout). A `make signoff` of the
+current commit has not been run. Release 1.1 stays the current release.
 
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs
@@ -173,9 +178,9 @@ run r46 are those of an earlier commit. Release 1.1 (run r33) is signed off with
   1,434 um for a 739 um crossing). They meet the base's 1.2 ns. The ECO routes the nets that
   it must mend along their rows (r30); the base flow does not.
 - The detailed router leaves clock trunk nets (non-default rule) in pieces when it reroutes
-  around them in the ECO, without reporting it (r28, r29, r31; three tap nets in r40). The ECO
-  finds them in an extraction of a saved copy and routes them again; the base flow has no such
-  check, and its LVS is clean.
+  around them, without reporting it (r28, r29, r31 and three tap nets in r40's ECO; one tap
+  net in trial h7 of r47, and DRT-0206 on the same net in h6). The ECO and now the base's
+  route stage find them in an extraction of a saved copy and route them again (h8 of r47).
 - DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
 - The synthesized size is 10% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).

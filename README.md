@@ -155,16 +155,17 @@ run r46 are those of an earlier commit. Release 1.1 (run r33) is signed off with
   arrivals. On r40's layout one round brought every arc within 0.034 ns (trial h3 of r45). In
   r46 the late end met within 0.003 ns, but its earliest registers had no padding to remove
   (slow +0.076 ns, typical +0.061 ns). The current commit sizes up such registers' tree
-  buffers (1.600 to 1.548 ns on r46's layout, r47); no models were written after that step.
+  buffers. On r46's layout (trial h7 of r47) every arc then came within 0.030 ns, and the
+  registers' mean 0.012 ns from release 1.1's, outside a release build.
 - The base's setup is at the mercy of small changes on bank 0 way 5's capture-to-hit path:
   +0.010 ns in r40, -0.323 ns in r41 and -0.260 ns in r46, whose repair stage mirrored one cell
   more than r40's at the same eight threads and so gave another layout. The path launches
   below the capture gate's padding and passes a `sg13g2_buf_1` on 0.108 pF in r46. The
   current commit's trim removes padding above a launching register short of setup, and each
   trim round sizes cells where setup is short of 0.03 ns, routed with the trim's changes. On
-  r46's layout that round gave +0.031 ns of setup and +0.025 ns of hold on the flow's
-  extraction (trial h7 of r47), not signed off. A trial that routed the sizing in a round of
-  its own stopped on DRT-0206 at a trunk tap net.
+  r46's layout that round and the mending of one open net gave the sign-off's setup +0.031 ns
+  and hold +0.030 ns (trial h8 of r47, a subset of the sign-off). A trial that routed the
+  sizing in a round of its own stopped on DRT-0206 at a trunk tap net.
 - The sign-off's power takes an SRAM's two enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`)
   as independent signals, although one net drives each pair, so an enable's duty enters
   squared. Release 1.1's 100.26 mW and the goal of 85.2 mW follow the same count. With each

@@ -4,8 +4,9 @@ r46: release build of commit b1675f9 (hand-off trim, two rounds)
 One ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a clean clone of
 commit b1675f9 with an empty build folder. It ran beside the first part of
 release build r44 and the trials of r45 and r47. It finished its base
-sign-off and own checks and was in its ECO stage when this record was
-written; the ECO revision's sign-off and the views did not run in it. Its
+sign-off, own checks and ECO stage, and was in the ECO revision's sign-off
+when this record was written; that sign-off and the views did not finish in
+it. Its
 base models were written by hand from its final database, in the same way
 as trial h3's.
 
@@ -76,6 +77,17 @@ bad case passed; the clock latency check read::
   slow func clk: 5854 register and 28 SRAM clock pins, insertion 1.600 to 2.098 ns, skew 0.498 ns
     SRAM clock pins 1.681 to 1.957 ns, mean 1.846 ns against the registers' 1.886 ns, offset -0.040 ns
     registers' mean 1.886 ns against the hand-off's 1.864 ns, +0.022 ns
+
+ECO revision
+------------
+
+The ECO stage ran on this base and its sign-off extraction. Its own figures
+(the ECO revision's sign-off was still running when this record was
+written)::
+
+  eco: final: added 52 delay cells, 248 buffers, 4 diodes, 0 others; resized 104, moved 73, removed 0; 481 of 57183 base cells touched (0.84%, budget 2287)
+  eco: routed, slow: setup 0.032 ns, hold 0.132 ns, no slew over its limit
+  eco: routed, fast: setup 2.244 ns, hold 0.042 ns, no slew over its limit
 
 The fixes that followed (trial r47, commit 6af0c7e) take out the padding
 above a launching register short of setup, size up the earliest register's

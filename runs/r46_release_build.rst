@@ -81,9 +81,11 @@ bad case passed; the clock latency check read::
 ECO revision
 ------------
 
-The ECO stage ran on this base and its sign-off extraction. Its own figures
-(the ECO revision's sign-off was still running when this record was
-written)::
+The ECO stage ran on this base and its sign-off extraction. When this
+record was written, the ECO revision's sign-off had passed every class it
+had finished (electrical, slack, frozen, clocks, power, routing, LVS,
+antennas, IR, equivalence, the benches and mutants), and DRC and the goals
+were still running. The stage's own figures::
 
   eco: final: added 52 delay cells, 248 buffers, 4 diodes, 0 others; resized 104, moved 73, removed 0; 481 of 57183 base cells touched (0.84%, budget 2287)
   eco: routed, slow: setup 0.032 ns, hold 0.132 ns, no slew over its limit

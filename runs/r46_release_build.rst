@@ -81,11 +81,13 @@ bad case passed; the clock latency check read::
 ECO revision
 ------------
 
-The ECO stage ran on this base and its sign-off extraction. When this
-record was written, the ECO revision's sign-off had passed every class it
-had finished (electrical, slack, frozen, clocks, power, routing, LVS,
-antennas, IR, equivalence, the benches and mutants), and DRC and the goals
-were still running. The stage's own figures::
+The ECO stage ran on this base and its sign-off extraction, and the ECO
+revision was signed off::
+
+  SIGNOFF PASS zojila_sf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its own checks and the views had not run when the session ended. The
+stage's own figures::
 
   eco: final: added 52 delay cells, 248 buffers, 4 diodes, 0 others; resized 104, moved 73, removed 0; 481 of 57183 base cells touched (0.84%, budget 2287)
   eco: routed, slow: setup 0.032 ns, hold 0.132 ns, no slew over its limit

@@ -70,7 +70,7 @@ r45-h3,2a3a5ce,hand-off clock trim on r40's routed base: one round,0.013,0.000,0
 r45-h4,2a3a5ce,hand-off clock trim: second round on h3,0.019,0.000,0.031,,,,,"routed registers 1.528 to 2.093 ns, mean 1.886 ns; flow's final timing, no models, no sign-off (r45_handoff_trim.rst)"
 r43-signoff,2a3a5ce,sign-off of r43's ECO revision against r40's base,0.029,,0.042,,0,,,"SIGNOFF PASS zojila_sf_eco (31 checks); worst transition 0.797 ns (limit 0.8); power 81.31 mW; 0.732% of cells touched; own checks not run (r43_eco_split_trial.rst)"
 r44,2a3a5ce,release build of commit 01d5c27 (ECO split fix on r40's flow),,,,,,,,"stopped in its route stage to give its cores to r46; synthesis to global routing gave r40's databases bit for bit at eight threads"
-r46,2a3a5ce,release build of commit b1675f9 (hand-off trim in two rounds),-0.260,-0.260,0.030,0,0,,,"repair stage differed from r40's at eight threads (one more mirrored cell); SIGNOFF FAIL zojila_sf on slack alone (bank 0 way 5 hit register), 28 classes pass; power 81.25 mW; own checks pass (skew 0.498 ns, mean +0.022 ns); clk arcs: late end within 0.003 ns, early end +0.076 ns (slow) and +0.061 ns (typical); ECO stage 0.84% touched, setup +0.032 ns, hold +0.042 ns; ECO sign-off and views not finished in the session (r46_release_build.rst)"
+r46,2a3a5ce,release build of commit b1675f9 (hand-off trim in two rounds),-0.260,-0.260,0.030,0,0,,,"repair stage differed from r40's at eight threads (one more mirrored cell); SIGNOFF FAIL zojila_sf on slack alone (bank 0 way 5 hit register), 28 classes pass; power 81.25 mW; own checks pass (skew 0.498 ns, mean +0.022 ns); clk arcs: late end within 0.003 ns, early end +0.076 ns (slow) and +0.061 ns (typical); ECO revision SIGNOFF PASS (0.84% touched, ECO stage setup +0.032 ns, hold +0.042 ns); ECO own checks and views not run in the session (r46_release_build.rst)"
 r47-h5,2a3a5ce,hand-off trim of commit 6af0c7e on r46's routed base,-0.117,-0.117,0.025,,,,,"two pads above the launching capture registers removed, one decode leaf sized up; routed registers 1.544 to 2.096 ns; flow's final timing, no models, no sign-off (r47_handoff_setup_trial.rst)"
 r47-h6,2a3a5ce,sizing round on h5's extraction,0.031,,0.025,,,,,"five cells sized up; figures before routing; detailed routing stopped on DRT-0206 at a trunk tap net (r47_handoff_setup_trial.rst)"
 r47-h7,2a3a5ce,hand-off trim and sizing in one round (current route stage) on r46's routed base,0.031,0.000,0.025,,,,,"routed registers 1.544 to 2.096 ns, mean 1.876 ns; flow's final timing, no sign-off (r47_handoff_setup_trial.rst)"

@@ -76,3 +76,6 @@ r47-h6,2a3a5ce,sizing round on h5's extraction,0.031,,0.025,,,,,"five cells size
 r47-h7,2a3a5ce,hand-off trim and sizing in one round (current route stage) on r46's routed base,0.031,0.000,0.025,,,,,"routed registers 1.544 to 2.096 ns, mean 1.876 ns; flow's final timing, no sign-off (r47_handoff_setup_trial.rst)"
 r47-h7-signoff,2a3a5ce,sign-off of trial h7's layout,0.031,,0.025,,,,,"slack, electrical, clocks, antennas, power, IR, benches and equivalence pass; routing and LVS fail on one open trunk tap net (clk_tap_east_north_clock); models' clk arcs within 0.030 ns of release 1.1 (r47_handoff_setup_trial.rst)"
 r47-h8,2a3a5ce,mending of nets in pieces on h7's layout,0.031,0.000,0.030,,,,,"one net in pieces found and routed again; sign-off slack (+0.031 ns, hold +0.030 ns), electrical, clocks, routing and antenna pass; LVS pass; DRC and other classes not run (r47_handoff_setup_trial.rst)"
+r48-repeats,2a3a5ce,repair stage repeated 18 times from r46's tree database at eight threads,,,,,,,,"mirroring pass inside the stage's session flipped 23942 cells in 9 runs (r46's database) and 23941 in 9 (r40's); the database before the pass was the same in every run compared; the pass alone in a new session gave 23941 in 8 of 8 (r48_release_build.rst)"
+r48,2a3a5ce,release build of commit 840482b (release 1.2),0.037,0.000,0.018,0,0,927017,39.8,"SIGNOFF PASS zojila_sf (29 checks): power 81.28 mW against the goal of 85.2 mW; own checks pass (insertion 1.547 to 2.100 ns, skew 0.552 ns, mean +0.022 ns, hold buffers 0.73%); clk arcs within 0.031 ns of release 1.1 (r48_release_build.rst)"
+r48-eco,2a3a5ce,ECO revision of r48,0.040,0.000,0.045,,0,931733,40.0,"SIGNOFF PASS zojila_sf_eco (30 checks): 475 of 57181 cells touched (0.825%), 81.37 mW, worst data transition 0.779 ns; own checks pass; clk arcs within 0.035 ns of release 1.1 (r48_release_build.rst)"

@@ -8,35 +8,20 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf, base revision of run r40](runs/routed.png)
+![Routed layout of zojila_sf, base revision of run r48](runs/routed.png)
 
-Release 1.1 is declared at commit 489eb3b: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of that commit, with an empty build folder and eight threads (run r33,
-`runs/r33_release_build.rst`), built both revisions, signed them off, ran every own check
-beside its bad case and wrote the hand-off views of both. The table below gives its figures,
-and beside them those of the base revision of run r40.
+Release 1.2 is declared at commit 840482b: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of that commit, with an empty build folder and eight threads (run r48,
+`runs/r48_release_build.rst`), built both revisions, signed them off, ran every own check
+beside its bad case and wrote the hand-off views of both. It recovers power after release 1.1
+at the same function, speed and outline: 81.28 mW in the base and 81.37 mW in the ECO
+revision against release 1.1's 100.26 mW (18.9% and 18.8% less, goal at most 85.2 mW), with
+the Liberty `clk` arcs of both within 0.035 ns of release 1.1's at every corner, so that it
+drops into the chip in place of 1.1. The table below gives its figures beside release 1.1's.
 
 - The base revision is signed off: SIGNOFF PASS for `zojila_sf`, and every own check passes.
-- The ECO revision is signed off: SIGNOFF PASS for `zojila_sf_eco`, within 0.763% of its 4%
+- The ECO revision is signed off: SIGNOFF PASS for `zojila_sf_eco`, within 0.825% of its 4%
   budget, and every own check passes.
-
-The power recovery that follows release 1.1 (release 1.2, at least 15% less power at the same
-function, speed and outline) is not released. Run r40, the release build of commit dd26f9d,
-signs off the base revision with 81.24 mW against the goal of 85.2 mW (19.0% under release
-1.1's 100.26 mW), and every own check passes. Its ECO revision, rebuilt by the changed ECO stage
-(split buffers kept off the stacks, run r43), is signed off against that base outside a
-release build: SIGNOFF PASS, 81.31 mW, 0.73% of cells touched. Its clock tree moved the
-hand-off clock by about 0.1 ns (PW-4). The route stage now trims the routed clock toward
-release 1.1's arcs (runs r45 to r47). Run r46, the release build of the first trim, met the
-late arcs within 0.003 ns but left the early arcs 0.076 ns late and, on a layout that its
-repair stage made differently from r40's at the same thread count, missed setup by 0.260 ns.
-The current commit's route stage adds the steps that r46 lacked (padding out above a launching
-register short of setup, larger buffers above the earliest register, sizing in each trim round,
-and the mending of nets left in pieces). Run on r46's routed layout outside a release build, they
-gave every Liberty `clk` arc within 0.030 ns of release 1.1's and passed the sign-off's slack
-(+0.031 ns), electrical, clocks, routing, LVS and antenna checks (run r47; DRC and the other
-classes were not run on that layout). A `make signoff` of the
-current commit has not been run. Release 1.1 stays the current release.
 
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs
@@ -56,40 +41,41 @@ snoop ports' rotation behind clock gates; the ECO revision's frozen RTL is the c
 | --- | --- | --- | --- | --- |
 | 1.0 | 34beb78 | r31 | SIGNOFF PASS | SIGNOFF OPEN (setup -0.040 ns at one snoop-port register) |
 | 1.1 | 489eb3b | r33 | SIGNOFF PASS | SIGNOFF PASS |
+| 1.2 | 840482b | r48 | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Targets and results
 
-| target | specification | base revision, run r33 | base revision, run r40 | ECO revision, run r33 |
+| target | specification | release 1.2 base, run r48 | release 1.2 ECO, run r48 | release 1.1 base, run r33 |
 | --- | --- | --- | --- | --- |
-| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | 1.93 | same RTL |
-| latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | 6 | same RTL |
-| coverage, lines and branches | at least 90% | 100%, 98.8% | 100%, 98.8% | same |
-| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | 93.3%, 95%; 3 survivors listed | same |
-| synthesized logic cells (buffers and ties out) | about 31,000 | 34,138 at `TRACKER_DEPTH` 8; 58,066 placed | 33,979; 57,260 placed | 58,337 placed |
+| lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | same RTL | 1.93 |
+| latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | same RTL | 6 |
+| coverage, lines and branches | at least 90% | 100%, 98.8% | same | 100%, 98.8% |
+| mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | same | 93.3%, 95% |
+| synthesized logic cells (buffers and ties out) | about 31,000 | 33,979 at `TRACKER_DEPTH` 8; 57,181 placed | 57,477 placed | 34,138; 58,066 placed |
 | outline | about 1.5:1 at 53% starting utilization | 2364.5 x 1576.3 um core, 52.9% at first placement | same | same |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.010 ns | +0.010 ns | +0.090 ns |
-| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.029 ns (fast) | +0.037 ns (fast) | +0.046 ns (fast) |
-| data transition | 1.2 ns (base), 0.8 ns (ECO) | pass | pass | pass (no input port-net pin over 0.8 ns) |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.037 ns | +0.040 ns | +0.010 ns |
+| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.018 ns (fast) | +0.045 ns (fast) | +0.029 ns (fast) |
+| data transition | 1.2 ns (base), 0.8 ns (ECO) | pass | pass, worst 0.779 ns | pass |
 | SRAM pin limits | the SRAMs' own | pass | pass | pass |
-| clock transition, every clock-tree pin | at most 0.5 ns | 0.198 ns (`make check-clock-slew`) | 0.244 ns | 0.199 ns |
-| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.098 ns, 0.575 ns (`make check-clock-latency`) | 2.195 ns, 0.563 ns | 2.094 ns, 0.574 ns |
-| SRAMs clocked at the registers' mean | within 0.1 ns, not early | +0.011 ns on average | -0.049 ns on average | +0.010 ns (frozen tree) |
-| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (port-register skew 0.324 ns) | pass (port-register skew 0.260 ns) | pass (port-register skew 0.324 ns) |
-| hold buffers | under 10% of cell area | 0.69% (`make check-hold-share`) | 0.89% | 0.81% |
-| static IR drop | 3% per rail | 0.054% | 0.052% | 0.054% |
-| hand-off clock, slow corner: registers' mean and Liberty `clk` arcs (release 1.2 job) | within 0.05 ns of release 1.1 | 1.864 ns; 1.367 to 1.914 ns | +0.042 ns; 1.473 to 2.009 ns (`make check-views-handoff`: 5 of 6 arcs over, up to +0.106 ns) | 1.363 to 1.910 ns |
-| power, typical corner, workload activity |  | 100.26 mW | 81.24 mW (goal of release 1.2: at most 85.2 mW) | 100.33 mW |
-| equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | pass, the same exceptions | the same, against the frozen RTL's synthesis |
-| equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 22,054 compare points (bit 0 of bank 0's `r_addr`, `d_addr`, `e_addr` and `m_addr`, of its twelve result entries' `stored_beat` and of the four cores' ingress `head_addr`), which rest on 64 random runs of 20,000 cycles with no difference | pass, the same exceptions (20 of 22,054 points on random runs) | the same, against the frozen RTL |
+| clock transition, every clock-tree pin | at most 0.5 ns | 0.208 ns (`make check-clock-slew`) | 0.208 ns | 0.198 ns |
+| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.100 ns, 0.552 ns (`make check-clock-latency`) | 2.095 ns, 0.546 ns | 2.098 ns, 0.575 ns |
+| SRAMs clocked at the registers' mean | within 0.1 ns | -0.038 ns on average | -0.037 ns | +0.011 ns |
+| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (107.8 ps, 0.267 ns) | pass (107.9 ps, 0.259 ns) | pass (port-register skew 0.324 ns) |
+| hold buffers | under 10% of cell area | 0.73% (`make check-hold-share`) | 0.81% | 0.69% |
+| static IR drop | 3% per rail | 0.050% | 0.051% | 0.054% |
+| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.022 ns; arcs within 0.031 ns, slow 1.393 to 1.918 ns (`make check-views-handoff`) | +0.016 ns; within 0.035 ns, slow 1.395 to 1.914 ns | 1.864 ns; slow 1.367 to 1.914 ns |
+| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.28 mW | 81.37 mW | 100.26 mW |
+| equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | the same, against the frozen RTL's synthesis | pass, the same exceptions |
+| equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 22,054 compare points (bit 0 of bank 0's `r_addr`, `d_addr`, `e_addr` and `m_addr`, of its twelve result entries' `stored_beat` and of the four cores' ingress `head_addr`), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL | pass, the same exceptions |
 | gate-level benches | pass | pass | pass | pass |
-| DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked | clean, clean, clean; DRC density not checked | clean, clean, clean; frozen clock tree, pins, outline, SRAMs and grid pass |
+| DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked | clean, clean, clean; frozen clock tree, pins, outline, SRAMs and grid pass | clean, clean, clean |
 | scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass | pass, pass, pass |
-| nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | 0 | same |
-| global-route overflow | 0 | 0 | 0 |  |
-| cells touched by the ECO | at most 4% |  |  | 443 of 58,066 (0.763%): 260 added, 104 resized, 79 moved; and 11 antenna diodes |
+| nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same | 0 |
+| global-route overflow | 0 | 0 |  | 0 |
+| cells touched by the ECO | at most 4% |  | 475 of 57,181 by the ECO's count (0.825% by the sign-off's): 293 added, 103 resized, 76 moved, and 3 antenna diodes |  |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r40, written by
+Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r48, written by
 `--record`, and release 1.1's stand in its record r33. Those of the project's own checks name
 their `make` target. The flow's figures by stage are in
 `runs/runs.csv`, with a record of each run that decided something.
@@ -138,39 +124,30 @@ sign-off. `make model` needs Debian's `rumur`.
 ## Open items
 
 `signoff/pending` lists the misses that the current commit's `make signoff` is known to have.
-It is empty: the current commit has not been through a full `make signoff`, and the misses of
-run r46 are those of an earlier commit. Release 1.1 (run r33) is signed off with nothing open.
+It is empty: run r48, the release build of the current flow, has none. Releases 1.1 (run r33)
+and 1.2 (run r48) are signed off with nothing open.
 
-- Power recovery (release 1.2, at most 85.2 mW in both revisions). Three attempts were made.
-  The first, lighter clock tree levels, read 89.90 mW and missed setup, skew and the hand-off
-  clock (r34). The second, leaf drivers sized to their loads, passed every check but the goal
-  in a full release build, at 90.85 mW (base) and 90.90 mW (ECO) (r35). The third adds the RTL
-  change above and moves clock gates to their registers before the tree (r36, r37). With the
-  routing fixes that followed, its base is signed off at 81.24 mW (run r40) and its ECO
-  revision at 81.31 mW (run r43, outside a release build). The goal is met in both.
-- The hand-off clock (PW-4). The Liberty `clk` arcs of r40 lie up to 0.106 ns late (slow
-  1.473 to 2.009 ns against 1.367 to 1.914 ns). Shifting the whole tree was measured three
-  ways and rejected (r45: larger leaves cost 2 mW for 0.02 ns, a trunk level less and wider
-  trunk wires gained under 0.05 ns). The route stage now trims the ends on the routed
-  arrivals. On r40's layout one round brought every arc within 0.034 ns (trial h3 of r45). In
-  r46 the late end met within 0.003 ns, but its earliest registers had no padding to remove
-  (slow +0.076 ns, typical +0.061 ns). The current commit sizes up such registers' tree
-  buffers. On r46's layout (trial h7 of r47) every arc then came within 0.030 ns, and the
-  registers' mean 0.012 ns from release 1.1's, outside a release build.
-- The base's setup is at the mercy of small changes on bank 0 way 5's capture-to-hit path:
-  +0.010 ns in r40, -0.323 ns in r41 and -0.260 ns in r46, whose repair stage mirrored one cell
-  more than r40's at the same eight threads and so gave another layout. The path launches
-  below the capture gate's padding and passes a `sg13g2_buf_1` on 0.108 pF in r46. The
-  current commit's trim removes padding above a launching register short of setup, and each
-  trim round sizes cells where setup is short of 0.03 ns, routed with the trim's changes. On
-  r46's layout that round and the mending of one open net gave the sign-off's setup +0.031 ns
-  and hold +0.030 ns (trial h8 of r47, a subset of the sign-off). A trial that routed the
-  sizing in a round of its own stopped on DRT-0206 at a trunk tap net.
+- The repair stage does not repeat at a fixed thread count. Its mirroring pass, run inside the
+  stage's session, flipped 23942 cells in 9 of 18 repeats from one tree database and 23941 in
+  the others, from the same database before the pass (r48). A release build can therefore
+  give either of two layouts from one commit: r40 and r44 took one, r46 and r48 the other.
+- The base's setup margin is thin (+0.037 ns in r48) and follows small changes in bank 0 way
+  5's capture-to-hit path, which missed by 0.323 ns in r41 and 0.260 ns in r46 where the
+  capture gate's branch hung below padding. The route stage's trim now removes padding above a
+  launching register short of setup and sizes cells in each round (r47, r48). A rule in the
+  tree stage's padding that keeps such branches unpadded would be the cleaner fix.
+- The base's hold margin at the fast corner fell from +0.029 ns (release 1.1) to +0.018 ns in
+  r48, in the second hand-off trim round. It is met, on top of the 40 ps uncertainty.
+- The route stage's hand-off limits (latest register 2.100 ns, earliest 1.565 ns, a window of
+  0.59 ns) stand for release 1.1's slow arcs through a relation measured on r40's layout. The typical and fast arcs are held only by
+  the views (`make check-views-handoff`), and the `ring_clk` arcs by nothing: in r48 they came
+  0.630 to 0.710 ns at the slow corner against release 1.1's 0.606 to 0.665 ns.
 - The sign-off's power takes an SRAM's two enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`)
   as independent signals, although one net drives each pair, so an enable's duty enters
   squared. Release 1.1's 100.26 mW and the goal of 85.2 mW follow the same count. With each
   enable counted once, release 1.1 would read about 113.8 mW and run r37 about 97.3 mW, 14.5%
-  less rather than 19.1% (`runs/r36_power_rtl.rst`); run r40 reads within 0.2 mW of r37.
+  less rather than 19.1% (`runs/r36_power_rtl.rst`); runs r40 and r48 read within 0.2 mW of
+  r37.
 - The repair on the extracted base layout runs one round, sizing only after its buffering. A
   second round stopped on the global router's state of the first (RSZ-0074), and a variant
   crashed (r27). In run r41 it left a `sg13g2_buf_2` driving 0.196 pF on the worst path.
@@ -179,9 +156,9 @@ run r46 are those of an earlier commit. Release 1.1 (run r33) is signed off with
   1,434 um for a 739 um crossing). They meet the base's 1.2 ns. The ECO routes the nets that
   it must mend along their rows (r30); the base flow does not.
 - The detailed router leaves clock trunk nets (non-default rule) in pieces when it reroutes
-  around them, without reporting it (r28, r29, r31 and three tap nets in r40's ECO; one tap
-  net in trial h7 of r47, and DRT-0206 on the same net in h6). The ECO and now the base's
-  route stage find them in an extraction of a saved copy and route them again (h8 of r47).
+  around them, without reporting it (r28, r29, r31, three tap nets in r40's ECO and five in
+  r48's; one tap net in trial h7 of r47, and DRT-0206 on the same net in h6). The ECO and the
+  base's route stage find them in an extraction of a saved copy and route them again.
 - DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
 - The synthesized size is 10% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).

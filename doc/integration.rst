@@ -11,10 +11,12 @@ which the ``CONFIG`` register reads back. Ports, protocols and registers are
 given in the Zojila-SF interface. This document collects what the chip needs
 around the block.
 
-The figures below come from run r33, the build of release 1.1, in which both
-revisions are signed off. Its base revision is bit for bit that of release
-1.0 (run r31), and its views give the same clock arcs. Where the ECO revision
-differs, both are given.
+The figures below come from run r48, the build of release 1.2, in which both
+revisions are signed off. Release 1.2 recovers power after release 1.1 at the
+same function, speed, outline and pins, and its clock tree arcs lie within
+0.05 ns of release 1.1's at every corner, so it takes release 1.1's place in
+the chip without a change to the chip's tree. Where the ECO revision differs,
+both are given.
 
 Clocks
 ------
@@ -40,12 +42,12 @@ corner.
 ============ ========= ============== ============== ==================
 clock        corner    earliest (ns)  latest (ns)    register mean (ns)
 ============ ========= ============== ============== ==================
-``clk``      slow      1.367          1.914          1.775
-``clk``      typical   0.864          1.254          1.147
-``clk``      fast      0.592          0.872          0.786
-``ring_clk`` slow      0.606          0.665          0.849
-``ring_clk`` typical   0.388          0.429          0.540
-``ring_clk`` fast      0.273          0.293          0.362
+``clk``      slow      1.393          1.918          1.796
+``clk``      typical   0.895          1.256          1.147
+``clk``      fast      0.607          0.869          0.774
+``ring_clk`` slow      0.630          0.710          0.854
+``ring_clk`` typical   0.401          0.454          0.544
+``ring_clk`` fast      0.280          0.309          0.364
 ============ ========= ============== ============== ==================
 
 The earliest and latest figures are the rising-edge clock tree arcs of the
@@ -55,11 +57,20 @@ count. It includes the 5% late derate and the port's driving cell, both of
 which the models leave out, so for ``ring_clk`` it lies above the model's
 latest arc. All figures start at the pin, so the chip's own clock driver
 comes on top of them. The table gives the base revision, and the ECO
-revision's tree arcs lie within 4 ps of it (``clk`` 1.363 to 1.910 ns at the
-slow corner). The block's own clock latency check reads ``clk`` at 1.524 to
-2.098 ns at the slow corner with the late derate, a skew of 0.575 ns against
-the specification's 0.6 ns, and the SRAM clock pins 0.011 ns after the
+revision's tree arcs lie within 8 ps of it (``clk`` 1.395 to 1.914 ns at the
+slow corner). The block's own clock latency check reads ``clk`` at 1.547 to
+2.100 ns at the slow corner with the late derate, a skew of 0.552 ns against
+the specification's 0.6 ns, and the SRAM clock pins 0.038 ns before the
 registers' mean.
+
+Against release 1.1 (run r33), the ``clk`` arcs moved by +0.026 and +0.004
+ns at the slow corner, +0.031 and +0.002 ns at the typical one and +0.015
+and -0.003 ns at the fast one, and the register mean by +0.021, 0.000 and
+-0.012 ns. ``make check-views-handoff`` holds every ``clk`` arc of both
+revisions within 0.05 ns of release 1.1's. The ``ring_clk`` arcs are not
+held to release 1.1's and came up to 0.045 ns later (slow, 0.606 to 0.665 ns
+in release 1.1). Every ``ring_clk`` port has 16 ns of budget, so the move
+is far inside it.
 
 Port budgets
 ------------
@@ -305,8 +316,8 @@ views                           ``build/views/base``           ``build/views/eco
 Pins, outline, SRAMs, clock tree and grid are the same in both revisions, so
 the LEF views are interchangeable. The netlists, parasitics and timing models
 differ, and each revision is handed off with its own. In the release build
-the ECO revision adds 260 cells (73 delay cells and 187 buffers) and 11
-antenna diodes, resizes 104 and moves 79, 0.763% of the base's 58,066. The
-clock-to-output delays that ``make views`` samples at seven ports differ
-from the base's by at most 16 ps. Both revisions of that build are signed
-off (ECO setup +0.090 ns, hold +0.046 ns).
+the ECO revision adds 293 cells (46 delay cells and 247 buffers) and 3
+antenna diodes, resizes 103 and moves 76, 0.825% of the base's 57,181 by the
+sign-off's count. The clock-to-output delays that ``make views`` samples at
+seven ports differ from the base's by at most 27 ps. Both revisions of that
+build are signed off (ECO setup +0.040 ns, hold +0.045 ns).

@@ -450,9 +450,9 @@ which the job would break a target, a budget or a mode.
      - serious
      - The same ``power_mw`` goal in both configurations, pending rows under
        both names, and power in hand in the base for the ECO's cells.
-     - Sign-off ``goals`` of both revisions in the release build. Run r40:
-       the base reads 81.24 mW and its goal passes; its ECO revision's
-       goals passed too, but that revision failed on slew (open).
+     - Sign-off ``goals`` of both revisions in the release build. Run r48
+       (release 1.2): the base reads 81.28 mW and the ECO revision 81.37 mW,
+       and both goals pass.
    * - PW-2
      - Down-sizing to the base's 1.2 ns pushes data nets past the ECO's
        0.8 ns, and each becomes an ECO touch. In run r31 the 306 pins already
@@ -460,9 +460,9 @@ which the job would break a target, a budget or a mode.
      - serious
      - Recovery only on paths that keep 0.15 ns of setup and never past
        0.8 ns on a net that meets it.
-     - The ECO's touched-cell goal and setup in the release build. Run r40:
-       362 base pins over 0.8 ns before the ECO (306 in r31), 418 of 57,260
-       cells touched (0.73%), ECO setup +0.029 ns.
+     - The ECO's touched-cell goal and setup in the release build. Run r48:
+       347 base pins over 0.8 ns before the ECO (306 in r31), 475 of 57,181
+       cells touched (0.83%), ECO setup +0.040 ns.
    * - PW-3
      - Leaves sized until the 150 ps typical clock-pin bar binds give about
        0.23 ns of slew at the slow corner, and clock-to-Q of
@@ -473,8 +473,8 @@ which the job would break a target, a budget or a mode.
        paths, and setup won back at the path that binds.
      - Sign-off ``slack`` and the power record's tree table (run r34:
        release 1.1's leaves reach 0.11 to 0.13 ns at the slow corner). Run
-       r40: setup +0.010 ns at bank 0's way 5 hit register, clock-pin slew
-       up to 0.244 ns at the slow corner on the clock slew check.
+       r48: setup +0.037 ns at an issue-loop gate enable, clock-pin slew up
+       to 0.208 ns at the slow corner on the clock slew check.
    * - PW-4
      - Insertion and port-register skew alone let the tree's mean arrival
        move by about 1 ns, which the chip's single-cycle transfers would lose.
@@ -493,7 +493,8 @@ which the job would break a target, a budget or a mode.
        clock's ends: within 0.034 ns on r40's layout (run r45), late end
        within 0.003 ns and early end +0.076 ns in release build r46, whose
        earliest registers had no padding; the current trim also sizes those
-       up (run r47). Open until a release build passes.
+       up (run r47). Release build r48 meets it: mean +0.022 ns, every arc
+       of both revisions within 0.035 ns.
    * - PW-5
      - A read enable gated by the same-cycle issue decision ends the issue
        loop on ``A_MEN`` (0.32 to 0.97 ns of setup), and a write-back skipped

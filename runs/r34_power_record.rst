@@ -523,27 +523,43 @@ By class, from the sign-off's power of each release build, in mW:
      - release 1.1 (r33)
      - attempt 2 (r35)
      - attempt 3 (r37)
+     - release 1.2 base (r48)
+     - release 1.2 ECO (r48)
    * - SRAMs
      - 40.39
      - 40.39
+     - 33.81
+     - 33.81
      - 33.81
    * - clock network
      - 25.35
      - 16.05
      - 14.80
+     - 14.98
+     - 14.96
    * - sequential
      - 21.36
      - 21.27
      - 19.43
+     - 19.46
+     - 19.45
    * - combinational
      - 13.15
      - 13.13
      - 13.08
+     - 13.03
+     - 13.15
    * - total
      - 100.26
      - 90.85
      - 81.12
+     - 81.28
+     - 81.37
 
 Attempt 2 passes every check but the goal. Attempt 3 meets the goal, but
 its base revision misses setup, slew and clock-pin slew and has three
-Metal5 shorts (``runs/r37_release_build.rst``).
+Metal5 shorts (``runs/r37_release_build.rst``). Release 1.2 is attempt 3
+with the routing fixes of r40 and the route stage's hand-off trim of r45 to
+r47: both revisions are signed off, 18.9% (base) and 18.8% (ECO) under
+release 1.1, with every ``clk`` arc within 0.035 ns of release 1.1's
+(``runs/r48_release_build.rst``). Leakage (0.02 mW) is in the totals.

@@ -562,4 +562,4 @@ Metal5 shorts (``runs/r37_release_build.rst``). Release 1.2 is attempt 3
 with the routing fixes of r40 and the route stage's hand-off trim of r45 to
 r47: both revisions are signed off, 18.9% (base) and 18.8% (ECO) under
 release 1.1, with every ``clk`` arc within 0.035 ns of release 1.1's
-(``runs/r48_release_build.rst``). Leakage (0.02 mW) is in the totals.
+(``runs/r48_release_build.rst``).

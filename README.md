@@ -20,8 +20,14 @@ the Liberty `clk` arcs of both within 0.035 ns of release 1.1's at every corner,
 drops into the chip in place of 1.1. The table below gives its figures beside release 1.1's.
 
 - The base revision is signed off: SIGNOFF PASS for `zojila_sf`, and every own check passes.
-- The ECO revision is signed off: SIGNOFF PASS for `zojila_sf_eco`, within 0.825% of its 4%
+- The ECO revision is signed off: SIGNOFF PASS for `zojila_sf_eco`, with 0.825% of cells touched against its 4%
   budget, and every own check passes.
+
+The saving comes from the clock network (25.35 to 14.98 mW: leaf drivers sized to their loads,
+no dummy loads, clock gates moved to their registers), the SRAMs (40.39 to 33.81 mW: reads only
+while a head register holds a request) and the registers behind new clock gates (power record
+`runs/r34_power_record.rst`, runs r35 to r48). The route stage then trims the routed clock's
+ends toward release 1.1's arcs.
 
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs

@@ -21,14 +21,15 @@ had 23941.
 
 Repeated from r46's tree database in this session at eight threads, 18
 runs of the repair stage mirrored 23942 cells in 9 and 23941 in the other
-9. The six whose databases were compared gave r46's or r40's bit for bit,
-by their count. In six runs that also wrote the database just before the
+9. Six of them were compared whole, and each gave r46's or r40's database
+bit for bit, as its count said. In six runs that also wrote the database just before the
 mirroring pass, that database was the same every time, and the pass alone,
 run in a new session on it, gave 23941 in each of 8 runs at one and at
 eight threads. So it is the pass inside the stage's session that varies.
-Its nets are kept in a map keyed by their address in memory, so the order
-in which it tries cells can follow the session's earlier allocations;
-switching off address randomization (``setarch -R``, 10 of the runs) and a
+The pass keeps its nets in a hash map keyed by their address in memory
+(OpenROAD's ``OptimizeMirroring``), so the order in which it tries cells can
+follow the session's earlier allocations. That is the likely cause, read in
+the source and not shown by a run. Switching off address randomization (``setarch -R``, 10 of the runs) and a
 single allocation arena (6 of them) did not make it repeat. A release build can
 therefore give either of two layouts from the same commit.
 
@@ -55,8 +56,9 @@ layout on the trimmed wires::
   clock hand-off 2, sized: setup WNS 0.037 ns, TNS 0.000 ns, hold WNS 0.018 ns
   route: 0 nets in pieces after routing
 
-The second round's nine smaller late-end changes cost 12 ps of hold at the
-fast corner (bank 1's write data into way 3). The stage took 73 minutes.
+Hold at the fast corner fell from 0.030 to 0.018 ns in the second round's
+trim step, which changed nine late-end buffers. The sign-off's worst hold
+path is bank 1's write data into way 3. The stage took 73 minutes.
 
 Base revision
 -------------

@@ -15,7 +15,7 @@ and why they were left are summarized at the end.
 
 The floorplan, pin and clock-trunk figures are those of the final build in
 run r22, which later runs repeat unchanged. Timing by stage is that of run
-r31, the release build, and the parasitics those of runs r25 and r27. Other detailed
+r48, the build of release 1.2, and the parasitics those of runs r25 and r27. Other detailed
 routing and sign-off figures are kept in the run records.
 
 Outline
@@ -430,7 +430,10 @@ keep 0.1 ns of setup beyond its delay. Each round then sizes cells where
 setup is short of 0.03 ns, and routes them with the trim's changes. On r46's
 layout these steps took bank 0 way 5's hit path from -0.260 to +0.031 ns on
 the flow's extraction, with the registers from 1.544 to 2.096 ns (trial h7
-of run r47).
+of run r47). In release build r48, whose layout up to global routing is
+r46's, the two rounds in the route stage's own session left the registers
+from 1.547 to 2.100 ns and setup at +0.037 ns, and every ``clk`` arc of the
+models came within 0.031 ns of release 1.1's (0.035 ns in the ECO revision).
 
 ================================= =================== ==================
 figure (slow corner, placed)      target              run r22
@@ -511,18 +514,18 @@ of the R, head and queue clock gates (22). The issue-loop report also lists the
 ``A_MEN`` and ``A_REN`` pins (140 macro pins in all), whose enable comes from
 the head registers since the power change after release 1.1 and so lies
 outside the loop.
-The loop meets timing where the placer left it at every stage except on the
-tree before its repair and once routed before the route stage's repair
-(Timing by stage). In run r31 the worst ``A_ADDR`` is in bank 0 at every
-stage but global routing, where it is in bank 1, and the worst enables are
-those of core 0's queue 1, core 2's queue 0 and, in sign-off, core 2's
-queue 1.
+The loop misses timing on the tree before its repair and at global routing
+(-0.799 and -0.120 ns at queue gate enables in run r48) and meets it at the
+other stages (Timing by stage). In run r48 the worst ``A_ADDR`` is in bank 0
+at every stage, and the worst enables are those of core 3's queue 2
+(placed), core 2's queue 2 (tree), core 3's queue 1 (repaired and global
+route) and core 1's queue 2 (final).
 
 Timing by stage
 ~~~~~~~~~~~~~~~
 
 At the slow corner, with the functional SDC, scan flops, clock gates, OCV
-derates and uncertainty (run r31, the release build):
+derates and uncertainty (run r48, the build of release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -535,52 +538,55 @@ derates and uncertainty (run r31, the release build):
      - extracted, before repair
      - sign-off
    * - setup WNS
-     - +0.050 ns
-     - -0.229 ns
-     - +0.014 ns
-     - -0.123 ns
-     - -0.150 ns
-     - +0.010 ns
+     - +0.072 ns
+     - -0.799 ns
+     - +0.127 ns
+     - -0.120 ns
+     - -0.532 ns
+     - +0.037 ns
    * - setup TNS
      - 0
-     - -1.335 ns
+     - -6.800 ns
      - 0
-     - -0.167 ns
-     - -0.420 ns
+     - -0.120 ns
+     - -1.890 ns
      - 0
    * - hold WNS
-     - -0.145 ns
-     - -0.297 ns
-     - +0.025 ns
-     - +0.045 ns
-     - -0.034 ns
-     - +0.029 ns
+     - -0.098 ns
+     - -0.397 ns
+     - +0.032 ns
+     - +0.050 ns
+     - +0.028 ns
+     - +0.018 ns
    * - issue loop, ``A_ADDR``
-     - +1.456 ns
-     - +1.431 ns
-     - +1.582 ns
-     - +1.308 ns
+     - +1.049 ns
+     - +0.871 ns
+     - +1.292 ns
+     - +1.226 ns
      -
-     - +1.261 ns
+     - +0.919 ns
    * - issue loop, gate enables
-     - +0.776 ns
-     - -0.229 ns
-     - +0.168 ns
-     - +0.026 ns
+     - +0.680 ns
+     - -0.799 ns
+     - +0.127 ns
+     - -0.120 ns
      -
-     - +0.051 ns
+     - +0.037 ns
 
 The global route has no overflow. From the tree on, the worst setup paths are
 the issue loop's gate enables of the ingress queues, where the path from the
 far bank's tracker must make up the gate's early clock. The repair stage
-clocks eight queue gates one buffer later and brings the enables to +0.168 ns
-on the placement estimate, and global routing keeps +0.026 ns of that. Once
-routed, the worst setup is -0.150 ns at a way's hit register and core 0's
-queue 1 enable reads -0.110 ns. On the extracted layout the route stage
-clocks that gate one buffer later and sizes eight cells, and
-sign-off reads +0.010 ns at a way's hit register in bank 1 and +0.051 ns at
-the worst gate enable. Run r29, whose repair round also swapped pins, read
-+0.034 ns on its own estimate and -0.106 ns in sign-off.
+clocks 14 queue gates one buffer later and brings the enables to +0.127 ns on
+the placement estimate, and global routing reads -0.120 ns at core 3's queue
+1 enable. Once routed, the worst setup is -0.532 ns, and the route stage's
+repair round leaves -0.364 ns at bank 0 way 5's hit register, whose capture
+register hangs below two padding buffers. The first hand-off trim round
+removes those pads and sizes the cells still short, and sign-off reads +0.037 ns at core 1's queue 2
+enable. The issue-loop figures in the sign-off column are the flow's own on
+its final extraction, which reads the same setup WNS as sign-off. In run r31
+(release 1.0) the same stages read +0.050, -0.229, +0.014, -0.123, -0.150
+and +0.010 ns. Run r29, whose repair round also swapped pins, read +0.034 ns
+on its own estimate and -0.106 ns in sign-off.
 
 Parasitics
 ~~~~~~~~~~

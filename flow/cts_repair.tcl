@@ -80,7 +80,7 @@ repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_iterations 600 -ver
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

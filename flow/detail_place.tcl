@@ -98,7 +98,7 @@ repair_design -buffer_gain 4.0 -verbose
 # new buffers moves cells by 18 um on average and up to 290 um, which undid
 # a repair made before it (run r19).
 detailed_placement
-optimize_mirroring
+mirror_cells
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_iterations 3000 -verbose
 

@@ -53,7 +53,7 @@ repair_design -slew_margin 15 -cap_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_grt_congestion_timing.rpt
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

@@ -72,3 +72,43 @@ proc clock_port {net} {
   dict set ::clock_of $net $port
   return $port
 }
+
+# Cell mirroring, in a session of its own
+# optimize_mirroring run after a stage's threaded repairs mirrored 23,941 or
+# 23,942 cells from the same database, about half the time each (run r48),
+# while alone in a fresh session it repeats. The stage writes its database,
+# a child session mirrors that and lists the cells that it turned, and the
+# stage turns the same cells. Turning a cell moves its origin, so each cell
+# takes the child's location too.
+proc mirror_cells {} {
+  set scratch [file normalize $::build/mirroring]
+  file mkdir $scratch
+  write_db $scratch/before.odb
+  set channel [open $scratch/mirror.tcl w]
+  puts $channel [string map [list @BEFORE@ $scratch/before.odb @TURNED@ $scratch/turned.txt] {
+    read_db {@BEFORE@}
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set before $inst [$inst getOrient] }
+    optimize_mirroring
+    set channel [open {@TURNED@} w]
+    dict for {inst orient} $before {
+      if {[$inst getOrient] ne $orient} { puts $channel [list [$inst getName] [$inst getOrient] {*}[$inst getLocation]] }
+    }
+    close $channel
+  }]
+  close $channel
+  exec [info nameofexecutable] -no_splash -no_init -exit -threads 1 -log $scratch/mirror.log $scratch/mirror.tcl > /dev/null
+  set block [ord::get_db_block]
+  set turned 0
+  set channel [open $scratch/turned.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr turned
+  }
+  close $channel
+  file delete $scratch/before.odb
+  puts "mirroring: $turned cells turned"
+}

@@ -27,7 +27,7 @@ SIGNOFF_OUT ?= build/signoff/full
 
 STAGE = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place cts repair grt route final gds signoff layout-image test ci ci-function model ci-flow ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing check-floorplan-crossing-bad signoff-early FORCE
+.PHONY: all synth floorplan scan pdn gpl place cts repair grt route final gds signoff layout-image spare-map test ci ci-function model ci-flow ci-scan ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing check-floorplan-crossing-bad signoff-early FORCE
 all: place
 
 # stage stamps hash the committed inputs of each stage
@@ -40,7 +40,7 @@ $(STAMPS)/scan.hash: FORCE
 $(STAMPS)/pdn.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/pdn.tcl
 $(STAMPS)/gpl.hash: FORCE
-	@scripts/stamp.sh $@ $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+	@scripts/stamp.sh $@ $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 $(STAMPS)/dpl.hash: FORCE
 	@scripts/stamp.sh $@ $(COMMON) flow/detail_place.tcl flow/routing_layers.tcl flow/issue_loop.tcl
 $(STAMPS)/cts.hash: FORCE
@@ -142,7 +142,12 @@ check-floorplan-bad: $(CI_ODB) | $(LOGS)
 	  echo "check-floorplan-bad: the flipped way passed"; exit 1; fi
 	@grep -q '^check_floorplan: ' $(LOGS)/check_floorplan_bad.log || { echo "check-floorplan-bad: the check did not finish"; exit 1; }
 	@grep '^FAIL way03 .* is R0, MX expected' $(LOGS)/check_floorplan_bad.log || { echo "check-floorplan-bad: the flipped way was not named"; exit 1; }
-	@echo "check-floorplan-bad: rejected, as it must be"
+	@echo "check-floorplan-bad: flipped way rejected, as it must be"
+	@if CHECK_ODB=$(CI_ODB) CHECK_PATCH=tests/cases/scan_flop_unchained.tcl $(STAGE) -log $(LOGS)/check_floorplan_unchained.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-bad: the unchained flop passed"; exit 1; fi
+	@grep -q '^check_floorplan: ' $(LOGS)/check_floorplan_unchained.log || { echo "check-floorplan-bad: the check did not finish"; exit 1; }
+	@grep '^FAIL 1 scan flops are on no chain' $(LOGS)/check_floorplan_unchained.log || { echo "check-floorplan-bad: the unchained flop was not counted"; exit 1; }
+	@echo "check-floorplan-bad: unchained flop rejected, as it must be"
 
 # nets across the stacks, judged
 check-floorplan-crossing: $(CI_ODB) | $(LOGS)
@@ -165,7 +170,12 @@ check-floorplan-crossing-bad: $(CI_ODB) | $(LOGS)
 signoff-early: $(CI_ODB) $(SDC)
 	$(SIGNOFF) run signoff/zojila_sf.toml --early $(CI_ODB) --out build/signoff/early
 
-ci-flow: ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing-bad signoff-early
+# scan chains of the first placement, traced and shifted as on the final netlist
+ci-scan: $(CI_ODB)
+	@$(MAKE) --no-print-directory scan-shift-netlist SCAN_SHIFT_ODB=$(CI_ODB) > /dev/null
+	@$(MAKE) --no-print-directory check-scan-shift check-scan-shift-bad FINAL_V=build/scanshift/$(basename $(notdir $(CI_ODB))).v
+
+ci-flow: ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing-bad ci-scan signoff-early
 
 # specification checks on the RTL: lock, design description, testbench, coverage and mutants
 ci-function:
@@ -213,3 +223,7 @@ layout-image: $(BUILD)/6_dpl.odb $(FINAL_ODB)
 	convert $(BUILD)/placement.png -resize 900x -colors 32 runs/placement.png
 	IMAGE_ODB=$(FINAL_ODB) IMAGE_ROUTES=1 IMAGE_PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD)/routed.png -resize 900x -colors 32 runs/routed.png
+
+# map of the spare cell groups for the floorplan document, made by scripts/spare_map.tcl
+spare-map: $(BUILD)/6_dpl.odb
+	MAP_ODB=$(BUILD)/6_dpl.odb MAP_SVG=doc/spare_groups.svg $(OPENROAD) -no_splash -no_init -exit scripts/spare_map.tcl

@@ -116,6 +116,17 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set base_pins [$net getName] [net_pins $net]
 }
+# Spare cells stay for later metal-only changes: the ECO neither uses nor
+# moves one.
+proc spare_state {inst} {
+  set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]} }]
+  list {*}[cell_state $inst] {*}$nets
+}
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { dict set spare_cells [$inst getName] [spare_state $inst] }
+}
+puts "eco: [dict size $spare_cells] spare cells held"
 set base_count [dict size $base_cells]
 set budget [expr {int(0.04 * $base_count)}]
 puts "eco: base has $base_count cells, so at most $budget may be touched"
@@ -501,7 +512,13 @@ global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
-# frozen clock tree and budget
+# frozen clock tree, spare cells and budget
+dict for {name state} $spare_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [spare_state $inst] ne $state} {
+    error "eco: spare cell $name was changed"
+  }
+}
 foreach name [dict keys $tree_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [cell_state $inst] ne [dict get $tree_cells $name]} {

@@ -7,6 +7,18 @@ open_stage $build/6_dpl.odb
 set_dont_use $dont_use
 file mkdir $build/reports
 
+# Spare flops leave the clock while the trees are built and join their
+# nearest clk leaf afterwards. Given to the tree builder, the spares in
+# the pin channels hung on upper tree nets over long wires, at up to 0.25 ns
+# of clock slew (run r49).
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+
 # clk entry
 # A strong buffer beside the clk pin drives the climb to the trunk. The
 # ring_clk tree is left to the tree builder from its port, which skips a net
@@ -584,9 +596,67 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 puts "cts: $stages balancing stages ahead of the macros' clock buffers"
 
+# spare flops on their nearest leaf
+# A leaf net drives flops alone (antenna diodes aside), and is reached from
+# the clk port through buffers and clock gates. Only ungated
+# leaves left spares in the pin channels and south bands up to 1,095 um from
+# a leaf, at 0.91 ns of clock slew (run r49).
+proc from_clk_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return 0
+    }
+  }
+}
+set leaf_points {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+  set points {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    if {![$iterm isOutputSignal] && ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points $x $y
+  }
+  if {$leaf && [from_clk_port $net]} { lappend leaf_points $net $points }
+}
+set farthest 0.0
+foreach flop $spare_flops {
+  lassign [[$flop findITerm CLK] getAvgXY] found x y
+  set best ""
+  foreach {net points} $leaf_points {
+    foreach {px py} $points {
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set chosen $net
+      }
+    }
+  }
+  [$flop findITerm CLK] connect $chosen
+  set farthest [expr {max($farthest, [um $best])}]
+}
+puts [format "cts: %d spare flops on their nearest leaf, at most %.1f um from one of its pins" \
+  [llength $spare_flops] $farthest]
+
 # legalization
 detailed_placement
-optimize_mirroring
+mirror_cells
 detailed_placement
 check_placement -verbose
 
@@ -665,5 +735,15 @@ puts [format "cts: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 
 report_issue_loop cts $build/reports/7_cts_issue_loop.rpt
+
+# Spare flops are held from here on, like the other spare cells.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held spare flops held"
 
 save_stage $build/7_cts.odb

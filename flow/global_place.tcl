@@ -145,6 +145,7 @@ foreach saved $moved_pins {
 puts "place: [llength $moved_pins] pins placed at the stacks' inner edges during global placement"
 
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 
 # supplies of the buffers that timing-driven placement kept
 global_connect

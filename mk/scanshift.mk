@@ -4,7 +4,7 @@ FINAL_V ?= $(BUILD)/final.v
 SCAN_SHIFT_OUT := build/scanshift
 
 # bad netlists, each with the step that must reject it
-SCAN_SHIFT_BAD := scan_chain_cut:trace scan_flop_on_wrong_clock:trace scan_flop_held_in_reset:simulation
+SCAN_SHIFT_BAD := scan_chain_cut:trace scan_flop_on_wrong_clock:trace scan_spare_renamed:trace scan_flop_held_in_reset:simulation
 
 .PHONY: check-scan-shift check-scan-shift-bad scan-shift-netlist
 

@@ -374,8 +374,17 @@ for {set chain 0} {$chain < 9} {incr chain} {
   if {[string match {*_sync.stage1_q*} [$last getName]]} { fail "chain $chain ends on a synchronizer's first stage" }
   puts "pass chain $chain: $length flops"
 }
-dict for {inst seen} $flops { if {!$seen} { incr unstitched } }
-if {$unstitched > 0} { fail "$unstitched scan flops are on no chain" } else { pass "every scan flop on a chain" }
+# Spare flops stand on no chain and are counted apart.
+set spares 0
+dict for {inst seen} $flops {
+  if {$seen} continue
+  if {[string match spare_* [$inst getName]]} { incr spares } else { incr unstitched }
+}
+if {$unstitched > 0} {
+  fail "$unstitched scan flops are on no chain"
+} else {
+  pass "every scan flop on a chain but $spares spare flops"
+}
 
 # chain clock domains
 set clock_of {}

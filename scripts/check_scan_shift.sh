@@ -67,4 +67,5 @@ chains=$(grep -c '^chain [0-9]*:' "$out/simulation.log")
 flops=$(awk '/^chain [0-9]+:/ {sum += $3} END {print sum}' "$out/simulation.log")
 bits=$(awk '/^chain [0-9]+:/ {for (i = 1; i < NF; i++) if ($(i + 1) == "bits") sum += $i} END {print sum}' "$out/simulation.log")
 range=$(awk '/^chain [0-9]+:/ {n = $3; if (min == "" || n < min) min = n; if (n > max) max = n} END {print min " to " max}' "$out/simulation.log")
-echo "scan-shift: pass, $chains chains of $range flops ($flops in all) shift $bits bits out as sent"
+spares=$(grep -o '[0-9]* spare flops on no chain' "$out/trace.log") || fail "trace: no count of spare flops"
+echo "scan-shift: pass, $chains chains of $range flops ($flops in all) shift $bits bits out as sent, $spares"

@@ -13,6 +13,7 @@ RANGE = re.compile(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]")
 CONNECTION = re.compile(r"\.(\\\S+|\w+)\s*\(\s*((?:[^()]|\([^()]*\))*?)\s*\)", re.S)
 SUPPLY_PINS = {"VDD", "VSS", "VDDARRAY", "VDD!", "VSS!", "VDDARRAY!"}
 
+SPARE = re.compile(r"spare_")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
@@ -337,10 +338,14 @@ def trace(netlist, clocks, enable):
             output, flip = leaving[0]
             net, parity, where = netlist.net(inst, output), parity ^ flip, inst
 
+    # Spare flops stand on no chain and are counted apart; any other scan flop
+    # off the chains is an error.
     unchained = sorted(inst for inst in netlist.cells if netlist.is_scan_flop(inst) and inst not in placed)
+    spares = [inst for inst in unchained if SPARE.match(inst)]
+    unchained = [inst for inst in unchained if not SPARE.match(inst)]
     if unchained:
         errors.append(f"{len(unchained)} scan flops lie on no chain, e.g. {', '.join(unchained[:3])}")
-    return chains, errors
+    return chains, spares, errors
 
 
 def main():
@@ -358,7 +363,7 @@ def main():
 
     try:
         netlist = Netlist(args.netlist, args.top, read_models(args.models))
-        chains, errors = trace(netlist, clocks, args.enable)
+        chains, spares, errors = trace(netlist, clocks, args.enable)
     except (Error, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -387,7 +392,7 @@ def main():
             for chain in chains:
                 plusargs.write(f"+length{chain['chain']}={len(chain['flops'])} +invert{chain['chain']}={chain['invert']}\n")
     total = sum(len(c["flops"]) for c in chains)
-    print(f"traced {len(chains)} of {len(clocks)} chains, {total} flops")
+    print(f"traced {len(chains)} of {len(clocks)} chains, {total} flops, {len(spares)} spare flops on no chain")
     return 1 if errors or len(chains) != len(clocks) else 0
 
 

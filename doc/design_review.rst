@@ -507,3 +507,73 @@ which the job would break a target, a budget or a mode.
        stage. Since the power change after release 1.1 the read enable is ``sweep_done`` and any
        ``head_valid``, both registers (runs r36, r37), and no write-back
        changed.
+
+
+Spare cells and metal-only fix review
+-------------------------------------
+
+After release 1.2 the next two jobs, a base that rebuilds exactly and holds
+spare cells (release 1.3), and a change to the register map made in metal
+only on that base (release 1.4), were read by one independent reviewer. It
+was given the requirements, the plan, both jobs and the run records, and it
+looked for ways in which the jobs would break a check, a budget or a mode,
+or could not be done with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - The metal fix's ``[frozen]`` layer list named the layers that the
+       fix changes. The sign-off reads ``layers`` as the layers that must
+       stay, so a fix on Metal2 and Metal3 fails ``frozen`` and TopMetal1
+       goes unchecked.
+     - serious
+     - ``layers`` lists TopMetal1, TopVia1 and every metal and via layer
+       that the change does not need. The record names the changed layers.
+     - Sign-off ``frozen`` of the metal fix's configuration (release 1.4,
+       not built yet).
+   * - SP-2
+     - Spare scan flops on no chain fail the scan chain trace and the
+       floorplan check, which take any unchained scan flop for an error.
+     - serious
+     - Spare flops stand on no chain. Both scripts count the ``spare_*``
+       flops apart and print the count, and each keeps a bad case that an
+       unchained flop which is not a spare fails.
+     - ``check-scan-shift`` with its bad case ``scan_spare_renamed``, and
+       the floorplan check with its bad case ``scan_flop_unchained``, in CI
+       and in the release build.
+   * - SP-3
+     - A spare flop with its clock tied off is an unclocked register, which
+       the sign-off's ``constrained`` check and CI's constraint check fail.
+       A held sink also stops the tree builder.
+     - serious
+     - Spare flops are clocked from ``clk``, go to the nearest leaf with
+       every other sink, and are held only after the tree is built.
+     - CI's constraint check and ``signoff --early`` on the placed base
+       with spares, and sign-off ``constrained`` in the release build.
+   * - SP-4
+     - Two release builds and separate repeats of every stage do not fit
+       one session (about 3 h 20 min a build, the route stage alone about
+       73 minutes).
+     - serious
+     - Mirroring, the pass that varied, runs in a session of its own in
+       every stage, and only the repair stage is repeated on its own. Every
+       other stage is compared stage by stage between builds of the release
+       commit, and the second release build may run in a later session.
+     - The repair stage's eight repeats before and after the change, and
+       the stage-by-stage table in the release record (run r49).
+   * - SP-5
+     - The sign-off's mutant draw need not reach the one or two expressions
+       of the ``CONFIG`` write check, and searching for a seed that does
+       would choose the test to suit the result.
+     - minor
+     - A ``[[fault]]`` in the metal fix's configuration plants the base's
+       behaviour back into the patched RTL and must fail the bench.
+     - Sign-off ``faults`` of the metal fix's configuration (release 1.4,
+       not built yet).

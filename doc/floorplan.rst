@@ -283,7 +283,7 @@ eight equal chains (``scan_in[0..7]`` to ``scan_out[0..7]``, 731 or 732 flops
 each). The 54 ``ring_clk`` flops form chain 8. The walk turns only on a stripe
 that holds flops. Each synchronizer's first stage is followed in its chain by
 its own second stage, so that no chain ends on a first stage and the chain adds
-no foreign load to it.
+no foreign load to it. The spare flops stand on no chain (Spare cells).
 
 Shift-mode port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,6 +605,97 @@ A swapped pin or a new net has no extracted wire, and the resizer times it
 as a lumped load at its driver: five pin swaps read run r29's worst enable at
 +0.034 ns, which routed at -0.106 ns. The repair on the extracted layout
 therefore only resizes cells, which keeps every net's parasitics (run r30).
+
+Spare cells
+-----------
+
+The base carries groups of spare cells, so that a fix found on the prototype
+boards can be made in metal only. ``flow/spare_cells.tcl`` places them after
+global placement and scan stitching, in the global placement stage.
+
+A group holds what a small logic fix needs. A condition is inverted with an
+inverter, gated with a two-input NAND or NOR and an inverter, widened with an
+and-or-invert or or-and-invert, switched between two values with a 2:1 mux,
+compared with an XOR, driven over a longer new wire with a buffer, and held for
+a cycle with a flop. A fix of the register map, such as answering a write to a
+read-only register with an error, takes about six of these cells.
+
+=================== ================== ===== ==========
+cell                kit cell           count width (um)
+=================== ================== ===== ==========
+two-input NAND      sg13g2_nand2_1     2     1.92
+two-input NOR       sg13g2_nor2_1      2     1.92
+inverter            sg13g2_inv_1       2     1.44
+and-or-invert       sg13g2_a21oi_1     1     2.40
+or-and-invert       sg13g2_o21ai_1     1     2.40
+2:1 mux             sg13g2_mux2_1      1     4.80
+XOR                 sg13g2_xor2_1      1     3.84
+buffer              sg13g2_buf_2       1     2.40
+scan flop, reset    sg13g2_sdfrbpq_1   1     16.80
+tie low, tie high   sg13g2_tielo/tiehi 2     1.92
+=================== ================== ===== ==========
+
+A group is 14 cells, 47.04 um of row, or 177.8 um2. It stands on two rows,
+the flop and the tie cells below and the gates above, 26.4 um wide. Every
+input is tied low through the group's ``sg13g2_tielo``, except the flop's
+``RESET_B``, which the ``sg13g2_tiehi`` holds high, and every output is left
+open. The cells are named ``spare_<group>_<cell>`` (``spare_12_mux2``).
+
+The count follows from reach. A fix should find its cells within about
+100 um of the logic that it changes, so that its new wires stay short. A hexagonal lattice with 100 um reach covers 0.026 mm2 a
+group, so the logic region (958 x 1576 um, 1.51 mm2) alone needs at least 58
+groups. Each of the six pin channels holds read-capture flops along its
+700 um and needs about four groups more, and the south bands about six.
+Control logic, where fixes are most likely, gets one group more for every 250
+registers of a unit (ingress, tracker, snoop port, result lane, registers,
+ring node and frame counter), at the medians of the unit's registers split
+into that many parts. The script places those first, then a group at the
+median of the still uncovered cells around each lattice point, then one at
+any cell still out of reach.
+
+========================================== ============ =====================
+item                                       figure       run
+========================================== ============ =====================
+groups at control logic                    23           r49, global placement
+groups on the lattice                      98           r49, global placement
+groups for single cells out of reach       5            r49, global placement
+groups in all                              126          r49, global placement
+spare cells                                1,764        r49
+spare area                                 22,404 um2   r49
+share of the logic's 0.757 mm2 placed      2.96%        r49, global placement
+nearest group, worst logic cell, legalized 100.3 um     r49, placement
+========================================== ============ =====================
+
+The share is three times the 1% that spares usually take, because reach and
+not area sets the count here. At 1% (about 43 groups) a group would serve
+0.087 mm2, a reach of about 180 um.
+
+.. figure:: spare_groups.svg
+   :width: 100%
+
+   Spare groups (red) over the SRAMs (grey) and the registers (blue) of the
+   placed base, drawn by ``make spare-map`` from run r49's placement.
+
+A group takes a free place on the site grid nearest its point, clear of every
+macro by 12 um, of the pin-edge strips, and of other groups by 4 um. Its
+cells are fixed there, so the legalizer places the logic around them. The
+gates and tie cells, and the nets of the tie cells, are held (dont_touch) from
+the start. The flops are clocked from ``clk`` until the clock stage, which
+takes them off the clock while the trees are built and then puts each on the
+leaf net of ``clk`` (gated or not) with the nearest pin. Given to the tree
+builder with the other sinks, the spares in the pin channels hung on upper
+tree nets over long wires, at up to 0.25 ns of clock slew (run r49). The tree
+builder also cannot connect a held sink (ODB-0370), so the flops are held
+only once they are on their leaves. A spare flop is therefore an ordinary
+clocked register that holds zero, and timing and sign-off treat it as one.
+
+Spare flops stand on no scan chain. A chained flop's scan input and output
+are ordinary nets that the placement repairs, the hold repair and the ECO
+buffer, and a held flop stops each of them from connecting to its pins. A
+fix that uses a spare flop therefore has one register without scan. The scan
+chain trace and the floorplan check count the ``spare_*`` flops apart, and
+each keeps a bad case in which an unchained flop that is not a spare fails.
+The ECO checks that it has used, moved or resized no spare cell.
 
 Earlier floorplans
 ------------------

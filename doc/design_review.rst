@@ -575,5 +575,6 @@ or could not be done with the installed tools.
      - minor
      - A ``[[fault]]`` in the metal fix's configuration plants the base's
        behaviour back into the patched RTL and must fail the bench.
-     - Sign-off ``faults`` of the metal fix's configuration (release 1.4,
-       not built yet).
+     - Sign-off ``faults`` of the metal fix's configuration: the fault
+       ``config_write_answered_done`` fails the bench (run r50, function
+       only; the fix's layout is not built yet).

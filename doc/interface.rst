@@ -329,6 +329,20 @@ byte   contents
 read or written. ``error`` is 1, with ``done`` 1, for an address outside the
 register map; the access then has no effect and byte 2 is 0.
 
+A write to ``CONFIG``, which is read-only, is answered by revision:
+
+============================================ ===================================================
+revision                                     response to a write to ``CONFIG`` (0x13)
+============================================ ===================================================
+base, releases 1.0 to 1.3                    ``error`` 0, ``done`` 1, byte 2 ``TRACKER_DEPTH``
+metal fix of the base and the ECO revision,  ``error`` 1, ``done`` 1, byte 2 zero, as for an
+from release 1.4                             address outside the map
+============================================ ===================================================
+
+In both the write has no effect. A read of ``CONFIG`` is the same in every
+revision (``error`` 0, ``done`` 1, byte 2 ``TRACKER_DEPTH``). With the fix the
+ring master can tell a misaddressed write from a completed one.
+
 Registers
 ~~~~~~~~~
 

@@ -112,7 +112,7 @@ sign-off. `make model` needs Debian's `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad cases, the scan chains of the placed netlist traced and shifted beside their bad cases (`make ci-scan`), and `signoff run --early` on the placed database |
+| `make test` | the CI run: `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` on the metal fix's patched copy (`make ci-fix1`), the flow through global placement, the constraint, macro and supply checks, the floorplan check and its rejected bad cases, the scan chains of the placed netlist traced and shifted beside their bad cases (`make ci-scan`), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan, grid, global placement with scan stitching and the spare cell groups, and detailed placement, each stage saving a database under `build/zojila_sf/` |
 | `make cts`, `repair`, `grt` | the clock trunk, leaf trees, padding and trim; timing repair on the trees; global routing with repair on its parasitics |
 | `make route` | fillers, detailed routing and antenna repair, then clock corrections and timing repair by sizing on the extracted layout with incremental routing, and two rounds of the hand-off clock trim on the routed arrivals, in one session |
@@ -124,6 +124,7 @@ sign-off. `make model` needs Debian's `rumur`.
 | `make power-report POWER_STAGE=...` | power of a stage's database (`final`, or `7_cts` and the like on the placement estimate) at the typical corner with the last sign-off's workload activity: by class, by cell type, the clock tree by level, clock gates and SRAM enables |
 | `make sram-access-probe` | the workload run of the RTL bench with a probe that counts SRAM reads without a lookup and way writes of unchanged entries |
 | `make spare-map` | the map of the spare cell groups in `doc/spare_groups.svg`, from the placed database, with the worst distance from a logic cell to its nearest group |
+| `make fix1-sources`, `fix1-synth` | the metal fix's RTL and bench: copies of `rtl/` and `tb/` with the patches in `eco/` applied, in `build/fix1/src/`, and their synthesis |
 | `make model` | both Murphi models, and one run with each rule removed that must fail (about 15 minutes, outside CI) |
 
 `.ci/run` calls `make test`.

@@ -597,8 +597,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
 puts "cts: $stages balancing stages ahead of the macros' clock buffers"
 
 # spare flops on their nearest leaf
-# A leaf net drives flops alone (antenna diodes aside), and is reached from
-# the clk port through buffers and clock gates. Only ungated
+# A leaf net drives flops alone (antenna diodes aside), fewer than the
+# fanout limit of 8, and is reached from the clk port through buffers and
+# clock gates. In run r49 a spare flop made a leaf's ninth load. Only ungated
 # leaves left spares in the pin channels and south bands up to 1,095 um from
 # a leaf, at 0.91 ns of clock slew (run r49).
 proc from_clk_port {net} {
@@ -623,9 +624,11 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
   set points {}
   set leaf 1
+  set loads 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    if {![$iterm isOutputSignal]} { incr loads }
     if {![$iterm isOutputSignal] && ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
       set leaf 0
       break
@@ -633,7 +636,7 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend points $x $y
   }
-  if {$leaf && [from_clk_port $net]} { lappend leaf_points $net $points }
+  if {$leaf && $loads < 8 && [from_clk_port $net]} { lappend leaf_points $net $points }
 }
 set farthest 0.0
 foreach flop $spare_flops {

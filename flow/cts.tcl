@@ -599,7 +599,9 @@ puts "cts: $stages balancing stages ahead of the macros' clock buffers"
 # spare flops on their nearest leaf
 # A leaf net drives flops alone (antenna diodes aside), fewer than the
 # fanout limit of 8, and is reached from the clk port through buffers and
-# clock gates. In run r49 a spare flop made a leaf's ninth load. Only ungated
+# clock gates other than the issue loop's, whose registers set the late end
+# of the tree. In run r49 a spare flop made a leaf's ninth load, and 15
+# spare flops stood below issue-loop gates. Only ungated
 # leaves left spares in the pin channels and south bands up to 1,095 um from
 # a leaf, at 0.91 ns of clock slew (run r49).
 proc from_clk_port {net} {
@@ -611,6 +613,7 @@ proc from_clk_port {net} {
     if {[string match sg13g2_buf* $master]} {
       set net [[$driver findITerm A] getNet]
     } elseif {[string match sg13g2_*lgcp* $master]} {
+      if {[regexp {(u_r_gate|g_head\\\[\d\\\]\.u_gate|g_queue\\\[\d\\\]\.u_gate)\.u_cell$} [$driver getName]]} { return 0 }
       set net [[$driver findITerm CLK] getNet]
     } else {
       return 0

@@ -55,9 +55,12 @@ proc overlaps {x0 y0 x1 y1 boxes} {
   return 0
 }
 
-# free place nearest a point
-# Candidates step by 4.8 um across and one row up or down, nearest first,
-# within about 50 um.
+# free place near a point
+# Candidates step by 4.8 um across and one row up or down, within about
+# 50 um. Within 30 um the place with the least logic under it at global
+# placement is taken, so that legalization moves little logic aside. Groups
+# on the nearest free place moved the issue loop's clock enough that the
+# route stage could not trim its late end (run r49, build A).
 set offsets {}
 for {set row -13} {$row <= 13} {incr row} {
   for {set step -10} {$step <= 10} {incr step} {
@@ -68,9 +71,19 @@ for {set row -13} {$row <= 13} {incr row} {
 }
 set offsets [lsort -real -index 0 $offsets]
 set groups {}
+proc occupied {x0 y0 x1 y1} {
+  set area 0.0
+  for {set bx [expr {int($x0 / 5.0)}]} {$bx <= int($x1 / 5.0)} {incr bx} {
+    for {set by [expr {int($y0 / 5.0)}]} {$by <= int($y1 / 5.0)} {incr by} {
+      if {[dict exists $::occupancy [list $bx $by]]} { set area [expr {$area + [dict get $::occupancy [list $bx $by]]}] }
+    }
+  }
+  return $area
+}
 proc free_place {x y} {
   set x0 [expr {$::core_x0 + $::site_width * round(($x - $::group_width / 2 - $::core_x0) / $::site_width)}]
   set y0 [expr {$::core_y0 + $::row_height * round(($y - $::group_height / 2 - $::core_y0) / $::row_height)}]
+  set best ""
   foreach offset $::offsets {
     lassign $offset distance dx dy
     set gx0 [expr {$x0 + $dx}]
@@ -86,8 +99,14 @@ proc free_place {x y} {
         [expr {$other_x0 + $::group_width + 4.0}] [expr {$other_y0 + $::group_height + 4.0}]]
     }
     if {[overlaps $gx0 $gy0 $gx1 $gy1 $taken]} continue
-    return [list $gx0 $gy0]
+    if {$distance > 30.0} {
+      if {$best ne ""} break
+      return [list $gx0 $gy0]
+    }
+    set area [occupied $gx0 $gy0 $gx1 $gy1]
+    if {$best eq "" || $area < [lindex $best 0]} { set best [list $area $gx0 $gy0] }
   }
+  if {$best ne ""} { return [lrange $best 1 2] }
   return ""
 }
 
@@ -113,6 +132,13 @@ foreach inst [$block getInsts] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   lappend cells [list {*}[outside $x $y] $inst]
+}
+set occupancy {}
+foreach cell $cells {
+  lassign $cell x y inst
+  set master [$inst getMaster]
+  dict incr occupancy [list [expr {int($x / 5.0)}] [expr {int($y / 5.0)}]] \
+    [expr {int([um [$master getWidth]] * [um [$master getHeight]])}]
 }
 set covered [lrepeat [llength $cells] 0]
 set bins {}

@@ -547,7 +547,8 @@ or could not be done with the installed tools.
        unchained flop which is not a spare fails.
      - ``check-scan-shift`` with its bad case ``scan_spare_renamed``, and
        the floorplan check with its bad case ``scan_flop_unchained``, in CI
-       and in the release build.
+       and in both builds of run r49 (126 spare flops on no chain, each bad
+       case rejected).
    * - SP-3
      - A spare flop with its clock tied off is an unclocked register, which
        the sign-off's ``constrained`` check and CI's constraint check fail.
@@ -556,7 +557,8 @@ or could not be done with the installed tools.
      - Spare flops are clocked from ``clk``, go to the nearest leaf with
        every other sink, and are held only after the tree is built.
      - CI's constraint check and ``signoff --early`` on the placed base
-       with spares, and sign-off ``constrained`` in the release build.
+       with spares, and sign-off ``constrained`` (19 of 19 items) in both
+       builds of run r49.
    * - SP-4
      - Two release builds and separate repeats of every stage do not fit
        one session (about 3 h 20 min a build, the route stage alone about
@@ -567,7 +569,9 @@ or could not be done with the installed tools.
        other stage is compared stage by stage between builds of the release
        commit, and the second release build may run in a later session.
      - The repair stage's eight repeats before and after the change, and
-       the stage-by-stage table in the release record (run r49).
+       the stage-by-stage table of run r49: equal through the repair stage,
+       the global route equal by content, and the route stage not yet
+       repeating (the detailed router's incremental runs).
    * - SP-5
      - The sign-off's mutant draw need not reach the one or two expressions
        of the ``CONFIG`` write check, and searching for a seed that does

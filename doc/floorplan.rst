@@ -651,19 +651,23 @@ registers of a unit (ingress, tracker, snoop port, result lane, registers,
 ring node and frame counter), at the medians of the unit's registers split
 into that many parts. The script places those first, then a group at the
 median of the still uncovered cells around each lattice point, then one at
-any cell still out of reach.
+any cell still out of reach. Each group takes the free place with the least
+logic under it at global placement within 30 um of its point, so that the
+legalizer moves little logic aside. On the nearest free place instead, the
+groups moved the issue loop's cells and clock enough that the route stage
+could not trim the tree's late end (run r49, build A).
 
 ========================================== ============ =====================
 item                                       figure       run
 ========================================== ============ =====================
-groups at control logic                    23           r49, global placement
-groups on the lattice                      98           r49, global placement
-groups for single cells out of reach       5            r49, global placement
-groups in all                              126          r49, global placement
-spare cells                                1,764        r49
-spare area                                 22,404 um2   r49
-share of the logic's 0.757 mm2 placed      2.96%        r49, global placement
-nearest group, worst logic cell, legalized 100.3 um     r49, placement
+groups at control logic                    23           r49 V1, global placement
+groups on the lattice                      94           r49 V1, global placement
+groups for single cells out of reach       14           r49 V1, global placement
+groups in all                              131          r49 V1, global placement
+spare cells                                1,834        r49 V1
+spare area                                 23,293 um2   r49 V1
+share of the logic's 0.757 mm2 placed      3.08%        r49 V1, global placement
+nearest group, worst logic cell, legalized 101.2 um     r49 V1, placement
 ========================================== ============ =====================
 
 The share is three times the 1% that spares usually take, because reach and
@@ -674,7 +678,8 @@ not area sets the count here. At 1% (about 43 groups) a group would serve
    :width: 100%
 
    Spare groups (red) over the SRAMs (grey) and the registers (blue) of the
-   placed base, drawn by ``make spare-map`` from run r49's placement.
+   placed base, drawn by ``make spare-map`` from the placement of run r49's
+   trial V1.
 
 A group takes a free place on the site grid nearest its point, clear of every
 macro by 12 um, of the pin-edge strips, and of other groups by 4 um. Its
@@ -682,11 +687,14 @@ cells are fixed there, so the legalizer places the logic around them. The
 gates and tie cells, and the nets of the tie cells, are held (dont_touch) from
 the start. The flops are clocked from ``clk`` until the clock stage, which
 takes them off the clock while the trees are built and then puts each on the
-leaf net of ``clk`` (gated or not) with the nearest pin. Given to the tree
-builder with the other sinks, the spares in the pin channels hung on upper
-tree nets over long wires, at up to 0.25 ns of clock slew (run r49). The tree
-builder also cannot connect a held sink (ODB-0370), so the flops are held
-only once they are on their leaves. A spare flop is therefore an ordinary
+leaf net of ``clk`` (gated or not) with the nearest pin, among the leaves
+with fewer than eight flops and not below an issue-loop gate, whose
+registers set the tree's late end. Given to the tree builder with the other
+sinks, the spares in the pin channels hung on upper tree nets over long
+wires, at up to 0.25 ns of clock slew (run r49). The tree builder also
+cannot connect a held sink (ODB-0370), so the flops are held only once they
+are on their leaves. In trial V1 the farthest stood 169.9 um from a pin of
+its leaf. A spare flop is therefore an ordinary
 clocked register that holds zero, and timing and sign-off treat it as one.
 
 Spare flops stand on no scan chain. A chained flop's scan input and output

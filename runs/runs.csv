@@ -79,3 +79,9 @@ r47-h8,2a3a5ce,mending of nets in pieces on h7's layout,0.031,0.000,0.030,,,,,"o
 r48-repeats,2a3a5ce,repair stage repeated 18 times from r46's tree database at eight threads,,,,,,,,"mirroring pass inside the stage's session flipped 23942 cells in 9 runs (r46's database) and 23941 in 9 (r40's); the database before the pass was the same in every run compared; the pass alone in a new session gave 23941 in 8 of 8 (r48_release_build.rst)"
 r48,2a3a5ce,release build of commit 840482b (release 1.2),0.037,0.000,0.018,0,0,927017,39.8,"SIGNOFF PASS zojila_sf (29 checks): power 81.28 mW against the goal of 85.2 mW; own checks pass (insertion 1.547 to 2.100 ns, skew 0.552 ns, mean +0.022 ns, hold buffers 0.73%); clk arcs within 0.031 ns of release 1.1 (r48_release_build.rst)"
 r48-eco,2a3a5ce,ECO revision of r48,0.040,0.000,0.045,,0,931733,40.0,"SIGNOFF PASS zojila_sf_eco (30 checks): 475 of 57181 cells touched (0.825%), 81.37 mW, worst data transition 0.779 ns; own checks pass; clk arcs within 0.035 ns of release 1.1 (r48_release_build.rst)"
+r49-repeats,2a3a5ce,repair stage repeated 8 times before and 8 times after mirroring moved to a session of its own,,,,,,,,"from r48's tree database at eight threads: before, 23941 cells mirrored in 4 runs and 23942 in 4 (two databases); after, one database in 8 of 8, equal to the 23941 branch (r49_release_build.rst)"
+r49,2a3a5ce,build A of commit c7c507a (release 1.3 candidate: repeatable stages and 126 spare groups),0.024,0.000,0.034,0,0,951261,,"SIGNOFF FAIL zojila_sf: electrical only (fanout 9 at one clock leaf, a spare flop as ninth load); own clock latency fails (skew 0.640 ns); 81.73 mW; views' slow clk arc +0.064 ns over release 1.1 (r49_release_build.rst)"
+r49-eco,2a3a5ce,ECO revision of build A,0.061,0.000,0.040,,0,955430,,"SIGNOFF FAIL zojila_sf_eco: electrical only (the same frozen leaf); 0.708% of cells touched; spare cells held; own clock latency fails (skew 0.639 ns); 81.83 mW (r49_release_build.rst)"
+r49-b,2a3a5ce,build B of commit c7c507a beside build A,0.024,0.000,0.034,0,0,951261,,"same databases as A through the repair stage, global route equal by content, 69 nets routed differently after the second hand-off round with the same netlist; same base sign-off figures (r49_release_build.rst)"
+r49-v1,2a3a5ce,trial V1 from build A's grid database to the final database (spare groups on the least occupied place; spare flops off issue-loop leaves),0.101,0.000,0.014,,,,,"flow's figures; own clock latency on the flow's extraction skew 0.600 ns (1.518 to 2.118 ns), mean +0.031 ns; the second trim round cost 0.071 ns of hold; sign-off not run (r49_release_build.rst)"
+r50,2a3a5ce,metal fix of the base: function only (patched RTL and bench),,,,,,,,"patched bench fails on the released RTL (test=ring) and passes on the patched RTL; fault config_write_answered_done caught; layout not built (r50_metal_fix_function.rst)"

@@ -29,6 +29,17 @@ while a head register holds a request) and the registers behind new clock gates 
 `runs/r34_power_record.rst`, runs r35 to r48). The route stage then trims the routed clock's
 ends toward release 1.1's arcs.
 
+Release 1.3, a base that rebuilds exactly and holds groups of spare cells for metal-only
+changes, is not declared. Its first candidate, commit c7c507a, was built twice side by side
+(run r49, `runs/r49_release_build.rst`). The two builds gave the same databases from synthesis
+to the repair stage and the same netlist throughout, but the detailed router's incremental
+run in the route stage's last round routed a few nets differently. The base failed the
+sign-off's fanout limit at one clock leaf, where a spare flop made the ninth load, the clock
+latency check with 0.640 ns of skew against 0.6 ns, and the hand-off arcs by +0.064 ns at the
+slow corner. The first is fixed in the flow. Trial V1 of run r49, now the flow, places the
+spare groups where they move least logic and brought the skew to 0.600 ns, still not under the
+limit. Release 1.2 stays the current release.
+
 The block is laid out on its third floorplan (`doc/floorplan.rst`): each bank's seven SRAMs
 stand in a stack at a die edge, bank 0 west and bank 1 east, with the ways in facing pairs
 around pin channels that open toward one logic region over the full height, so no wire has to
@@ -131,14 +142,31 @@ sign-off. `make model` needs Debian's `rumur`.
 
 ## Open items
 
-`signoff/pending` lists the misses that the current commit's `make signoff` is known to have.
-It is empty: run r48, the release build of the current flow, has none. Releases 1.1 (run r33)
-and 1.2 (run r48) are signed off with nothing open.
+`signoff/pending` lists the misses that the current commit's `make signoff` is known to have,
+from run r49's builds of the release 1.3 candidate and its trial V1: the fanout at one clock
+leaf (fixed in the flow, not rebuilt), the clock skew and the hand-off arcs. The metal fix's
+configuration (`signoff/zojila_sf_fix1.toml`, release 1.4) has its function checked in CI and
+no layout yet (run r50). Releases 1.1 (run r33) and 1.2 (run r48) are signed off with nothing
+open.
 
-- The repair stage does not repeat at a fixed thread count. Its mirroring pass, run inside the
-  stage's session, flipped 23942 cells in 9 of 18 repeats from one tree database and 23941 in
-  the others, from the same database before the pass (r48). A release build can therefore
-  give either of two layouts from one commit: r40 and r44 took one, r46 and r48 the other.
+- Mirroring now runs in a session of its own in every stage, and the repair stage repeats (8 of
+  8 runs from r48's tree database gave one database, against 4 and 4 before, r49). The global
+  route stage's databases still differ between builds in the pin access bookkeeping, a list
+  of the pins that took each access point, which the incremental global router appends to
+  each time it redoes a cell's pin access (32 bytes between r49's builds A and B). DEF,
+  netlist and route guides written from them are equal, and the route stage computes pin
+  access afresh. Clearing the access points before the stage saves makes the databases equal
+  (tried on copies), but has not been through a route stage.
+- The detailed router does not repeat at eight threads in the route stage's incremental runs:
+  r49's builds A and B logged the same up to the second hand-off round's routing, whose first
+  iteration reached 168 and 206 violations at 30%, and their routed databases differ with the
+  same netlist. r40 and r44 also differed in the route stage from equal global route databases.
+- The global route stage mirrors cells after its last incremental global route, so the route
+  guides and access points of the mirrored cells describe them before mirroring (r49).
+- The spare cells take 3.08% of the logic's area at placement, three times the usual 1%,
+  because 100 um of reach over this floorplan sets the count (floorplan document, Spare cells).
+- The route stage's hand-off trim is not judged on hold. In r48 its second round cost the
+  base's fast hold 0.012 ns after setup was met.
 - The base's setup margin is thin (+0.037 ns in r48) and follows small changes in bank 0 way
   5's capture-to-hit path, which missed by 0.323 ns in r41 and 0.260 ns in r46 where the
   capture gate's branch hung below padding. The route stage's trim now removes padding above a

@@ -2,10 +2,13 @@ r49: release 1.3, a base that rebuilds exactly and holds spare cells
 =====================================================================
 
 Release 1.2 (run r48) rebuilt one of two layouts from its commit, and its
-base had no spare cells for a later metal-only change. This run makes every
-stage repeat at eight threads, adds 126 groups of spare cells to the base,
-and builds commit c7c507a twice in clean clones side by side (builds A and
-B) with ``make signoff SIGNOFF_ARGS=--record THREADS=8``.
+base had no spare cells for a later metal-only change. This run moves the
+mirroring pass that varied into a session of its own, adds 126 groups of
+spare cells to the base, and builds commit c7c507a twice in clean clones
+side by side (builds A and B) with ``make signoff SIGNOFF_ARGS=--record
+THREADS=8``. The stages repeated through global routing, the route stage
+did not, and neither build is signed off, so release 1.3 is not declared.
+Trial V1 then changed where the spare groups and flops go.
 
 Mirroring in a session of its own
 ---------------------------------

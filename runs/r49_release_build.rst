@@ -120,7 +120,9 @@ Builds A and B of c7c507a
 
 Both builds started at 18:41 in clean clones with empty build folders, A at
 normal priority and B at the lowest (``nice -n 19``), beside the function
-runs of the metal fix (run r50) and trial V1 below. Synthesis through the
+runs of the metal fix (run r50) and trial V1 below. A ended at 22:16 (3 h 35
+min) and B at 22:49, each with ``make`` failing on the misses below, after
+every step had run. Synthesis through the
 repair stage gave the same databases in both, and the same as each other's
 bit for bit (table below).
 

@@ -349,3 +349,24 @@ Not done
 - The trim is not judged on hold. Trial V1 shows a round that cost 0.071 ns
   of hold for 3 ps of late end.
 - ``runs/signoff.csv`` stays r48's, since no release was built.
+
+Trial V2
+--------
+
+The route stage alone, run from V1's global route database at eight
+threads, with two changes that are not in the flow: each hand-off round
+repairs hold when the trim leaves it under 0.03 ns, and the trim's skew
+window is 0.57 ns instead of 0.59 ns::
+
+  clock hand-off: early end trimmed, registers from 1.585 to 2.100 ns, mean 1.896 ns
+  clock hand-off 2, trimmed: setup WNS 0.077 ns, TNS 0.000 ns, hold WNS -0.031 ns
+  clock hand-off 2, hold repaired: setup WNS 0.077 ns, TNS 0.000 ns, hold WNS 0.032 ns
+  final: setup WNS 0.095 ns, TNS 0.000 ns, hold WNS 0.032 ns
+
+The own clock latency check on its final database (flow's extraction)
+passed: insertion 1.585 to 2.101 ns, skew 0.516 ns, registers' mean +0.030
+ns. The narrower window kept the early end at 1.585 ns, above the 1.565 ns
+that stands for release 1.1's earliest arc, so its slow
+``min_clock_tree_path`` would come about 0.06 ns late (estimate from r40's
+relation of arc to arrival). The views were not built on it, and sign-off
+was not run.

@@ -85,3 +85,4 @@ r49-eco,2a3a5ce,ECO revision of build A,0.061,0.000,0.040,,0,955430,,"SIGNOFF FA
 r49-b,2a3a5ce,build B of commit c7c507a beside build A,0.024,0.000,0.034,0,0,951261,,"same databases as A through the repair stage, global route equal by content, 69 nets routed differently after the second hand-off round with the same netlist; same base sign-off figures (r49_release_build.rst)"
 r49-v1,2a3a5ce,trial V1 from build A's grid database to the final database (spare groups on the least occupied place; spare flops off issue-loop leaves),0.101,0.000,0.014,,,,,"flow's figures; own clock latency on the flow's extraction skew 0.600 ns (1.518 to 2.118 ns), mean +0.031 ns; the second trim round cost 0.071 ns of hold; sign-off not run (r49_release_build.rst)"
 r50,2a3a5ce,metal fix of the base: function only (patched RTL and bench),,,,,,,,"patched bench fails on the released RTL (test=ring) and passes on the patched RTL; fault config_write_answered_done caught; layout not built (r50_metal_fix_function.rst)"
+r49-v2,2a3a5ce,trial V2: route stage from V1's global route database with hold repair in each hand-off round and a 0.57 ns window,0.095,0.000,0.032,,,,,"flow's figures; own clock latency passes on the flow's extraction (skew 0.516 ns, 1.585 to 2.101 ns); early end above the hand-off limit (min arc estimated about +0.06 ns); views and sign-off not run; not in the flow (r49_release_build.rst)"

@@ -232,6 +232,7 @@ module zojila_sf #(
   logic [2:0]  inject_memory;
   logic [29:0] inject_mask;
   logic [1:0]  inject_done;
+  logic        inject_rearm;
 
   assign sweeps_done = &sweep_done;
 
@@ -309,6 +310,7 @@ module zojila_sf #(
       .inject_arm       (inject_arm[b]),
       .inject_memory    (inject_memory),
       .inject_mask      (inject_mask),
+      .inject_rearm     (inject_rearm),
       .inject_done      (inject_done[b]),
       .ack_valid        (bank_ack_valid[b]),
       .ack_slot         (ack_slot),
@@ -415,6 +417,7 @@ module zojila_sf #(
     .inject_arm        (inject_arm),
     .inject_memory     (inject_memory),
     .inject_mask       (inject_mask),
+    .inject_rearm      (inject_rearm),
     .inject_done       (inject_done)
   );
 

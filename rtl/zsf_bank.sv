@@ -31,6 +31,7 @@ module zsf_bank #(
   input  logic                                inject_arm,
   input  logic [2:0]                          inject_memory,
   input  logic [29:0]                         inject_mask,
+  input  logic                                inject_rearm,
   output logic                                inject_done,
 
   // acks
@@ -204,6 +205,22 @@ module zsf_bank #(
 
   assign first_core = slot_invalidate ? slot[4:3] : slot_owner;
 
+  // A new reservation goes round from the core after the last one that held it, not in
+  // slot order. Otherwise two cores that keep reopening a set pass it between them and a
+  // third never gets it.
+  logic [1:0]      reservation_first;
+  logic [3:0][3:0] reservation_ahead;
+
+  assign reservation_first = reservation_core + 2'd1;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < 4; d++) begin
+        reservation_ahead[c][d] = (2'(d) - reservation_first) < (2'(c) - reservation_first);
+      end
+    end
+  end
+
   // the low slot bits only matter to the frame
   logic unused_slot;
   assign unused_slot = ^slot[2:0];
@@ -214,7 +231,7 @@ module zsf_bank #(
         ahead[c][d] = (2'(d) - first_core) < (2'(c) - first_core);
       end
       pick[c] = can_go[c] & ((can_go & ahead[c]) == 4'd0);
-      reservation_pick[c] = wants_reservation[c] & ((wants_reservation & ahead[c]) == 4'd0);
+      reservation_pick[c] = wants_reservation[c] & ((wants_reservation & reservation_ahead[c]) == 4'd0);
     end
   end
 
@@ -238,13 +255,21 @@ module zsf_bank #(
   assign issue_allocate = |(head_take & head_allocate);
 
   // fairness reservation
+  // The reservation is also dropped when its set is open and its core still cannot
+  // issue, for example with a share written to 0, so that it never holds the set for good.
+  logic reservation_open;
+  logic reservation_done;
+
+  assign reservation_open = ~set_in_flight[reservation_core] & ~set_in_tracker[reservation_core];
+  assign reservation_done = head_take[reservation_core] | (reservation_open & ~can_go[reservation_core]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reservation_valid <= 1'b0;
       reservation_core <= '0;
       reservation_set <= '0;
     end else if (reservation_valid) begin
-      if (head_take[reservation_core]) begin
+      if (reservation_done) begin
         reservation_valid <= 1'b0;
       end
     end else if (wants_reservation != 4'd0) begin
@@ -725,7 +750,9 @@ module zsf_bank #(
   assign m_lookup = m_valid & ~m_release;
 
   // error injection into the next codeword that a lookup writes to the armed memory
-  assign inject_fire = inject_arm & ~inject_used & m_lookup
+  // An arm written in the cycle of a flip or the one after is a new arm, so inject_rearm
+  // frees it from the old arm's used flag.
+  assign inject_fire = inject_arm & (~inject_used | inject_rearm) & m_lookup
                      & (inject_memory <= 3'd6) & write_enable[inject_memory];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -733,7 +760,7 @@ module zsf_bank #(
       inject_used <= 1'b0;
       inject_done <= 1'b0;
     end else begin
-      inject_used <= inject_arm & (inject_used | inject_fire);
+      inject_used <= inject_arm & (inject_fire | (inject_used & ~inject_rearm));
       inject_done <= inject_fire;
     end
   end

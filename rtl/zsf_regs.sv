@@ -23,6 +23,7 @@ module zsf_regs #(
   output logic [1:0]      inject_arm,
   output logic [2:0]      inject_memory,
   output logic [29:0]     inject_mask,
+  output logic            inject_rearm,
   input  logic [1:0]      inject_done
 );
 
@@ -196,7 +197,18 @@ module zsf_regs #(
   logic inject_control_clk;
 
   assign inject_control_write = write_due && access_address == AddrInjectControl;
-  assign inject_control_clear = inject_control[0] && inject_done[inject_control[1]];
+
+  // A flip is reported one edge after it is made. When INJ_CTRL was written at the
+  // flip's edge, the report belongs to the old arm and must not clear the new one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_rearm <= 1'b0;
+    end else begin
+      inject_rearm <= inject_control_write;
+    end
+  end
+
+  assign inject_control_clear = inject_control[0] && inject_done[inject_control[1]] && !inject_rearm;
   assign inject_control_load = inject_control_write || inject_control_clear;
 
   zsf_clock_gate u_inject_control_gate (

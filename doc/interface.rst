@@ -109,15 +109,15 @@ Snoop mask
 
 The result's ``snoop`` field tells L2 which cores it must snoop.
 
-================================ ==============================================
-case                             ``snoop``
-================================ ==============================================
-set has its broadcast flag       ``4'b1111``, for every opcode
-read shared, read unique, upgrade presence bits of the hit entry without ``c``
-evict clean, write back          0
-lookup only, reserved            presence bits of the hit entry
-miss                             0
-================================ ==============================================
+================================== ============================================
+case                               ``snoop``
+================================== ============================================
+set has its broadcast flag         ``4'b1111``, for every opcode
+read shared, read unique, upgrade  presence bits of the hit entry without ``c``
+evict clean, write back            0
+lookup only, reserved              presence bits of the hit entry
+miss                               0
+================================== ============================================
 
 Ordering and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +138,9 @@ limit, while:
   still held, or a reservation by another core (see Fairness);
 - it may allocate and its core already holds its share of the bank's tracker
   slots, counting its allocating lookups in flight, or no tracker slot is free
-  beyond the allocating lookups in flight;
+  beyond the allocating lookups in flight. An allocating request (opcode 0 to
+  2, hit or miss) is in flight from the edge that issues it until it leaves
+  the commit stage;
 - its core has no result-lane entry free in its bank;
 - an older request of the same core to the same bank is waiting.
 
@@ -165,12 +167,27 @@ one cycle later when that cycle is a back-invalidate slot with a release due.
 Fairness
 ~~~~~~~~
 
-When an allocating request is refused only because its set is closed (by an
-allocating lookup in flight, an occupied tracker entry or the commit stage's
-victim) and the bank holds no reservation, the bank records that core and set.
-While the reservation stands, allocating requests of other cores to that set
-are refused. It is cleared when the reserving core's request issues. A core
-therefore waits at most for the victims that were already pending in the set.
+When allocating requests are refused only because their set is closed (by an
+allocating lookup in the read, decode or select stage, an occupied tracker
+entry or the commit stage's victim) and the bank holds no reservation, the bank
+reserves the set for one of those cores. Cores take reservations in turn: the
+first refused core counting from the core after the last one that held a
+reservation in the bank gets it (core 1 after a reset). While the reservation
+stands, allocating requests of other cores to that set are refused.
+
+The reservation is cleared when the reserving core's request issues, or in a
+cycle in which the set is open but that request still cannot issue (its core's
+share or result-lane entries are used up, for example after its share is
+written to 0). A new reservation can be taken from the next cycle on.
+
+A request refused because its set is closed therefore waits for the victims
+pending in the set, and it is overtaken by at most one allocating lookup of
+each other core into that set, three at most, each of which can add a victim.
+This bound holds while the waiting request passes its other checks whenever a
+reservation is taken, and while every reserving core's request can issue when
+its set opens. For example, when cores 0 and 1 keep allocating into a full set
+and core 2 sends one allocating request to it, core 2's lookup issues after at
+most one more lookup of each of cores 0 and 1.
 
 Result channel
 --------------
@@ -186,17 +203,19 @@ fill to the core before it has seen ``release`` high for that request.
 Beats leave each lane in the order in which their lookups were committed.
 Each lane holds 13 entries: two belong to each core, four are shared by all
 cores, and one belongs to releases. A request issues only if its core has one
-of its own entries or a shared entry free, and an entry returns to its pool
-when its beat leaves. ``l2_res{b}_valid`` stays high with its beat until
-``l2_res{b}_ready``.
+of its own entries or a shared entry free. A core's beats use its own two
+entries first, and shared entries only beyond two. When one of its beats
+leaves, a shared entry is freed if the core held more than two entries before
+the beat left, and otherwise one of its own. ``l2_res{b}_valid`` stays high
+with its beat until ``l2_res{b}_ready``.
 
 Latency
 ~~~~~~~
 
 Latency is counted in ``clk`` edges from the edge that accepts the request to
-the first edge at which its result beat is offered (``valid`` high). With no
-other traffic it is 5, or 6 when the first slot after acceptance is a
-back-invalidate slot with a release due. The specification's limit is 6.
+the edge that raises its beat's ``valid``. With no other traffic it is 5, or 6
+when the first slot after acceptance is a back-invalidate slot with a release
+due. The specification's limit is 6.
 
 Snoop and ack channels
 ----------------------
@@ -216,7 +235,9 @@ A victim is snooped on the channel of every core in its presence bits, once
 each. ``snp{c}_tag`` names the tracker slot. The core acknowledges with one
 beat of ``ack{c}_valid`` carrying the same tag. An ack whose tag names no slot
 that awaits that core's ack is ignored. Acks have no ready and are always
-taken, except during reset, when they are ignored.
+taken, except during reset, when they are ignored. An ack sampled at ``clk``
+edge n is seen by the issue checks and the release choice in the cycle after
+edge n+1.
 
 Rules for the cores
 ~~~~~~~~~~~~~~~~~~~
@@ -262,11 +283,13 @@ write-back if its unique hint was set, else invalidate. The new entry holds the
 requester alone, with the unique hint set.
 
 A way whose stored word has an uncorrectable error is treated as invalid and
-may be taken as the lowest invalid way. Its set's broadcast flag is set in the
-pointer word, and from then on every lookup in that set returns ``snoop``
-``4'b1111``, until the next reset sweep. A pointer word with an uncorrectable
-error restarts at way 0 with the broadcast flag set. Single-bit errors are
-corrected and the corrected word is written back.
+may be taken as the lowest invalid way. The word is not rewritten until the
+way is allocated, so each later lookup that reads it from the macro counts it
+again until then. Its set's broadcast flag is set in the pointer word, and from
+then on, starting with the lookup that finds the error, every lookup in that
+set returns ``snoop`` ``4'b1111``, until the next reset sweep. A pointer word
+with an uncorrectable error restarts at way 0 with the broadcast flag set.
+Single-bit errors are corrected and the corrected word is written back.
 
 A bank holds ``TRACKER_DEPTH`` pending victims. Each core may hold at most
 its share (register ``SHARE{c}``) of them, counting its allocating lookups in
@@ -283,21 +306,23 @@ clear of the recovery and removal window of its clock's rising edge (for
 example at a falling edge). A release on the rising edge may load the
 registers with other values than their reset values.
 
-=================== ===================================================================
-event               effect
-=================== ===================================================================
-``rst_n`` low       the filter is emptied and the registers take their reset values;
-                    ``req*_ready``, ``snp*_valid`` and ``l2_res*_valid`` go low and acks
-                    are ignored; the ring node answers every access as not done
-``rst_n`` rises     two ``clk`` edges later each bank starts its sweep, writing zeros
-                    to all 256 sets of its seven memories (256 cycles); ``req*_ready``
-                    rises after the sweep, and the slot counter then starts at 0
-``ring_rst_n`` low  the ring node is emptied and ``ring_out_valid`` goes low; an access
-                    in progress is dropped with no answer; the registers keep their
-                    values, and no register access is made or repeated
-``ring_rst_n``      two ``ring_clk`` edges later the node takes ring bytes again; bytes
-rises               offered earlier are dropped
-=================== ===================================================================
+==================== ===================================================================
+event                effect
+==================== ===================================================================
+``rst_n`` low        the filter is emptied and the registers take their reset values;
+                     ``req*_ready``, ``snp*_valid`` and ``l2_res*_valid`` go low and acks
+                     are ignored; the ring node answers every access as not done
+``rst_n`` rises      two ``clk`` edges later each bank starts its sweep, writing zeros
+                     to all 256 sets of its seven memories (256 cycles); ``req*_ready``
+                     rises after the sweep, and the slot counter then starts at 0
+``ring_rst_n`` low   the ring node is emptied and ``ring_out_valid`` goes low; an access
+                     in progress is dropped with no answer; the registers keep their
+                     values, and no register access is made or repeated
+``ring_rst_n`` rises two ``ring_clk`` edges later the node takes ring bytes again; bytes
+                     offered earlier are dropped. A packet must not start before then.
+                     The rest of a packet started earlier would be taken as a new
+                     packet.
+==================== ===================================================================
 
 Each reset must stay low for at least 160 ns, four ``ring_clk`` periods or
 21.3 ``clk`` periods, so that the other clock domain sees it through its own
@@ -325,8 +350,12 @@ byte   contents
 3      status, 0 in a request; in the response ``{6'b0, error, done}``
 ====== ================================================================
 
+A response repeats bytes 0 and 1 of the request, with ``response`` 1.
 ``done`` is 0 when the ``clk`` domain was in reset, in which case nothing was
-read or written. ``error`` is 1, with ``done`` 1, for an address outside the
+read or written. Byte 2 and ``error`` are then 0. The node sees ``rst_n``
+through a synchronizer, so an access whose last byte comes in the first four
+``ring_clk`` cycles after ``rst_n`` rises can still be answered with
+``done`` 0. ``error`` is 1, with ``done`` 1, for an address outside the
 register map; the access then has no effect and byte 2 is 0.
 
 A write to ``CONFIG``, which is read-only, is answered by revision:
@@ -362,17 +391,33 @@ address   name          type  contents and reset value
 0x0E      ``CORR1``     rc    as ``CORR0`` for bank 1
 0x0F      ``UNCORR1``   rc    as ``UNCORR0`` for bank 1
 0x10      ``INJ_CTRL``  rw    bit 0 arm, bit 1 bank, bits 4:2 memory (0 to 5 a way,
-                              6 the pointer); arm clears when the flip is made
+                              6 the pointer); arm clears when the flip is made.
+                              Memory 7 selects no memory. The arm then stays set
+                              and nothing is flipped.
 0x11      ``INJ_BIT0``  rw    bit 7 enable, bits 4:0 first bit of the codeword to flip
 0x12      ``INJ_BIT1``  rw    bit 7 enable, bits 4:0 second bit to flip
 0x13      ``CONFIG``    ro    ``TRACKER_DEPTH``
 ========= ============= ===== =============================================================
 
+The error counters, ``INJ_CTRL``, ``INJ_BIT0``, ``INJ_BIT1`` and the fields of
+slots 7, 15, 23 and 31 reset to 0. Bits that the table does not name read 0 and
+ignore writes.
+
 Error counters saturate at 255 and clear on any write. Each counter counts a
-lookup once when at least one of the codewords that it read and did not take
-by forwarding had an error of that kind. While armed, the injection flips the
-enabled bits of the next codeword that a lookup writes to the chosen memory
-of the chosen bank, and then disarms. The reset sweep's writes do not count.
+lookup once when at least one of the codewords that it read had an error of
+that kind. A lookup takes its set by forwarding, and counts and corrects
+nothing, when a lookup of the same set was issued in its bank in any of the
+four cycles before it. While armed, the injection flips the enabled bits of the
+next codeword that a lookup writes to the chosen memory of the chosen bank, and
+then disarms. A lookup writes the hit way for opcodes 0 to 4 even when it does
+not change, the way that it allocates, each way that it read with a corrected
+error, and the pointer word when the pointer advances, when the lookup sets the
+broadcast flag or when the word had an error. The injection's next codeword is
+one of these. The reset sweep's writes do not count. Every write of
+``INJ_CTRL`` is a new arm, even in the cycle in which an earlier arm's flip is
+made: the written value stays until its own flip, and the answer's byte 2 is
+that value.
+
 The codewords are laid out as follows. Two different enabled bits inside a
 codeword make an uncorrectable error, one makes a correctable error, and a
 bit above the codeword is not flipped.

@@ -45,27 +45,30 @@ cycle stage    work
                a victim enters the tracker and the result beat enters its lane.
 ===== ======== ===================================================================
 
-A beat loaded at the end of M is offered at the next edge, so a lookup gives
-its result 5 cycles after acceptance. When the first slot after acceptance is a
-back-invalidate slot with a release due, the release takes it and the result
-comes after 6 cycles, which is the specification's limit. With both banks busy
-on interleaved traffic the block completes two lookups per cycle in the 28 core
-slots of each frame, or 1.75 lookups per cycle, even when every back-invalidate
-slot carries a release.
+On an idle lane the edge that ends M raises the beat's ``valid``, so a lookup
+gives its result 5 cycles after acceptance. When the first slot after
+acceptance is a back-invalidate slot with a release due, the release takes it
+and the result comes after 6 cycles, which is the specification's limit. With
+both banks busy on interleaved traffic the block completes two lookups per
+cycle in the 28 core slots of each frame, or 1.75 lookups per cycle, even when
+every back-invalidate slot carries a release.
 
 Forwarding
 ~~~~~~~~~~
 
-A lookup writes its set at the end of M. The four lookups issued after it have
+A lookup writes into its set at the end of M. The four lookups issued after it have
 already read the old set, and the fourth reads in the very cycle of the write,
-which the two-port macro does not resolve. We therefore keep the last three
-written sets, with their six entries and pointer word, beside the lookup in M.
+which the two-port macro does not resolve. We therefore keep the sets of the
+last three lookups, with their six entries and pointer word, beside the lookup
+in M. Every lookup that passes M is forwarded, whether or not it wrote a word.
 In E each way's entry and the pointer word are taken from the youngest of these
 four that matches the set, and only otherwise from the read. The set compares
 are made a cycle early, in D, and registered, so E only selects. The tag of a
 forwarded entry is compared again, because D compared the stale one, and D's
-error flags are dropped for a forwarded way so that a read which collided with
-a write is never counted as an error.
+error flags are dropped for a forwarded set so that a read which collided with
+a write is never counted as an error. A lookup takes its set by forwarding, and
+counts and corrects nothing, when a lookup of the same set was issued in its
+bank in any of the four cycles before it.
 
 Issue checks
 ~~~~~~~~~~~~
@@ -98,11 +101,24 @@ bank is offered. Because ``ready`` is registered and the next request's bank is
 not known, a core whose four entries all wait for one bank stops its own
 channel. Only that core is affected.
 
-When an allocating request is refused only because its set is closed and the
-bank holds no reservation, the bank records that core and set. Other cores'
-allocating requests to that set are then refused until the reserving core's
-request issues. Without it, the owner of slot 0 could win a reopened set in
-every frame and lock another core out indefinitely.
+When allocating requests are refused only because their set is closed and the
+bank holds no reservation, the bank reserves the set for one of those cores.
+Other cores' allocating requests to that set are then refused until the
+reserving core's request issues. Without it, the owner of slot 0 could win a
+reopened set in every frame and lock another core out indefinitely.
+
+The reservation goes to the first refused core counting from the core after
+the last holder, not in the slot's order. In slot order, two cores that keep
+reopening a set pass the reservation between them, and a third core refused in
+the same cycles never gets it. In turn, a waiting request is overtaken by at
+most one allocating lookup of each other core into its set, so by three at
+most with four cores. The order is kept apart from the slot pick, and only the
+reservation registers depend on it, so the issue loop stays one cycle long.
+
+A reservation is also cleared in a cycle in which its set is open but its
+core's request cannot issue. Otherwise a core whose share is written to 0, or
+whose result-lane entries stay full, would hold the set closed to every other
+core until it could issue again.
 
 Releases and the result lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +205,8 @@ the reset sweep writes zeros.
 
 A corrected word is written back in M and counted. A way with an uncorrectable
 error is taken as an all-zeros (invalid) entry and its set's broadcast flag is
-set. From then on every lookup in that set returns all four snoop bits, which
-is always safe, until the next reset sweep. An uncorrectable pointer word
+set. That lookup and every later one in that set return all four snoop bits,
+which is always safe, until the next reset sweep. An uncorrectable pointer word
 restarts at way 0 with the flag set. The injection registers flip chosen bits
 of the next codeword that a lookup writes, so that both paths can be tested.
 
@@ -542,7 +558,7 @@ each reset and both from a random start state    ``both_random_start``
 each reset in each cycle of a register write     ``clk_handshake``, ``ring_handshake``,
                                                  ``both_handshake``, and ``test=ring``
 a request in the first cycle after ``rst_n``     ``clk_first_access``, ``both_first_access``
-a packet in the first cycle after ``ring_rst_n`` ``ring_first_access``, ``both_first_access``
+a packet in the third cycle after ``ring_rst_n`` ``ring_first_access``, ``both_first_access``
 a ring access while ``clk`` is in reset          ``clk_ring_not_done``
 bytes offered during the ring reset              ``ring_bytes_in_reset``
 ``rst_n`` with ``test_mode`` high                ``clk_test_mode``
@@ -571,11 +587,12 @@ After each reset the bench checks what the interface states:
 - After ``rst_n`` the registers read their reset values, lines that the filter
   held before miss, and no snoop or beat of the old traffic appears.
 - After ``ring_rst_n`` alone the registers keep their values, and lookups go on
-  committing while it is asserted. A packet that starts in the first or second
-  ``ring_clk`` cycle after ``ring_rst_n`` rises is dropped, and one that starts
-  in the third is served.
+  committing while it is asserted. A packet must not start in the first or
+  second ``ring_clk`` cycle after ``ring_rst_n`` rises, and one that starts in
+  the third is served.
 - A write that a reset interrupts is read back. After ``rst_n`` it holds the
-  reset value, or the new value if the answer said done. After ``ring_rst_n``
+  reset value, even when the answer said done, because a write answered as
+  done lands before the reset, which then clears it. After ``ring_rst_n``
   alone it holds the old or the new value, and the new one if the answer said
   done. A ring reset never lets an answer out after it, and ``rst_n`` alone never
   loses one.

@@ -175,7 +175,10 @@ node (node field equal to ``RING_NODE_ID``, 1 by default) is taken off the
 ring and answered with a response packet. Every other byte passes to
 ``ring_out`` one cycle later. The ring master must keep one packet on the
 ring at a time and wait for its response. A response with ``done`` low means
-that the ``clk`` domain was in reset and nothing was read or written. The
+that nothing was read or written, because the ``clk`` domain was in reset or
+had left it in the last four ``ring_clk`` cycles. Such an access can simply be
+sent again. A packet must not start in the first two ``ring_clk`` cycles after
+``ring_rst_n`` rises. The
 register map and the packet format are in the Zojila-SF interface, Register
 ring.
 

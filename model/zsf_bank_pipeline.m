@@ -14,6 +14,12 @@ const
 
   -- issue rules and bypasses; a failing variant turns one off
   FAIRNESS_RESERVATION: true;
+  RESERVATION_IN_TURN: true;
+
+  -- With two cores the core that closed the set is at its share, so at most one core is
+  -- refused for the set alone and the turn never decides. The last holder is then not
+  -- kept, which halves the states, and the clock rule stops if two cores are refused.
+  KEEP_LAST_HOLDER: RESERVATION_IN_TURN & CORES > 2;
   EVERY_OPCODE_WAITS_FOR_ALLOCATION: true;
   FORWARD_POINTER: true;
   FORWARD_WRITES: 3;
@@ -198,6 +204,12 @@ begin
     if tracker_used(c, true) + allocating_in_flight(c, true) >= TRACKER_DEPTH then return false; endif;
   endif;
   return true;
+end;
+
+-- refused only because the set is closed
+function wants_reservation(c: Core): boolean;
+begin
+  return may_go_but_set(c) & allocates(buffer[c][0].opcode) & set_closed();
 end;
 
 function reserved_by_other(c: Core): boolean;
@@ -400,8 +412,11 @@ var next_m: Lookup;
     issued: Lookup;
     pick: 0..CORES;
     start: Core;
+    first: Core;
     c: Core;
+    taker: 0..CORES;
     refused: 0..CORES;
+    reservation_done: boolean;
     go_release: boolean;
     shifted: Write;
 begin
@@ -422,15 +437,30 @@ begin
     go_release := pick = CORES & release_due();
   endif;
 
-  -- fairness reservation, first refused core in slot order
-  refused := CORES;
-  for k: Core do
-    c := (start + k) % CORES;
-    if refused = CORES & c != pick & may_go_but_set(c) & allocates(buffer[c][0].opcode)
-       & set_closed() & !reserved then
-      refused := c;
+  -- fairness reservation
+  -- It is also dropped when the set is open and its core still cannot go, and no new
+  -- one is taken in that cycle.
+  reservation_done := false;
+  taker := CORES;
+  if reserved then
+    reservation_done := pick = reserved_core | (!set_closed() & !may_go(reserved_core));
+  elsif FAIRNESS_RESERVATION then
+    first := start;
+    if KEEP_LAST_HOLDER then
+      first := (reserved_core + 1) % CORES;
     endif;
-  endfor;
+    refused := 0;
+    for k: Core do
+      c := (first + k) % CORES;
+      if wants_reservation(c) then
+        refused := refused + 1;
+        if taker = CORES then taker := c; endif;
+      endif;
+    endfor;
+    if RESERVATION_IN_TURN & !KEEP_LAST_HOLDER & refused > 1 then
+      error "two cores refused for the set alone without the last holder";
+    endif;
+  endif;
 
   -- bounded wait of every waiting allocating request
   for d: Core do
@@ -461,16 +491,18 @@ begin
     issued.request := buffer[pick][0];
     issued.read := sram;
     credits[pick] := credits[pick] + 1;
-    if reserved & reserved_core = pick then reserved := false; undefine reserved_core; endif;
     for i: 0..BUFFER_DEPTH-1 do
       if i < BUFFER_DEPTH-1 then buffer[pick][i] := buffer[pick][i+1]; endif;
     endfor;
     undefine buffer[pick][BUFFER_DEPTH-1];
     buffer_count[pick] := buffer_count[pick] - 1;
   endif;
-  if FAIRNESS_RESERVATION & refused != CORES then
+  if reservation_done then
+    reserved := false;
+    if !KEEP_LAST_HOLDER then undefine reserved_core; endif;
+  elsif taker != CORES then
     reserved := true;
-    reserved_core := refused;
+    reserved_core := taker;
   endif;
 
   -- E forms the update from the M stage and the write history
@@ -594,7 +626,11 @@ begin
   endfor;
   release_credit := false;
   reserved := false;
-  undefine reserved_core;
+  if KEEP_LAST_HOLDER then
+    reserved_core := 0;
+  else
+    undefine reserved_core;
+  endif;
   for c: Core do
     credits[c] := 0;
     overtaken[c] := 0;

@@ -181,7 +181,7 @@ ci-flow: ci-checks check-floorplan check-floorplan-bad check-floorplan-crossing-
 ci-function:
 	$(SIGNOFF) run signoff/zojila_sf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci: ci-function ci-fix1 ci-flow
+ci: ci-function ci-flow
 
 # the project's own checks
 include $(wildcard mk/*.mk)

@@ -1,4 +1,5 @@
-# Metal fix 1 of the base (release 1.4): sources, synthesis and function checks
+# Metal fix 1 of the base (release 1.4): sources, synthesis and function checks.
+# Kept out of the build and CI. It runs at commit 473733a, where this file is mk/fix1.mk.
 
 # rtl/ and tb/ stay frozen, so the fix's RTL and bench are patched copies
 FIX1_BUILD := build/fix1

@@ -77,6 +77,11 @@ two slots. Slot 0 belongs to core 0, and slot 1 is the back-invalidate slot,
 whose cores are tried from core 1. Every clock edge is one rule, and the cores,
 their acks and L2 act between edges in any order.
 
+A second configuration checks the reservation's turn with three cores. It has
+one way, two lines, a lane of four entries, and cores that only read shared,
+so every miss evicts the other line. The full configuration with three cores
+does not finish within five minutes.
+
 In each cycle, in this order:
 
 #. S picks the slot's request by the issue checks of the interface contract,
@@ -106,7 +111,12 @@ The model checks the following, in every state or at the commit stage.
   in M, so no request reads a set whose victim is still being invalidated.
 - The tracker never overflows, and no two ways hold the same tag.
 - An allocating request is overtaken by at most two allocating lookups of
-  other cores while it waits at the head of its buffer.
+  other cores while it waits at the head of its buffer, and by at most five
+  with three cores. The count also takes in lookups that pass while the
+  request's own lane entry is still held or while it loses the slot's pick in
+  an open set. With three cores, for example, a request can be overtaken by
+  two lookups while its lane entry is held, by one that wins the slot when the
+  set reopens, and then by one reservation of each other core.
 
 Decisions
 ---------
@@ -139,8 +149,12 @@ one of them, and the RTL and the testbench must follow them.
    other release is in the pipeline, so at most one release per bank is in
    flight.
 #. When several cores are refused in one cycle only because the set is closed,
-   the reservation goes to the first of them in the slot's order (the owner,
-   then the following cores).
+   the reservation goes to the first of them counting from the core after the
+   last holder of a reservation in the bank (core 1 after a reset). In the
+   slot's order, two cores that keep reopening the set pass the reservation
+   between them and lock a third core out (case B5). A reservation is also
+   cleared in a cycle in which its set is open but its core's request cannot
+   issue, and a new one can be taken from the next cycle on.
 #. The forwarding of the last three writes and of the M stage is needed as
    planned (case B3). The pointer forwarding finds no fault when removed,
    because the set stays closed from the victim's choice until its release
@@ -187,6 +201,12 @@ B3  forwarding of the third-last write           The set is empty. Core 0 reads 
                                                  presence bit.
 B4  shares that sum to at most the depth         Tracker depth 1 with a share of 1 per core. A request refused   as B1, with the reservation in
                                                  for want of a free tracker slot takes no reservation.           place
+B5  reservation in turn                          Three cores, a set of one way. Core 2 reads A. Cores 0 and 1    core 2 is overtaken more than
+                                                 read A and B in turn, so each of their lookups evicts the       five times, without bound
+                                                 other's line. After each lookup of core 0, core 1 takes the
+                                                 reservation, since it comes before core 2 in the order of
+                                                 either slot. After each lookup of core 1, core 0 takes it in a
+                                                 cycle of slot 0, whose order starts at core 0.
 === ============================================ =============================================================== ===================================
 
 The runner stops case P2 one step early, at the inclusivity check, because
@@ -203,26 +223,30 @@ Runs
 The figures below are from one run of ``model/run.sh`` (the ``make model``
 recipe) at the commit that added them. Passing runs use three threads. A
 counterexample run uses one thread, so it stops at the shortest counterexample
-and gives the same figures every time. The whole run takes about 14 minutes,
-and every single run stays below the five-minute limit.
+and gives the same figures every time. The whole run took about 22 minutes on
+a machine shared with other jobs, where the two longest runs came within 15 s
+of the five-minute limit.
 
 =========================================== ================================ =========== ======== =====================================
 run                                         size                             states      time (s) result
 =========================================== ================================ =========== ======== =====================================
-``protocol``                                2 cores, 3 lines, 2 ways,        10,397,345  157      no error
+``protocol``                                2 cores, 3 lines, 2 ways,        10,397,345  209      no error
                                             budget 3
-``protocol_ack_waits_for_own_request``      budget 2                         42,463      1        P1, deadlock
+``protocol_ack_waits_for_own_request``      budget 2                         42,463      2        P1, deadlock
 ``protocol_ack_before_write_back``          budget 2                         34,646      1        P2, inclusivity
-``protocol_fill_kept_after_snoop``          budget 2                         18,688      0        P3, inclusivity
-``protocol_dirty_dropped_on_invalidate``    budget 2                         48,689      2        P4, L2 value of a clean line
+``protocol_fill_kept_after_snoop``          budget 2                         18,688      1        P3, inclusivity
+``protocol_dirty_dropped_on_invalidate``    budget 2                         48,689      3        P4, L2 value of a clean line
 ``protocol_clean_line_dropped_silently``    budget 2                         71,671      1        no error
-``pipeline``                                2 cores, 3 lines, 2 ways,        34,667,280  205      no error
+``pipeline``                                2 cores, 3 lines, 2 ways,        34,667,280  290      no error
                                             frame 2, depth 2
-``pipeline_no_reservation``                 as ``pipeline``                  3,594,065   52       B1, bounded wait
-``pipeline_lookup_passes_allocation``       as ``pipeline``                  709,663     9        B2, snoop mask
-``pipeline_two_writes_forwarded``           as ``pipeline``                  32,693      1        B3, inclusivity
-``pipeline_pointer_not_forwarded``          as ``pipeline``                  34,667,280  207      no error
-``pipeline_shares_above_depth``             depth 1                          3,549,772   50       B4, bounded wait
+``pipeline_no_reservation``                 as ``pipeline``                  3,594,065   65       B1, bounded wait
+``pipeline_lookup_passes_allocation``       as ``pipeline``                  709,663     12       B2, snoop mask
+``pipeline_two_writes_forwarded``           as ``pipeline``                  32,693      0        B3, inclusivity
+``pipeline_pointer_not_forwarded``          as ``pipeline``                  34,667,280  287      no error
+``pipeline_shares_above_depth``             depth 1                          3,549,772   70       B4, bounded wait
+``pipeline_three_cores``                    3 cores, 2 lines, 1 way, read    537,344     5        no error
+                                            shared only, wait limit 5
+``pipeline_three_cores_slot_order``         as ``pipeline_three_cores``      267,414     5        B5, bounded wait
 =========================================== ================================ =========== ======== =====================================
 
 Silent drops of clean lines break nothing in the message model. The presence
@@ -244,8 +268,19 @@ What the models leave out
   Pointer writes caused by a corrected or uncorrectable pointer word are
   therefore not checked against the forwarding.
 - Lane credits are one entry per core and one for releases, not the thirteen
-  of the contract. Three or more cores, deeper buffers and more than one data
-  write per line did not fit within five minutes.
+  of the contract. Four cores, deeper buffers and more than one data write per
+  line did not fit within five minutes. Three cores fit only with one way, two
+  lines and read shared alone.
+- The shares are fixed and there is one set, so a core that passes its other
+  checks when it takes the reservation passes them until its request issues.
+  A reservation is therefore never cleared in the model while its set is open
+  and its core cannot issue. That case (a share written to 0) is left to the
+  testbench.
+- With two cores the pipeline model does not keep the last holder of the
+  reservation. The core that closed the set is then at its share, so only the
+  other core can be refused for the set alone, and the turn never decides. The
+  model stops with an error if two cores are ever refused for the set alone in
+  one cycle.
 - L2's own snoops of the cores in the mask are one step of the model, and L2
   is assumed to keep one fill of a line in flight at a time.
 - The bounded wait counts overtaking lookups, not cycles, because acks and L2

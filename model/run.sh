@@ -105,6 +105,11 @@ check zsf_bank_pipeline pipeline_two_writes_forwarded 'invariant "inclusivity" f
 check zsf_bank_pipeline pipeline_pointer_not_forwarded pass FORWARD_POINTER=false
 check zsf_bank_pipeline pipeline_shares_above_depth 'invariant "bounded wait of an allocating request" failed' TRACKER_DEPTH=1
 
+# pipeline model with three cores, cut down to one way, two lines and read shared
+three="CORES=3 LINES=2 WAYS=1 LANE_DEPTH=4 LOOKUPS_AND_EVICTS=false WAIT_LIMIT=5"
+check zsf_bank_pipeline pipeline_three_cores pass $three
+check zsf_bank_pipeline pipeline_three_cores_slot_order 'invariant "bounded wait of an allocating request" failed' $three RESERVATION_IN_TURN=false
+
 if [ "$failed" -ne 0 ]; then
     echo "model: FAIL (see $summary)"
     exit 1

@@ -11,6 +11,7 @@ const
   LANE_DEPTH: 3;
   FRAME: 2;
   WAIT_LIMIT: 2;
+  LOOKUPS_AND_EVICTS: true;
 
   -- issue rules and bypasses; a failing variant turns one off
   FAIRNESS_RESERVATION: true;
@@ -539,7 +540,7 @@ ruleset c: Core; l: Line do
   endrule;
 
   rule "core looks up line"
-    buffer_count[c] < BUFFER_DEPTH
+    LOOKUPS_AND_EVICTS & buffer_count[c] < BUFFER_DEPTH
   ==>
   begin
     buffer[c][buffer_count[c]].line := l;
@@ -548,7 +549,7 @@ ruleset c: Core; l: Line do
   endrule;
 
   rule "core evicts line"
-    buffer_count[c] < BUFFER_DEPTH & holding[c][l]
+    LOOKUPS_AND_EVICTS & buffer_count[c] < BUFFER_DEPTH & holding[c][l]
   ==>
   begin
     holding[c][l] := false;

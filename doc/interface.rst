@@ -416,7 +416,8 @@ broadcast flag or when the word had an error. The injection's next codeword is
 one of these. The reset sweep's writes do not count. Every write of
 ``INJ_CTRL`` is a new arm, even in the cycle in which an earlier arm's flip is
 made: the written value stays until its own flip, and the answer's byte 2 is
-that value.
+that value. A write that lands before an earlier arm's flip replaces that arm,
+which then flips nothing.
 
 The codewords are laid out as follows. Two different enabled bits inside a
 codeword make an uncorrectable error, one makes a correctable error, and a

@@ -506,12 +506,16 @@ run                    covers
                        slots, acks held back for many frames, one core missing continuously
                        against the others' throughput and latency, evict of the last holder
                        then allocation, ECC counters staying at zero
-``test=review_cases``  directed cases of the second plan review, and one case for each
-                       counterexample of the protocol models
+``test=review_cases``  directed cases of the second plan review, one case for each
+                       counterexample of the protocol models, a core allocating into a set
+                       that two or three other cores keep reopening (at most one overtaking
+                       lookup per other core), and a reservation whose core's share is
+                       written to 0
 ``test=lanes``         ``l2_res*_ready`` toggling in phase with the slots, every core's and the
                        releases' progress, one core blocked on a stalled bank
 ``test=ecc``           single and double errors injected in a way and in the pointer word,
-                       counters, broadcast flag, clearing by the sweep
+                       counters, broadcast flag, clearing by the sweep, ``INJ_CTRL`` written
+                       from two edges before to one edge after an earlier arm's flip
 ``test=ring``          every register through the ring, an address outside the map, bytes for
                        other nodes, each reset alone at each ``ring_clk`` cycle of a write
 ``test=reset_clk``     ``rst_n`` alone in mid-traffic, at the minimum length, in every ``clk``

@@ -536,6 +536,132 @@
     drain();
   endtask
 
+  // Cores that keep allocating into one set, each sending its next read unique as soon as L2 takes
+  // the first beat of its last one
+  function automatic void keep_allocating(int bank, int set, bit [3:0] busy);
+    for (int c = 0; c < 4; c++)
+      if (busy[c] && send_queue[c].size() == 0 && outstanding[c][bank].size() == 0)
+        send(c, OP_READ_UNIQUE, line_in(bank, set));
+  endfunction
+
+  // Core 2 sends one read unique into a full set that the busy cores keep allocating into, with acks
+  // 19 cycles after each snoop. Lookups of the others count as overtaking from the first edge at
+  // which core 2's request could have issued, five edges before its earliest result.
+  task automatic late_allocation(int bank, int set, bit [3:0] busy, int limit = 10000);
+    int accepted;
+    int overtaken;
+    int waited;
+    int seen[4];
+
+    for (int w = 0; w < 6; w++)
+      send(3, OP_READ_SHARED, line_in(bank, set));
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 19;
+      ack_delay_max[c] = 19;
+    end
+    // The first lookups issue in slot 8. With these acks each holder reopens the set 32 cycles
+    // after the last, so every later reservation is handed out in slot 9, which core 0 owns.
+    until_edge(next_phase_edge(ready_edge, 6, edge_count + 2));
+    for (int t = 0; t < 200; t++) begin
+      keep_allocating(bank, set, busy);
+      tick();
+    end
+
+    send(2, OP_READ_UNIQUE, line_in(bank, set));
+    while (send_queue[2].size() > 0) begin
+      keep_allocating(bank, set, busy);
+      tick();
+    end
+    accepted = outstanding[2][bank][0].accept_edge;
+    for (int c = 0; c < 4; c++)
+      seen[c] = beats_per_core_bank[c][bank];
+    overtaken = 0;
+    waited = 0;
+    while (beats_per_core_bank[2][bank] == seen[2] && waited < limit) begin
+      keep_allocating(bank, set, busy);
+      tick();
+      waited++;
+      for (int c = 0; c < 4; c++)
+        if (c != 2 && beats_per_core_bank[c][bank] != seen[c]) begin
+          if (int'(edge_count) - 1 >= accepted + 5)
+            overtaken += beats_per_core_bank[c][bank] - seen[c];
+          seen[c] = beats_per_core_bank[c][bank];
+        end
+    end
+
+    if (beats_per_core_bank[2][bank] == seen[2]) begin
+      fail($sformatf("core 2's read unique into set %0d of bank %0d was not looked up within %0d cycles while cores %b kept allocating there",
+                     set, bank, limit, busy));
+    end else begin
+      $display("INFO core 2's read unique into set %0d of bank %0d beside cores %b: latency %0d, overtaken by %0d lookups", set, bank,
+               busy, last_latency[2], overtaken);
+      if (overtaken > $countones(busy))
+        fail($sformatf("core 2's read unique into set %0d of bank %0d was overtaken by %0d allocating lookups of cores %b, expected at most one each",
+                       set, bank, overtaken, busy));
+    end
+    for (int c = 0; c < 4; c++) begin
+      ack_delay_min[c] = 0;
+      ack_delay_max[c] = 3;
+    end
+    drain(8000);
+  endtask
+
+  // Core 1 is refused for a closed set and reserves it, then its share is written to 0. Once the
+  // victim is released the set is open, and core 2's read into it must not wait for core 1.
+  task automatic reservation_without_share(int bank, int set);
+    int released;
+    int waited;
+    int accepted;
+
+    for (int w = 0; w < 6; w++)
+      send(3, OP_READ_SHARED, line_in(bank, set));
+    wait_idle();
+    ack_hold[3] = 1;
+    send(0, OP_READ_UNIQUE, line_in(bank, set));
+    wait_victims(1);
+    send(1, OP_READ_SHARED, line_in(bank, set));
+    ticks(8);
+    register_write(9, 8'd0);
+
+    ack_hold[3] = 0;
+    release_all_acks();
+    waited = 0;
+    while (victims[bank].size() > 0 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    released = int'(edge_count) - 1;
+    send(2, OP_READ_SHARED, line_in(bank, set));
+    while (send_queue[2].size() > 0)
+      tick();
+    accepted = outstanding[2][bank][0].accept_edge;
+    waited = 0;
+    while (outstanding[2][bank].size() > 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (outstanding[2][bank].size() > 0)
+      fail($sformatf("core 2's read shared into open set %0d of bank %0d still waits %0d cycles after the release beat, behind core 1's reservation with SHARE1 at 0",
+                     set, bank, int'(edge_count) - released));
+    else if (accepted + last_latency[2] - released > 20)
+      fail($sformatf("core 2's read shared into open set %0d of bank %0d gave its result %0d cycles after the release beat, expected at most 20",
+                     set, bank, accepted + last_latency[2] - released));
+    else
+      $display("INFO core 2's read into set %0d of bank %0d, reserved by core 1 with SHARE1 at 0: result %0d cycles after the release beat",
+               set, bank, accepted + last_latency[2] - released);
+
+    register_write(9, register_reset[9]);
+    waited = 0;
+    while (outstanding[1][bank].size() > 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (outstanding[1][bank].size() > 0)
+      fail($sformatf("core 1's read shared into set %0d of bank %0d did not complete after SHARE1 was raised again", set, bank));
+    wait_idle();
+  endtask
+
   // 5. Cases found in review and by the protocol models
 
   task automatic test_review_cases();
@@ -695,6 +821,11 @@
       ack_delay_max[c] = 3;
     end
     drain(8000);
+
+    // Fairness: a third core against two and against three that keep reopening one set
+    late_allocation(0, 40, 4'b0011);
+    late_allocation(1, 40, 4'b1011);
+    reservation_without_share(1, 48);
 
     // Cases of the protocol models. Lines A, B and C share a set whose other ways are filled, and
     // the pointer names C.
@@ -908,6 +1039,164 @@
     clear_counters();
   endtask
 
+  // Ring write timing. A write lands in the clk domain a fixed number of clk edges after the ring_clk
+  // edge that takes its first byte, as long as no rising edges of the two clocks come close. We
+  // measure that number on SHARE3: core 3's read into bank 1 waits on a share of 0, issues in the
+  // cycle after the write raises it, and gives its result five edges later.
+
+  task automatic wait_clear_phase();
+    int clear_edges;
+    clear_edges = 0;
+    for (int k = 0; k < 400 && clear_edges < 3; k++) begin
+      @(posedge ring_clk);
+      #(0.01);
+      if ($realtime - 0.01 - clk_rise_ns > 0.3 && $realtime - 0.01 - clk_rise_ns < period_ns - 0.3)
+        clear_edges++;
+      else
+        clear_edges = 0;
+    end
+    if (clear_edges < 3)
+      fail("bench: ring_clk rising edges never kept clear of clk rising edges");
+  endtask
+
+  task automatic clock_at_ring_edge(int index, output int count);
+    while (ring_edges < index) begin
+      @(posedge ring_clk);
+      #(0.01);
+    end
+    count = edge_count;
+  endtask
+
+  task automatic register_write_at(int start, int address, bit [7:0] data);
+    while (!(ring_edges == start - 1 && ring_clk) && ring_edges < start)
+      #(0.5);
+    if (ring_edges >= start)
+      fail("bench: register write started too late");
+    register_write(address, data);
+    if (ring_first_edge != start)
+      fail($sformatf("bench: register write taken from ring_clk edge %0d, meant %0d", ring_first_edge, start));
+  endtask
+
+  task automatic measure_landing(int set, output int start, output int delay);
+    int accepted;
+    int clock_at_start;
+    register_write(11, 8'd0);
+    send(3, OP_READ_SHARED, line_in(1, set));
+    while (send_queue[3].size() > 0)
+      tick();
+    accepted = outstanding[3][1][0].accept_edge;
+    wait_clear_phase();
+    start = ring_edges + 2;
+    fork
+      register_write_at(start, 11, register_reset[11]);
+      clock_at_ring_edge(start, clock_at_start);
+    join
+    wait_idle();
+    delay = accepted + last_latency[3] - 5 - clock_at_start;
+  endtask
+
+  // INJ_CTRL is written 09 (armed, bank 0, way 2) so that the write lands relation edges after the
+  // edge that writes the old arm's flipped codeword, which is also the edge that offers its result.
+  // A write that lands before that edge replaces the old arm, which then flips nothing.
+  task automatic rearm_near_flip(int old_memory, int relation, int trial, output bit reached);
+    bit [26:0] old_line;
+    bit [26:0] new_line;
+    int target_set;
+    int second_set;
+    int calibration_start;
+    int delay;
+    int start;
+    int landing;
+    int flip_edge;
+    string when;
+    bit answered;
+    bit [7:0] value;
+    bit [7:0] status;
+
+    // way 2 is the next way written in the second set, and the pointer word is written on eviction
+    target_set = 160 + trial;
+    second_set = 176 + trial;
+    send(1, OP_READ_SHARED, line_in(0, second_set));
+    send(1, OP_READ_SHARED, line_in(0, second_set));
+    if (old_memory == 6)
+      fill_set(0, target_set, 1);
+    wait_idle();
+    clear_counters();
+    arm_injection(0, old_memory, 3, -1);
+
+    measure_landing(target_set, calibration_start, delay);
+    start = calibration_start + 3 * ((ring_edges + 3 - calibration_start) / 3 + 1);
+    old_line = line_in(0, target_set);
+    landing = -1;
+    watch_edges.delete();
+    watch_core = 0;
+    fork
+      register_write_at(start, 16, 8'h09);
+      begin
+        int clock_at_start;
+        // Both writes start in one phase of ring_clk against clk, so they take equally long.
+        clock_at_ring_edge(start, clock_at_start);
+        landing = clock_at_start + delay;
+        if (int'(edge_count) >= landing - relation - 6)
+          fail("bench: INJ_CTRL write lands too early to place the lookup");
+        until_edge(landing - relation - 5);
+        send(0, OP_READ_SHARED, old_line);
+
+        // the model takes the new arm in commit order
+        until_edge(landing + 2);
+        model.set_injection(8'h09, register_image[17], register_image[18]);
+      end
+    join
+    wait_idle();
+    watch_core = -1;
+    flip_edge = watch_edges.size() > 0 ? watch_edges[0] : -1;
+    reached = flip_edge == landing - relation;
+    case (relation)
+      -1: when = "one edge before";
+      0: when = "at";
+      1: when = "one edge after";
+      default: when = $sformatf("%0d edges after", relation);
+    endcase
+    when = $sformatf("INJ_CTRL written 09 to land %s the edge that writes the flip into memory %0d", when, old_memory);
+    $display("INFO %s: landed at edge %0d, old codeword written at edge %0d", when, landing, flip_edge);
+
+    // the new arm stands until way 2 is written, and flips it
+    ring_access(0, 8'h10, 8'h00, answered, value, status);
+    if (!answered || status[1:0] != 2'b01 || value != 8'h09)
+      fail($sformatf("%s: INJ_CTRL reads %h (status %b), expected 09 until way 2 is written", when, value, status[1:0]));
+    new_line = line_in(0, second_set);
+    send(1, OP_READ_SHARED, new_line);
+    wait_idle();
+    ring_access(0, 8'h10, 8'h00, answered, value, status);
+    if (!answered || status[1:0] != 2'b01 || value != 8'h08)
+      fail($sformatf("%s: INJ_CTRL reads %h (status %b) after way 2 was written, expected 08", when, value, status[1:0]));
+    send(2, OP_LOOKUP_ONLY, old_line);
+    send(2, OP_LOOKUP_ONLY, new_line);
+    wait_idle();
+    ring_access(0, 8'h0c, 8'h00, answered, value, status);
+    if (!answered || status[1:0] != 2'b01 || value != (relation >= 0 ? 8'd2 : 8'd1))
+      fail($sformatf("%s: CORR0 reads %0d (status %b) after both codewords were read, expected %0d", when, value, status[1:0],
+                     relation >= 0 ? 2 : 1));
+    register_write(16, 8'h00);
+    clear_counters();
+  endtask
+
+  task automatic rearm_sweep();
+    int memories[2];
+    int trial;
+    memories = '{0, 6};
+    trial = 0;
+    foreach (memories[m])
+      for (int relation = -1; relation <= 2; relation++) begin
+        bit reached;
+        rearm_near_flip(memories[m], relation, trial, reached);
+        trial++;
+        if (!reached)
+          fail($sformatf("bench: the INJ_CTRL write missed its place, %0d edges after the edge that writes the flip into memory %0d",
+                         relation, memories[m]));
+      end
+  endtask
+
   task automatic test_ecc();
     int double_sets[4];
     for (int bank = 0; bank < 2; bank++) begin
@@ -951,6 +1240,9 @@
       end
       clear_counters();
     end
+
+    // an INJ_CTRL write just before and after the old arm's flip
+    rearm_sweep();
 
     // the broadcast flag lasts until the next reset sweep
     clk_reset();
@@ -1040,24 +1332,49 @@
     return offered && in_pipeline && snooping && acks_owed && beats;
   endfunction
 
-  // Waits for a clk cycle in which requests, snoops, acks and result beats are all in flight
-  task automatic wait_traffic(real limit_ns);
+  // Some core's oldest request to a bank is held neither by a pending victim nor by its share
+  function automatic bit head_can_issue();
+    for (int c = 0; c < 4; c++)
+      for (int b = 0; b < 2; b++)
+        if (outstanding[c][b].size() > 0) begin
+          request_t head;
+          bit held;
+          head = outstanding[c][b][0];
+          held = allocates(head.opcode) && victims_of_core[b][c] >= share[c];
+          foreach (victims[b][i])
+            if (victims[b][i].line == head.addr || (allocates(head.opcode) && set_of(victims[b][i].line) == set_of(head.addr)))
+              held = 1;
+          if (!held)
+            return 1;
+        end
+    return 0;
+  endfunction
+
+  // Waits up to limit_ns for a clk cycle in which requests, snoops, acks and result beats are all in flight,
+  // and with free_head also a request that can issue
+  task automatic wait_traffic(real limit_ns, output bit found, input bit free_head = 0);
     real start;
     start = $realtime;
-    while (!traffic_in_flight() && $realtime - start < limit_ns) begin
+    found = traffic_in_flight() && (!free_head || head_can_issue());
+    while (!found && $realtime - start < limit_ns) begin
       @(posedge clk);
       #(1.0);
+      found = traffic_in_flight() && (!free_head || head_can_issue());
     end
-    if (!traffic_in_flight())
-      fail("bench: requests, snoops, acks and result beats were never all in flight together");
-    $display("INFO reset with %0d/%0d/%0d/%0d requests waiting, %0d/%0d/%0d/%0d acks owed, snoops offered %b%b%b%b, beats offered %b%b",
-             send_queue[0].size(), send_queue[1].size(), send_queue[2].size(), send_queue[3].size(), ack_queue[0].size(),
-             ack_queue[1].size(), ack_queue[2].size(), ack_queue[3].size(), snp_valid[3], snp_valid[2], snp_valid[1], snp_valid[0],
-             l2_valid[1], l2_valid[0]);
+    if (found)
+      $display("INFO reset with %0d/%0d/%0d/%0d requests waiting, %0d/%0d/%0d/%0d acks owed, snoops offered %b%b%b%b, beats offered %b%b",
+               send_queue[0].size(), send_queue[1].size(), send_queue[2].size(), send_queue[3].size(), ack_queue[0].size(),
+               ack_queue[1].size(), ack_queue[2].size(), ack_queue[3].size(), snp_valid[3], snp_valid[2], snp_valid[1], snp_valid[0],
+               l2_valid[1], l2_valid[0]);
   endtask
 
+  localparam int TRAFFIC_ATTEMPTS = 8;
+
   // A register write with one or both resets asserted delay_ns after the ring_clk edge that takes its first
-  // byte. With on_traffic the reset waits from then on for requests, snoops, acks and beats in flight.
+  // byte. With on_traffic the reset waits from then on for requests, snoops, acks and beats in flight, and a
+  // ring reset alone also for a request that can issue, since a lookup must commit while it is asserted. If
+  // they do not all meet before the write ends, the write is let through and made again, up to
+  // TRAFFIC_ATTEMPTS writes.
   task automatic reset_during_write(bit clk_side, bit ring_side, real delay_ns, int address, bit on_traffic = 0,
                                     bit full_check = 0);
     bit answered;
@@ -1069,28 +1386,51 @@
     bit answered_read;
     bit [7:0] status_read;
     int reset_edge;
+    int attempt;
+    bit found;
     string kind;
     string when;
     kind = ring_side && clk_side ? "both resets" : ring_side ? "the ring reset" : "the clk reset";
-    old_value = register_image[address];
-    new_value = old_value ^ 8'h15;
-    reset_edge = -1;
-    ring_answer_edge = -1;
-    fork
-      ring_access(1, 8'(address), new_value, answered, value, status, 24);
-      begin
-        int lookups_before;
-        @(negedge ring_clk);
-        #(ring_period_ns / 2.0 + delay_ns);
-        if (on_traffic)
-          wait_traffic(12.0 * ring_period_ns - delay_ns);
-        reset_edge = ring_edges;
-        lookups_before = lookups_done;
-        pulse_resets(clk_side, ring_side);
-        if (on_traffic && !clk_side && lookups_done == lookups_before)
-          fail("no lookup committed while the ring reset alone was asserted");
-      end
-    join
+    attempt = 1;
+    forever begin
+      old_value = register_image[address];
+      new_value = old_value ^ 8'h15;
+      reset_edge = -1;
+      ring_answer_edge = -1;
+      found = 1;
+      fork
+        ring_access(1, 8'(address), new_value, answered, value, status, 24);
+        begin
+          int lookups_before;
+          @(negedge ring_clk);
+          #(ring_period_ns / 2.0 + delay_ns);
+          if (on_traffic)
+            wait_traffic(12.0 * ring_period_ns - delay_ns, found, !clk_side);
+          if (found || attempt == TRAFFIC_ATTEMPTS) begin
+            if (!found)
+              fail(clk_side ? "bench: requests, snoops, acks and result beats were never all in flight together" :
+                   "bench: requests, snoops, acks and result beats were never all in flight together with a request free to issue");
+            reset_edge = ring_edges;
+            lookups_before = lookups_done;
+            pulse_resets(clk_side, ring_side);
+            if (on_traffic && !clk_side && lookups_done == lookups_before)
+              fail("no lookup committed while the ring reset alone was asserted");
+          end
+        end
+      join
+      if (reset_edge >= 0)
+        break;
+
+      // write let through
+      if (answered && status[1:0] == 2'b01 && value == new_value)
+        register_image[address] = new_value;
+      else
+        fail($sformatf("write of register %h without a reset: answered %0d, status %b, value %h, expected done with %h", address,
+                       answered, status[1:0], value, new_value));
+      attempt++;
+    end
+    if (attempt > 1)
+      $display("INFO traffic met the reset on write %0d", attempt);
     repeat (6) @(posedge ring_clk);
     ring_seen.delete();
     when = $sformatf("at ring cycle %0d of the access", reset_edge - ring_first_edge);

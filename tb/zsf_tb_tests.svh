@@ -662,6 +662,36 @@
     wait_idle();
   endtask
 
+  // Core 0 allocates into a set with free ways, and core 1's read unique comes in the last cycle in
+  // which that lookup closes the set, so core 1 reserves it. Core 0's next read unique comes one
+  // cycle later, in slot 22, where core 0 goes ahead of core 1, so only the reservation holds it
+  // back. We do this in two sets of the bank in turn, so that the second reservation follows one
+  // in another set.
+  task automatic reservation_handover(int bank, int first_set, int second_set);
+    int sets[2];
+    sets = '{first_set, second_set};
+    foreach (sets[i]) begin
+      int edge_index;
+      wait_idle();
+      core_serial[0] = -1;
+      core_serial[1] = -1;
+      edge_index = next_phase_edge(ready_edge, 16, edge_count + 2);
+      until_edge(edge_index);
+      send(0, OP_READ_UNIQUE, line_in(bank, sets[i]));
+      until_edge(edge_index + 3);
+      send(1, OP_READ_UNIQUE, line_in(bank, sets[i]));
+      until_edge(edge_index + 4);
+      send(0, OP_READ_UNIQUE, line_in(bank, sets[i]));
+      wait_idle();
+      if (core_serial[1] < 0 || core_serial[1] > core_serial[0])
+        fail($sformatf("core 1's read unique into set %0d of bank %0d, which it had reserved, was overtaken by core 0's next read unique there",
+                       sets[i], bank));
+      else
+        $display("INFO core 1 reserved set %0d of bank %0d and issued ahead of core 0's next read unique, latency %0d", sets[i], bank,
+                 last_latency[1]);
+    end
+  endtask
+
   // 5. Cases found in review and by the protocol models
 
   task automatic test_review_cases();
@@ -826,6 +856,9 @@
     late_allocation(0, 40, 4'b0011);
     late_allocation(1, 40, 4'b1011);
     reservation_without_share(1, 48);
+    reservation_without_share(0, 48);
+    reservation_handover(0, 56, 57);
+    reservation_handover(1, 56, 57);
 
     // Cases of the protocol models. Lines A, B and C share a set whose other ways are filled, and
     // the pointer names C.

@@ -617,7 +617,7 @@ early, is caught by the answer delay check above.
 
    * - mutant
      - why no port shows it
-   * - ``zsf_tracker.sv:150``, the age bit of slot 2 against slot 7 is
+   * - ``zsf_tracker.sv:168``, the age bit of slot 2 against slot 7 is
        cleared in every cycle but the allocation of slot 7
      - The bit that marks slot 7 as older than slot 2 stays clear. Slot 2 can
        then pass as the oldest due slot only while slot 7 is due, older and
@@ -626,7 +626,7 @@ early, is caught by the answer delay check above.
    * - ``zojila_sf.sv:198``, ``ack_tag_q`` is never reset
      - Every use of the tag is gated by ``ack_valid_q``, which is reset and
        loaded at the same edge.
-   * - ``zsf_bank.sv:762``, ``m_valid`` of bank 0 is never reset
+   * - ``zsf_bank.sv:796``, ``m_valid`` of bank 0 is never reset
      - ``e_valid`` is reset, so ``m_valid`` is clear from the first ``clk``
        edge of a reset, and a reset lasts at least 21 edges. Until that edge
        everything that reads it is held in reset itself, the sweep owns the

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, bank stacks at the west and east edges, pins and tracks
+# Floorplan: the frozen outline, bank stacks at the west and east edges, pins and tracks
 
 source flow/settings.tcl
 foreach lef $lefs { read_lef $lef }
@@ -40,13 +40,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization 0.53
-set aspect 1.5
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
+
+# The outline stays the one fixed at RTL freeze, where the synthesized area at
+# 53% and 1.5:1 gave 417 rows of 4926 sites. Deriving it again after an RTL
+# change moves the die (the mends of commit 3e5173b took 0.09% off it).
+set core_rows 417
+set core_sites 4926
+set core_height [expr {$row_height * $core_rows}]
+set core_width [expr {$site_width * $core_sites}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%.1f%%)" \

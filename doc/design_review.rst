@@ -230,9 +230,14 @@ settled in the Zojila-SF interface, in the section named.
      - The owner of slot 0 wins a contested set each time it reopens, so
        another core can be locked out of it indefinitely.
      - serious
-     - Fixed by the fairness reservation of one core and set per bank
-       (Request channel, Fairness).
-     - ``test=review_cases`` (model case B1)
+     - Fixed by the fairness reservation of one core and set per bank, which
+       cores take in turn from the core after the last holder, and which is
+       dropped when its set is open but its core cannot issue (Request
+       channel, Fairness). With the slot's order instead of the turn, two
+       cores pass the reservation between them and lock a third out.
+     - ``test=review_cases`` (model cases B1 and B5, a third core against two
+       and three that reopen its set, a reservation whose core's share is
+       written to 0)
    * - SR-5
      - Two lane entries per core allow one lookup in three cycles per bank for
        a core, so two cores alternating banks reach 1.33 lookups per cycle

@@ -90,4 +90,4 @@ r51-e1,2a3a5ce,repeat E1: r49 build A's route stage again from a byte copy of it
 r51-v3,2a3a5ce,trial V3: route stage from r49 V1's global route database with the trim judged on hold and a late limit of 2.08 ns,0.075,0.000,0.035,,,,,"flow's figures; own clock latency passes on the flow's extraction (1.585 to 2.111 ns, skew 0.525 ns); views' min clk arc +0.062 ns slow, +0.060 typical, +0.051 fast, over 0.05 ns (r51_release_build.rst)"
 r51,2a3a5ce,build A of commit cad5fac (release 1.3 candidate),0.075,0.000,0.045,0,0,949740,40.7,"SIGNOFF OPEN zojila_sf: electrical fails (fanout 9 at two clock leaves from spare flops; input26584/A slew 1.20047 ns on port net req2_opcode[1]), both fixed in the flow and not rebuilt; 81.67 mW; own clock latency passes (1.559 to 2.096 ns, skew 0.537 ns) (r51_release_build.rst)"
 r51-e2,2a3a5ce,repeat E2: build A's route stage again from a byte copy of its global route database,,,,,,,,"routed database equal to build A's (f685cc69) (r51_release_build.rst)"
-r53,3e5173b,clean-clone make signoff of commit 3e5173b (mended RTL); sign-off again at 9f33b0f and a43eee4 on its databases,0.007,0.000,0.037,0,0,949327,41.0,"SIGNOFF OPEN zojila_sf (electrical: 3 SRAM data pins at up to 0.621 ns against their tables' 0.5952 ns; goals: die 3.7767e+06 um2 under 3.78e+06, outline derived from the smaller netlist); own clock latency misses the hand-off mean by +0.075 ns; ECO setup 0.027 hold 0.028 ns, 0.747% of cells touched (r53_mended_rtl_build.rst)"
+r53,3e5173b,clean-clone make signoff of commit 3e5173b (mended RTL); sign-off again at 9f33b0f and d7213a3 on its databases,0.007,0.000,0.037,0,0,949327,41.0,"SIGNOFF OPEN zojila_sf (electrical: 3 SRAM data pins at up to 0.621 ns against their tables' 0.5952 ns; goals: die 3.7767e+06 um2 under 3.78e+06, outline derived from the smaller netlist); own clock latency misses the hand-off mean by +0.075 ns; ECO setup 0.027 hold 0.028 ns, 0.747% of cells touched (r53_mended_rtl_build.rst)"

@@ -184,8 +184,11 @@ A request refused because its set is closed therefore waits for the victims
 pending in the set, and it is overtaken by at most one allocating lookup of
 each other core into that set, three at most, each of which can add a victim.
 This bound holds while the waiting request passes its other checks whenever a
-reservation is taken, and while every reserving core's request can issue when
-its set opens. For example, when cores 0 and 1 keep allocating into a full set
+reservation is taken, while every reserving core's request can issue when its
+set opens, and while the bank's reservation is not held for another set. The
+bank holds one reservation. While it is held for another set, the waiting
+request can be overtaken in its own set by any number of allocating lookups,
+until that reservation is cleared. For example, when cores 0 and 1 keep allocating into a full set
 and core 2 sends one allocating request to it, core 2's lookup issues after at
 most one more lookup of each of cores 0 and 1.
 
@@ -360,13 +363,15 @@ register map; the access then has no effect and byte 2 is 0.
 
 A write to ``CONFIG``, which is read-only, is answered by revision:
 
-============================================ ===================================================
-revision                                     response to a write to ``CONFIG`` (0x13)
-============================================ ===================================================
-base, releases 1.0 to 1.3                    ``error`` 0, ``done`` 1, byte 2 ``TRACKER_DEPTH``
-metal fix of the base and the ECO revision,  ``error`` 1, ``done`` 1, byte 2 zero, as for an
-from release 1.4                             address outside the map
-============================================ ===================================================
++--------------------------------------------+------------------------------------------------+
+| revision                                   | response to a write to ``CONFIG`` (0x13)       |
++============================================+================================================+
+| base and ECO revisions of the current RTL, | ``error`` 0, ``done`` 1, byte 2                |
+| and releases 1.0 to 1.3                    | ``TRACKER_DEPTH``                              |
++--------------------------------------------+------------------------------------------------+
+| the metal fix of release 1.4, built only   | ``error`` 1, ``done`` 1, byte 2 zero, as for   |
+| at an older commit                         | an address outside the map                     |
++--------------------------------------------+------------------------------------------------+
 
 In both the write has no effect. A read of ``CONFIG`` is the same in every
 revision (``error`` 0, ``done`` 1, byte 2 ``TRACKER_DEPTH``). With the fix the

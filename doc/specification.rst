@@ -112,7 +112,9 @@ the last holder, not in the slot's order. In slot order, two cores that keep
 reopening a set pass the reservation between them, and a third core refused in
 the same cycles never gets it. In turn, a waiting request is overtaken by at
 most one allocating lookup of each other core into its set, so by three at
-most with four cores. The order is kept apart from the slot pick, and only the
+most with four cores, as long as the bank's one reservation is not held for
+another set. While it is, any number of lookups can overtake the request until
+that reservation is cleared. The order is kept apart from the slot pick, and only the
 reservation registers depend on it, so the issue loop stays one cycle long.
 
 A reservation is also cleared in a cycle in which its set is open but its

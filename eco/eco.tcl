@@ -467,7 +467,7 @@ set states {}
 foreach inst [$block getInsts] { dict set states [$inst getName] [cell_state $inst] }
 set_global_routing_layers
 global_route -start_incremental
-split_slow_nets 0.72 1
+split_slow_nets 0.72 1 0.536
 if {[sta::worst_slack_cmd max] < 0.03e-9} {
   repair_timing -setup -setup_margin 0.03 -repair_tns 0 -max_iterations 30 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal

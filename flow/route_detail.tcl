@@ -77,7 +77,7 @@ for {set round 1} {$round <= 1} {incr round} {
   global_route -start_incremental
   if {$round == 1} { correct_clocks 0.58 0.05 }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  split_slow_nets 1.08
+  split_slow_nets 1.08 1 0.536
   repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 300 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose

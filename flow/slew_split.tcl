@@ -9,30 +9,41 @@
 # leave alone (dont_touch: ports and pin channel buffers) and clock nets are
 # listed and kept.
 #
+# A macro input has its own, lower limit: the SRAM Liberty gives its address,
+# data and control pins 0.5952 ns, the top of their slew tables. Each macro
+# input pin is judged against macro_limit, so a long wire from a small
+# driver into a pin channel is split too (run r53: a sg13g2_xnor2_1 reached a
+# way's B_DIN[5] at 0.621 ns and the repair left it).
+#
 # Halfway can lie over a bank's stack, and the legalizer then moves the
 # buffer to the nearest row, which may be beside the load: in run r42 a
 # sg13g2_nand2_2 still drove 336 um into such a buffer at 0.841 ns. With
 # clear_of_macros set, the buffer steps back toward the driver until it
 # stands outside every macro and its 20 um margin, at the driver itself if
-# need be. The base's route stage keeps the plain midpoint, with which its
-# signed-off layout was built.
-proc split_slow_nets {limit {clear_of_macros 0}} {
+# need be.
+proc split_slow_nets {limit {clear_of_macros 0} {macro_limit ""}} {
+  if {$macro_limit eq ""} { set macro_limit $limit }
   set ::slow_port_nets {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set keepouts {}
+  set macro_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set margin [expr {20 * $dbu}]
     lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { dict set macro_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1 }
+    }
   }
   set nets {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit} continue
+    set pin_limit [expr {[dict exists $macro_pins [string map {\\ {}} [get_full_name $pin]]] ? $macro_limit : $limit}]
+    if {$slew eq "" || $slew <= $pin_limit} continue
     set net [get_nets -of_objects $pin]
     if {$net eq ""} continue
     dict set nets [get_full_name $net] 1

@@ -81,7 +81,9 @@ proc launch_pads_for_setup {margin floor} {
     set removed 0
     set starts {}
     foreach path_end $ends {
-      lappend starts [list [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] [get_property $path_end slack]]
+      set start [get_property $path_end startpoint]
+      if {[sta::Pin_is_top_level_port $start]} continue
+      lappend starts [list [sta::sta_to_db_inst [get_cells -of_objects $start]] [get_property $path_end slack]]
     }
     foreach item $starts {
       lassign $item start path_slack
@@ -118,11 +120,72 @@ proc launch_pads_for_setup {margin floor} {
   return $changed_nets
 }
 
+# setup at an early capture
+# A register clocked well before the mean loses the difference from every
+# path into it, and most from an input port, whose budget counts from the
+# mean: in run r54 the L2 lane's ready input reached a result-lane register
+# clocked 0.32 ns before the mean and missed setup by 0.222 ns after the
+# sizing. Such a register gets up to three sg13g2_buf_2 ahead of its own
+# clock pin, about 0.08 ns each, where its outgoing paths keep 0.1 ns and
+# its inputs' hold 0.03 ns beyond 0.1 ns a buffer, and it stays below the
+# late limit. Returns the nets whose pins changed.
+proc capture_pads_for_setup {margin late_limit} {
+  set changed_nets {}
+  set padded 0
+  # Path ends do not outlive a netlist change, so they are read first.
+  set captures {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    set end [get_property $path_end endpoint]
+    if {[sta::Pin_is_top_level_port $end]} continue
+    lappend captures [list [sta::sta_to_db_inst [get_cells -of_objects $end]] [get_property $path_end slack]]
+  }
+  foreach item $captures {
+    lassign $item inst slack
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set arrival [clock_arrival [get_pins $name/CLK]]
+    if {$arrival eq ""} continue
+    set launch 1e9
+    set hold 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value]} { set launch [expr {min($launch, $value)}] }
+      } else {
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value]} { set hold [expr {min($hold, $value)}] }
+      }
+    }
+    set count [expr {min(3, int(ceil(($margin - $slack) / 0.08)))}]
+    while {$count > 0 && ($launch - 0.1 * $count < 0.1 || $hold - 0.1 * $count < 0.03 || $arrival + 0.1 * $count > $late_limit)} {
+      incr count -1
+    }
+    if {$count == 0} {
+      puts [format "clock hand-off: %s at %.3f ns keeps its clock, launch slack %.3f ns, hold %.3f ns, arrival %.3f ns" \
+        $name $slack $launch $hold $arrival]
+      continue
+    }
+    lappend changed_nets [$clock_pin getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_clock_buffer $clock_pin clk_capture_pad_$padded
+      incr padded
+    }
+    puts [format "clock hand-off: %d buffers ahead of %s at %.3f ns, launch slack %.3f ns, hold %.3f ns, arrival %.3f ns" \
+      $count $name $slack $launch $hold $arrival]
+  }
+  return $changed_nets
+}
+
 # Returns the nets whose pins changed.
 proc trim_handoff_clock {late_limit early_limit window} {
   set arrivals [register_arrivals_routed]
   report_spread "as routed" $arrivals
   set changed_nets [launch_pads_for_setup 0.02 [expr {$late_limit - $window}]]
+  lappend changed_nets {*}[capture_pads_for_setup 0.02 $late_limit]
   set arrivals [register_arrivals_routed]
 
   # late end

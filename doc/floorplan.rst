@@ -426,7 +426,11 @@ Its earliest registers had no pad above them, so where no pad fits, the
 earliest register's own tree buffers take the next size, leaf first. And
 before either end is trimmed, a path short of setup loses the padding buffers
 above its launching register, one by one, while the registers below each pad
-keep 0.1 ns of setup beyond its delay. Each round then sizes cells where
+keep 0.1 ns of setup beyond its delay. A register that is clocked early and
+still short of setup, such as one that an input port reaches (its budget
+counts from the registers' mean), gets up to three ``sg13g2_buf_2`` ahead of
+its own clock pin, where its outgoing paths and its inputs' hold keep their
+margins and it stays before the late limit. Each round then sizes cells where
 setup is short of 0.03 ns, and routes them with the trim's changes. On r46's
 layout these steps took bank 0 way 5's hit path from -0.260 to +0.031 ns on
 the flow's extraction, with the registers from 1.544 to 2.096 ns (trial h7

@@ -83,7 +83,9 @@ proc launch_pads_for_setup {margin floor} {
     foreach path_end $ends {
       set start [get_property $path_end startpoint]
       if {[sta::Pin_is_top_level_port $start]} continue
-      lappend starts [list [sta::sta_to_db_inst [get_cells -of_objects $start]] [get_property $path_end slack]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+      if {$inst eq "NULL"} continue
+      lappend starts [list $inst [get_property $path_end slack]]
     }
     foreach item $starts {
       lassign $item start path_slack
@@ -137,7 +139,9 @@ proc capture_pads_for_setup {margin late_limit} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
     set end [get_property $path_end endpoint]
     if {[sta::Pin_is_top_level_port $end]} continue
-    lappend captures [list [sta::sta_to_db_inst [get_cells -of_objects $end]] [get_property $path_end slack]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {$inst eq "NULL"} continue
+    lappend captures [list $inst [get_property $path_end slack]]
   }
   foreach item $captures {
     lassign $item inst slack

@@ -109,7 +109,14 @@ for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
   set_global_routing_layers
   global_route -start_incremental
-  set handoff_nets [trim_handoff_clock 2.100 1.565 0.57]
+  # A fault in the trim leaves this round's changes as they stand, and the
+  # stage goes on to route them; the clock checks after sign-off judge the
+  # result.
+  if {[catch {trim_handoff_clock 2.100 1.565 0.57} handoff_nets]} {
+    puts "clock hand-off $round: trim stopped: $handoff_nets"
+    puts $::errorInfo
+    set handoff_nets {}
+  }
   # The trim moves clocks by up to a pad's delay, and the repair round can
   # leave a weak driver on a path that then binds (run r46: a sg13g2_buf_1
   # on 0.108 pF in a way's hit path). So each round also sizes cells where

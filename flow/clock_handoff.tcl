@@ -175,8 +175,8 @@ proc capture_pads_for_setup {margin late_limit} {
     }
     lappend changed_nets [$clock_pin getNet]
     for {set i 0} {$i < $count} {incr i} {
+      while {[[ord::get_db_block] findInst clk_capture_pad_$padded] ne "NULL"} { incr padded }
       insert_clock_buffer $clock_pin clk_capture_pad_$padded
-      incr padded
     }
     puts [format "clock hand-off: %d buffers ahead of %s at %.3f ns, launch slack %.3f ns, hold %.3f ns, arrival %.3f ns" \
       $count $name $slack $launch $hold $arrival]

@@ -10,13 +10,10 @@ counters.
 
 ![Routed layout of zojila_sf, base revision of run r53](runs/routed.png)
 
-The current RTL carries three mends (commit 3e5173b). A cleared fairness reservation now goes
-round the cores from the one after its last holder instead of following the slot's order, in
-which two cores that kept reopening a set could lock a third out of it for good. A reservation
-is dropped when its set is open but its core still cannot issue, so a share written to 0 no
-longer holds the set closed. A write of `INJ_CTRL` in the cycle of an earlier arm's flip is a
-new arm, which the old flip's report no longer clears or blocks. Each mend has a test that
-fails on the RTL before it (specification, Verification plan).
+Release 1.2's RTL differs from the current RTL in three ways that a chip can see: the order in
+which the fairness reservation passes between cores, a reservation held while its core's share
+is 0, and an injection arm lost at an earlier arm's flip. The integration notes give each and
+how a chip avoids it.
 
 Run r53 laid the mended RTL out from a clean clone of commit 3e5173b (`make signoff` with
 eight threads and an empty build folder), and both revisions were signed off again on those
@@ -41,14 +38,11 @@ around pin channels that open toward one logic region over the full height, so n
 cross a macro row. The first two floorplans put macro rows across the block's width, and their
 wires detoured through the row gaps (runs r17 to r21).
 
-RTL freeze: the RTL is frozen at commit 55ccf17. From there on an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The first change since, for
-power after release 1.1 (commit 2a3a5ce, with the power record r34 as its reason), reads the
-SRAMs only while a head register holds a request and puts the tracker slots' state and the
-snoop ports' rotation behind clock gates; the ECO revision's frozen RTL is the changed RTL. The
-second change, commit 3e5173b, mends the fairness reservation and the injection arm, with the
-three failing tests of the Verification plan as its reason, and the ECO revision's frozen RTL
-follows it.
+RTL freeze: the RTL is frozen at commit 55ccf17, and an RTL change since needs a reason from a
+report, a review or a failing test, written in its commit. Two changes have been made, for power
+(commit 2a3a5ce, reason in `runs/r34_power_record.rst`) and for the fairness reservation and the
+injection arm (commit 3e5173b, reason in the failing tests of the specification's Verification
+plan). The ECO revision's frozen RTL is the current RTL.
 
 ## Releases
 

@@ -8,21 +8,21 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf, base revision of run r53](runs/routed.png)
+![Routed layout of zojila_sf, base revision of run r54](runs/routed.png)
 
 Release 1.2's RTL differs from the current RTL in three ways that a chip can see: the order in
 which the fairness reservation passes between cores, a reservation held while its core's share
 is 0, and an injection arm lost at an earlier arm's flip. The integration notes give each and
 how a chip avoids it.
 
-Run r53 laid the mended RTL out from a clean clone of commit 3e5173b (`make signoff` with
-eight threads and an empty build folder), and both revisions were signed off again on those
-databases at commit d7213a3 with the finished testbench (`runs/r53_mended_rtl_build.rst`).
-The mended block is not signed off:
+Run r54 built the current RTL on the outline of RTL freeze from a clean clone of commit 5e3ed49
+(`make signoff`). Its route stage stopped twice in the hand-off trim, and ran again at commit
+60b8688 in the same build folder at 14 threads, with the ECO at six
+(`runs/r54_frozen_outline_build.rst`). The block is not signed off:
 
-- Base revision: SIGNOFF OPEN for `zojila_sf`, with 27 checks passed. Electrical misses at three SRAM data pins of bank 1 (up to 0.621 ns against the 0.5952 ns top of the SRAM Liberty's tables), and the goals miss the die area (3.7767e+06 um2 against at least 3.78e+06, since the floorplan stage derived the outline from the smaller netlist; it now keeps the frozen outline, not rebuilt).
-- ECO revision: SIGNOFF OPEN for `zojila_sf_eco`, with 29 checks passed and the same die area open. It touched 0.747% of the cells against its 4% budget, and its repair to the 0.8 ns limit also took the three SRAM data pins under theirs.
-- Own checks: floorplan, scan shift, four-state reset, clock slew, hold-buffer share and TopMetal2 pass in both revisions. The clock latency check misses its hand-off mean (registers' mean 1.939 ns, +0.075 ns from the hand-off's 1.864 ns, over 0.05 ns), and the hand-off views' `clk` arcs lie +0.055 to +0.124 ns from release 1.1's, over 0.05 ns. The routed clock came out about 0.05 ns later than in run r51, and the route stage's trim cannot shorten its latest registers. So the mended block does not drop into the chip in place of release 1.1 or 1.2 without a change to the chip's clock tree.
+- Base revision: SIGNOFF PASS for `zojila_sf`, with 28 checks passed.
+- ECO revision: SIGNOFF PASS for `zojila_sf_eco`, with 29 checks passed. It touched 0.708% of the cells against its 4% budget.
+- Own checks: floorplan, scan shift, four-state reset, clock slew, hold-buffer share and TopMetal2 pass in both revisions. The clock latency check fails on skew (0.652 ns in the base and 0.654 ns in the ECO revision, against 0.6 ns), while the registers' mean is +0.037 and +0.033 ns from the hand-off's. The hand-off views of both revisions are written, and their `clk` arcs lie within 0.05 ns of release 1.1's at every corner but the slow corner's latest (+0.071 ns in the base, +0.067 ns in the ECO revision). The second round of the route stage's hand-off trim, which takes the late end back to 2.10 ns, stopped on a name clash of its clock buffers in r54. Commit 5443a20 mends it, and no layout has been built with it.
 
 Release 1.2 (commit 840482b, run r48) is the last declared release, and is signed off with
 nothing open; its RTL has the three faults. Release 1.3, a base that rebuilds exactly with
@@ -54,36 +54,36 @@ plan). The ECO revision's frozen RTL is the current RTL.
 
 ## Targets and results
 
-| target | specification | run r53 base (mended RTL) | run r53 ECO | release 1.2 base, run r48 |
+| target | specification | run r54 base | run r54 ECO | release 1.2 base, run r48 |
 | --- | --- | --- | --- | --- |
 | lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | same RTL | 1.93 |
 | latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | same RTL | 6 |
 | coverage, lines and branches | at least 90% | 100%, 98.8% | same | 100%, 98.8% |
 | mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | same | 93.3%, 95% |
-| synthesized logic cells (buffers and ties out) | about 31,000 | 33,776 at `TRACKER_DEPTH` 8 (sign-off's count); 58,766 placed | the same netlist with the ECO's cells | 33,979; 57,181 placed |
-| outline | about 1.5:1 at 53% starting utilization, fixed at RTL freeze | 2358.7 x 1572.5 um core, die 3.7767e+06 um2, under the frozen outline's 3.78e+06 (the flow now keeps 2364.5 x 1576.3 um, not rebuilt) | same | 2364.5 x 1576.3 um core, 52.9% at first placement |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.007 ns | +0.027 ns | +0.037 ns |
-| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.037 ns (fast) | +0.028 ns (fast) | +0.018 ns (fast) |
-| data transition | 1.2 ns (base), 0.8 ns (ECO) | met on every data net; 3 SRAM data pins over their tables' 0.5952 ns (worst 0.621 ns) | pass, worst 0.7995 ns | pass |
-| clock transition, every clock-tree pin | at most 0.5 ns | 0.294 ns (`make check-clock-slew`) | 0.292 ns | 0.208 ns |
-| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.225 ns, 0.581 ns (`make check-clock-latency`) | 2.211 ns, 0.566 ns | 2.100 ns, 0.552 ns |
-| SRAMs clocked at the registers' mean | within 0.1 ns | -0.042 ns on average | -0.040 ns | -0.038 ns |
-| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (92.0 ps, 0.255 ns) | pass (91.9 ps, 0.261 ns) | pass (107.8 ps, 0.267 ns) |
-| hold buffers | under 10% of cell area | 0.66% (`make check-hold-share`) | 0.71% | 0.73% |
-| static IR drop | 3% per rail | 0.091% | 0.091% | 0.050% |
-| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.075 ns (miss); arcs +0.055 to +0.124 ns (miss), slow 1.485 to 2.038 ns (`make check-views-handoff`) | +0.070 ns (miss); arcs +0.055 to +0.118 ns (miss), slow 1.485 to 2.025 ns | +0.022 ns; arcs within 0.031 ns |
-| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.85 mW | 81.92 mW | 81.28 mW |
+| synthesized logic cells (buffers and ties out) | about 31,000 | 33,776 at `TRACKER_DEPTH` 8 (sign-off's count); 58,637 placed | the same netlist with the ECO's cells | 33,979; 57,181 placed |
+| outline | about 1.5:1 at 53% starting utilization, fixed at RTL freeze | 2364.5 x 1576.3 um core, 52.9% at first placement, die 3.7949e+06 um2 | same | same |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.018 ns | +0.042 ns | +0.037 ns |
+| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.031 ns (fast) | +0.021 ns (fast) | +0.018 ns (fast) |
+| data transition | 1.2 ns (base), 0.8 ns (ECO); SRAM inputs 0.5952 ns (their Liberty tables) | pass; worst SRAM data pin 0.554 ns | pass, worst 0.798 ns | pass |
+| clock transition, every clock-tree pin | at most 0.5 ns | 0.251 ns (`make check-clock-slew`) | 0.250 ns | 0.208 ns |
+| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.169 ns, 0.652 ns (skew misses, `make check-clock-latency`) | 2.165 ns, 0.654 ns (skew misses) | 2.100 ns, 0.552 ns |
+| SRAMs clocked at the registers' mean | within 0.1 ns | -0.057 ns on average | -0.057 ns | -0.038 ns |
+| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (93.5 ps, 0.260 ns) | pass (93.5 ps, 0.259 ns) | pass (107.8 ps, 0.267 ns) |
+| hold buffers | under 10% of cell area | 0.90% (`make check-hold-share`) | 0.96% | 0.73% |
+| static IR drop | 3% per rail | 0.154% | 0.155% | 0.050% |
+| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.037 ns; arcs -0.008 to +0.013 ns except the slow max, +0.071 ns (miss) | +0.033 ns; arcs -0.011 to +0.010 ns except the slow max, +0.067 ns (miss) | +0.022 ns; arcs within 0.031 ns |
+| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.69 mW | 81.78 mW | 81.28 mW |
 | equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | the same, against the frozen RTL's synthesis | pass, the same exceptions |
-| equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 22,057 compare points (bit 0 of bank 0's pipeline addresses, result entries and the cores' head addresses), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL | pass, the same exceptions |
+| equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 5,936 registers' next states (bit 0 of bank 0's pipeline addresses, result entries and the cores' head addresses), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL | pass, the same exceptions |
 | gate-level benches | pass | pass | pass | pass |
 | DRC, LVS, antennas | clean | clean, clean, clean; DRC density not checked | clean, clean, clean; frozen logic, clock tree, ports, pins, outline and top layers pass | clean, clean, clean |
 | scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass | pass, pass, pass |
 | nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same | 0 |
-| global-route overflow | 0 | 0 |  | 0 |
-| cells touched by the ECO | at most 4% |  | 0.747% by the sign-off's count (445 of 58,766 by the ECO's): 258 added (226 buffers, 32 delay cells), 110 resized, 71 moved, and 6 antenna diodes |  |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical: the SRAM data pins; goals: the die area) | SIGNOFF OPEN (goals: the die area) | SIGNOFF PASS |
+| global-route overflow | 0 | 1 (one gcell), cleared by the detailed router |  | 0 |
+| cells touched by the ECO | at most 4% |  | 0.708% by the sign-off's count (419 of 58,637 by the ECO's): 275 added (240 buffers, 35 delay cells), 85 resized, 55 moved, and 4 antenna diodes |  |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r53, written by
+Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r54, written by
 `--record`. Those of the project's own checks name their `make` target. The flow's figures by
 stage are in `runs/runs.csv`, with a record of each run that decided something.
 
@@ -135,25 +135,16 @@ sign-off. `make model` needs Debian's `rumur`.
 Each row of `signoff/pending` names the items that fail, as `NAME:CHECK:ITEM` or with a `*`
 that matches only those items, or the own check's `make` target, and gives the figure and its
 cause. Any other failure of the same check then fails the sign-off, and a row under which
-nothing fails is removed. The rows hold the misses of the last layout build, run r53:
+nothing fails is removed. The rows hold the misses of the last layout build, run r54:
 
-- Base, electrical: three SRAM data pins of bank 1 reach 0.621, 0.605 and 0.600 ns against the
-  0.5952 ns top of the SRAM Liberty's slew tables, at the slow corner in both modes. Each is
-  driven by the injection flip's `sg13g2_xnor2_1` over a long wire, which the route stage's
-  repair leaves. The flow has no fix for it yet.
-- Base, goals: the die is 3.7767e+06 um2 against at least 3.78e+06, because the floorplan stage
-  derived the outline from the synthesized area, which the mended RTL made smaller. The stage
-  now keeps the outline fixed at RTL freeze, and the CI run places it at 2364.5 x 1576.3 um, but
-  no layout has been built with it.
-- `check-clock-latency`: the registers' mean `clk` arrival is 1.939 ns in the base and 1.934 ns
-  in the ECO revision, 0.075 and 0.070 ns from the hand-off's 1.864 ns (at most 0.05 ns). Insertion (2.225 ns) and skew (0.581 ns) meet the
-  specification. The routed clock came out about 0.05 ns later than in r51 across the tree, and
-  the route stage's trim cannot shorten the latest registers, core 2's ingress queues below the
-  issue-loop clock gates.
-- ECO revision, goals: the same die area.
-- `check-views-handoff`: every Liberty `clk` tree arc of both revisions is later than release
-  1.1's by more than 0.05 ns (slow +0.111 to +0.124 ns, typical +0.087 to +0.103 ns, fast
-  +0.055 to +0.091 ns), for the same cause as the clock latency miss.
+- `check-clock-latency`: the registers' `clk` skew at the slow corner is 0.652 ns in the base
+  and 0.654 ns in the ECO revision, against the specification's 0.6 ns (1.518 to 2.169 ns and
+  1.511 to 2.165 ns). The second round of the hand-off trim, which brings the late end back to
+  2.10 ns after the first round's changes are routed, stopped at its first clock buffer on a
+  name that the first round had used. Commit 5443a20 mends the name, not built.
+- `check-views-handoff`: the slow corner's `max_clock_tree_path` is 1.985 ns in the base and
+  1.981 ns in the ECO revision, +0.071 and +0.067 ns from release 1.1's 1.914 ns. Every other
+  `clk` arc lies within 0.013 ns. The cause is the late end under `check-clock-latency`.
 
 Weaknesses known beside the pending rows:
 
@@ -164,8 +155,9 @@ Weaknesses known beside the pending rows:
 - The route stage's hand-off limits (latest register 2.100 ns, earliest 1.565 ns) stand for
   release 1.1's slow arcs through a relation measured on r40's layout. The typical and fast arcs
   are held only by the views (`make check-views-handoff`), and the `ring_clk` arcs by nothing.
-- The base's setup margin is thin (+0.007 ns in r53) on the path from a core's head address
-  into another core's ingress queue.
+- The base's setup margin is thin (+0.018 ns in r54) on the path from the L2 lanes' ready
+  inputs into the result-lane registers, which the route stage holds by clocking those
+  registers later.
 - The sign-off's power takes an SRAM's two enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`)
   as independent signals, although one net drives each pair, so an enable's duty enters
   squared. Release 1.1's 100.26 mW and the goal of 85.2 mW follow the same count
@@ -180,7 +172,7 @@ Weaknesses known beside the pending rows:
   that it mends.
 - The detailed router leaves clock trunk nets (non-default rule) in pieces when it reroutes
   around them, without reporting it. The ECO and the base's route stage find them in an
-  extraction of a saved copy and route them again (seven in r53's ECO).
+  extraction of a saved copy and route them again (seven in the ECO of r53 and of r54).
 - DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
 - The synthesized size is 9% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).

@@ -5,9 +5,10 @@
 # stay within 0.05 ns of that release's. The tree of run r40 met the
 # registers' mean (+0.042 ns) but came 0.106 ns late at its early end and
 # 0.095 ns at its late end. The late end is brought in by larger tree
-# buffers, by a leaf one level higher, or by one buffer less ahead of a gate
-# whose enable has room, and the early end by one padding buffer less or by
-# larger tree buffers above the earliest register. Before that, a path short
+# buffers, by a leaf one level higher, by one buffer less ahead of a gate
+# whose enable has room, or by one padding buffer less below a gate, and the
+# early end by one padding buffer less or by larger tree buffers above the
+# earliest register. Before that, a path short
 # of setup loses the padding buffers above its launching register where the
 # registers below them have room. The routed arrivals at the slow corner
 # decide. In run r40 the flow's extraction gave the same earliest, latest and
@@ -51,19 +52,25 @@ proc report_spread {stage arrivals} {
     [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {$sum / [llength $arrivals]}]]
 }
 
-# registers below a clock net, with the worst setup slack at their data pins
+# registers below a clock net, with the worst setup slack at their data
+# pins, the earliest arrival and the worst hold of the paths they launch
 proc register_data_slack {net} {
   set worst 1e9
   set earliest 1e9
+  set launch_hold 1e9
   foreach register [clocked_registers $net] {
     foreach pin [get_pins -quiet [$register getName]/D] {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
     }
+    foreach pin [get_pins -quiet [$register getName]/Q] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} { set launch_hold [expr {min($launch_hold, $slack)}] }
+    }
     set arrival [clock_arrival [get_pins [$register getName]/CLK]]
     if {$arrival ne ""} { set earliest [expr {min($earliest, $arrival)}] }
   }
-  return [list $worst $earliest]
+  return [list $worst $earliest $launch_hold]
 }
 
 # setup through the clock
@@ -211,8 +218,10 @@ proc trim_handoff_clock {late_limit early_limit window} {
   # below where it stood, goes back and is not chosen again; the walk then
   # takes the buffer below it.
   set held {}
+  set kept {}
   for {set pass 0} {$pass < 6} {incr pass} {
     set chosen {}
+    set removals {}
     foreach item [lreverse $arrivals] {
       lassign $item arrival inst iterm
       if {$arrival <= $late_limit} break
@@ -244,6 +253,7 @@ proc trim_handoff_clock {late_limit early_limit window} {
       }
       # A buffer that the repairs put ahead of a gate's clock pin for its
       # enable goes where the enable keeps 0.1 ns beyond its delay.
+      set found 0
       foreach candidate [clock_drivers $iterm] {
         if {![regexp {^clk_gate_(delay|late)_} [$candidate getName]]} continue
         set gate ""
@@ -254,11 +264,35 @@ proc trim_handoff_clock {late_limit early_limit window} {
         set delay [expr {[clock_arrival [get_pins [$candidate getName]/X]] - [clock_arrival [get_pins [$candidate getName]/A]]}]
         if {[get_property [get_pins [$gate getName]/GATE] slack_max] - $delay >= 0.1} {
           dict set bypassed [$candidate getName] $candidate
+          set found 1
         }
         break
       }
+      if {$found} continue
+      # A padding buffer below the register's gate went in at the tree for
+      # a branch that was early on placement estimates. Where routing made
+      # it late (run r54: a bank 1 way's read capture leaves, 2.169 ns with
+      # every tree buffer above them at full size), the pad goes, provided
+      # that every register below it keeps 0.1 ns of setup and 0.03 ns of
+      # launch hold beyond the pad's delay and stays after the earliest.
+      foreach candidate [clock_drivers $iterm] {
+        if {[string match sg13g2_*lgcp* [[$candidate getMaster] getName]]} break
+        if {![regexp {^clk_(skew_)?pad_} [$candidate getName]]} continue
+        set name [$candidate getName]
+        if {[dict exists $kept $name] || [dict exists $removals $name]} break
+        set delay [expr {[clock_arrival [get_pins $name/X]] - [clock_arrival [get_pins $name/A]]}]
+        lassign [register_data_slack [[$candidate findITerm X] getNet]] data_slack earliest launch_hold
+        if {$data_slack - $delay < 0.1 || $launch_hold - $delay < 0.03 || $earliest - $delay < [lindex $arrivals 0 0]} {
+          puts [format "clock hand-off: %s stays (%.3f ns), its registers' setup %.3f ns, launch hold %.3f ns, earliest %.3f ns" \
+            $name $delay $data_slack $launch_hold $earliest]
+          dict set kept $name 1
+          break
+        }
+        dict set removals $name [list $candidate $delay]
+        break
+      }
     }
-    if {![dict size $chosen] && ![dict size $lifted] && ![dict size $bypassed]} break
+    if {![dict size $chosen] && ![dict size $lifted] && ![dict size $bypassed] && ![dict size $removals]} break
     dict for {name driver} $chosen {
       set master [[$driver getMaster] getName]
       set next [dict get $sizes $master]
@@ -296,6 +330,21 @@ proc trim_handoff_clock {late_limit early_limit window} {
       odb::dbNet_destroy $lower
       lappend changed_nets $upper
       puts "clock hand-off: $name removed ahead of its gate"
+      incr lifts
+    }
+    dict for {name removal} $removals {
+      lassign $removal pad delay
+      set upper [[$pad findITerm A] getNet]
+      set lower [[$pad findITerm X] getNet]
+      foreach load [$lower getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $upper
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $lower
+      lappend changed_nets $upper
+      puts [format "clock hand-off: %s removed (%.3f ns) above late registers" $name $delay]
       incr lifts
     }
     set lifted {}

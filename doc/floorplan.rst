@@ -413,6 +413,12 @@ register after 2.10 ns gets the highest tree buffer above it one size up,
 never above a gate whose enable has less than 0.2 ns. Where every such
 buffer is already a ``sg13g2_buf_16``, its leaf moves one level up, or a
 buffer that the repairs put ahead of its gate goes if the enable keeps 0.1 ns.
+Failing both, a padding buffer that the tree put below the register's gate,
+for a branch that was early on placement estimates, goes if every register
+below it keeps 0.1 ns of setup and 0.03 ns of launch hold beyond the pad's
+delay. On run r54's routed layout (a trial of the trim alone, not routed) this
+removed the 0.15 ns pads above bank 1's way 4 and 5 read captures and took the
+late end from 2.169 to 2.090 ns on the flow's extraction.
 Then the earliest register loses one padding buffer where every register stays
 within 0.59 ns of the latest. On run r40's layout (trial r45) the first round
 resized 63 leaves, moved one, removed one gate buffer and one pad, and left

@@ -419,6 +419,9 @@ below it keeps 0.1 ns of setup and 0.03 ns of launch hold beyond the pad's
 delay. On run r54's routed layout (a trial of the trim alone, not routed) this
 removed the 0.15 ns pads above bank 1's way 4 and 5 read captures and took the
 late end from 2.169 to 2.090 ns on the flow's extraction.
+In run r55 the route stage's first round removed way 4's pad, and the second
+round left the registers from 1.518 to 2.090 ns. The sign-off's extraction
+gave 1.518 to 2.096 ns, a skew of 0.578 ns.
 Then the earliest register loses one padding buffer where every register stays
 within 0.59 ns of the latest. On run r40's layout (trial r45) the first round
 resized 63 leaves, moved one, removed one gate buffer and one pad, and left

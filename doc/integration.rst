@@ -19,13 +19,14 @@ the chip without a change to the chip's tree. Where the ECO revision differs,
 both are given.
 
 The Zojila-SF interface describes the RTL from commit 3e5173b on, which is laid
-out (run r54) but not yet released. Release 1.2 differs from it in three ways
-that a chip can see. Its fairness reservation follows the slot's order, so two
-cores that keep allocating into one full set can lock a third core out of that
-set. A reservation stays while its core's share is 0, so a share must not be
-written to 0 while that core has a request waiting. An ``INJ_CTRL`` write that
-lands in the cycle of an earlier arm's flip, or in the next one, can be lost,
-so the injection should be armed only once the previous arm reads back clear.
+out and signed off (run r55) but not yet released. Release 1.2 differs from it
+in three ways that a chip can see. Its fairness reservation follows the slot's
+order, so two cores that keep allocating into one full set can lock a third
+core out of that set. A reservation stays while its core's share is 0, so a
+share must not be written to 0 while that core has a request waiting. An
+``INJ_CTRL`` write that lands in the cycle of an earlier arm's flip, or in the
+next one, can be lost, so the injection should be armed only once the previous
+arm reads back clear.
 
 Clocks
 ------

@@ -8,21 +8,22 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf, base revision of run r54](runs/routed.png)
+![Routed layout of zojila_sf, base revision of run r55](runs/routed.png)
 
 Release 1.2's RTL differs from the current RTL in three ways that a chip can see: the order in
 which the fairness reservation passes between cores, a reservation held while its core's share
 is 0, and an injection arm lost at an earlier arm's flip. The integration notes give each and
 how a chip avoids it.
 
-Run r54 built the current RTL on the outline of RTL freeze from a clean clone of commit 5e3ed49
-(`make signoff`). Its route stage stopped twice in the hand-off trim, and ran again at commit
-60b8688 in the same build folder at 14 threads, with the ECO at six
-(`runs/r54_frozen_outline_build.rst`). The block is not signed off:
+Run r55 built the current RTL on the outline of RTL freeze with `make signoff`, twice, from clean
+clones: build B at commit 492585e with six threads, and build A at eight threads, whose clone
+moved from commit be12ab0 to 2899a60 during global routing (`runs/r55_handoff_trim_build.rst`).
+The two builds gave byte-equal databases from the floorplan to the routed layout. The current RTL
+is signed off:
 
 - Base revision: SIGNOFF PASS for `zojila_sf`, with 28 checks passed.
-- ECO revision: SIGNOFF PASS for `zojila_sf_eco`, with 29 checks passed. It touched 0.708% of the cells against its 4% budget.
-- Own checks: floorplan, scan shift, four-state reset, clock slew, hold-buffer share and TopMetal2 pass in both revisions. The clock latency check fails on skew (0.652 ns in the base and 0.654 ns in the ECO revision, against 0.6 ns), while the registers' mean is +0.037 and +0.033 ns from the hand-off's. The hand-off views of both revisions are written, and their `clk` arcs lie within 0.05 ns of release 1.1's at every corner but the slow corner's latest (+0.071 ns in the base, +0.067 ns in the ECO revision). The second round of the route stage's hand-off trim, which takes the late end back to 2.10 ns, stopped on a name clash of its clock buffers in r54. Commit 5443a20 mends it, and no layout has been built with it.
+- ECO revision: SIGNOFF PASS for `zojila_sf_eco`, with 29 checks passed. It touched 0.716% of the cells against its 4% budget.
+- Own checks: floorplan, scan shift, four-state reset, clock slew, clock latency, hold-buffer share and TopMetal2 pass in both revisions. The registers' `clk` skew is 0.578 ns in the base and 0.594 ns in the ECO revision, and their mean is +0.036 and +0.031 ns from the hand-off's. The hand-off views of both revisions are written, and every `clk` arc lies within 0.011 ns of release 1.1's.
 
 Release 1.2 (commit 840482b, run r48) is the last declared release, and is signed off with
 nothing open; its RTL has the three faults. Release 1.3, a base that rebuilds exactly with
@@ -54,7 +55,7 @@ plan). The ECO revision's frozen RTL is the current RTL.
 
 ## Targets and results
 
-| target | specification | run r54 base | run r54 ECO | release 1.2 base, run r48 |
+| target | specification | run r55 base | run r55 ECO | release 1.2 base, run r48 |
 | --- | --- | --- | --- | --- |
 | lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | same RTL | 1.93 |
 | latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | same RTL | 6 |
@@ -62,17 +63,17 @@ plan). The ECO revision's frozen RTL is the current RTL.
 | mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | same | 93.3%, 95% |
 | synthesized logic cells (buffers and ties out) | about 31,000 | 33,776 at `TRACKER_DEPTH` 8 (sign-off's count); 58,637 placed | the same netlist with the ECO's cells | 33,979; 57,181 placed |
 | outline | about 1.5:1 at 53% starting utilization, fixed at RTL freeze | 2364.5 x 1576.3 um core, 52.9% at first placement, die 3.7949e+06 um2 | same | same |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.018 ns | +0.042 ns | +0.037 ns |
-| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.031 ns (fast) | +0.021 ns (fast) | +0.018 ns (fast) |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.032 ns | +0.063 ns | +0.037 ns |
+| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.031 ns (fast) | +0.020 ns (fast) | +0.018 ns (fast) |
 | data transition | 1.2 ns (base), 0.8 ns (ECO); SRAM inputs 0.5952 ns (their Liberty tables) | pass; worst SRAM data pin 0.554 ns | pass, worst 0.798 ns | pass |
-| clock transition, every clock-tree pin | at most 0.5 ns | 0.251 ns (`make check-clock-slew`) | 0.250 ns | 0.208 ns |
-| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.169 ns, 0.652 ns (skew misses, `make check-clock-latency`) | 2.165 ns, 0.654 ns (skew misses) | 2.100 ns, 0.552 ns |
-| SRAMs clocked at the registers' mean | within 0.1 ns | -0.057 ns on average | -0.057 ns | -0.038 ns |
-| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (93.5 ps, 0.260 ns) | pass (93.5 ps, 0.259 ns) | pass (107.8 ps, 0.267 ns) |
+| clock transition, every clock-tree pin | at most 0.5 ns | 0.228 ns (`make check-clock-slew`) | 0.241 ns | 0.208 ns |
+| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.096 ns, 0.578 ns (`make check-clock-latency`) | 2.105 ns, 0.594 ns | 2.100 ns, 0.552 ns |
+| SRAMs clocked at the registers' mean | within 0.1 ns | -0.055 ns on average | -0.056 ns | -0.038 ns |
+| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (93.5 ps, 0.258 ns) | pass (93.4 ps, 0.258 ns) | pass (107.8 ps, 0.267 ns) |
 | hold buffers | under 10% of cell area | 0.90% (`make check-hold-share`) | 0.96% | 0.73% |
 | static IR drop | 3% per rail | 0.154% | 0.155% | 0.050% |
-| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.037 ns; arcs -0.008 to +0.013 ns except the slow max, +0.071 ns (miss) | +0.033 ns; arcs -0.011 to +0.010 ns except the slow max, +0.067 ns (miss) | +0.022 ns; arcs within 0.031 ns |
-| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.69 mW | 81.78 mW | 81.28 mW |
+| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.036 ns; arcs -0.010 to +0.003 ns (`make check-views-handoff`) | +0.031 ns; arcs -0.011 to +0.010 ns | +0.022 ns; arcs within 0.031 ns |
+| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.75 mW | 81.84 mW | 81.28 mW |
 | equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | the same, against the frozen RTL's synthesis | pass, the same exceptions |
 | equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 5,936 registers' next states (bit 0 of bank 0's pipeline addresses, result entries and the cores' head addresses), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL | pass, the same exceptions |
 | gate-level benches | pass | pass | pass | pass |
@@ -80,10 +81,10 @@ plan). The ECO revision's frozen RTL is the current RTL.
 | scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | pass, pass, pass | pass, pass, pass |
 | nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same | 0 |
 | global-route overflow | 0 | 1 (one gcell), cleared by the detailed router |  | 0 |
-| cells touched by the ECO | at most 4% |  | 0.708% by the sign-off's count (419 of 58,637 by the ECO's): 275 added (240 buffers, 35 delay cells), 85 resized, 55 moved, and 4 antenna diodes |  |
+| cells touched by the ECO | at most 4% |  | 0.716% by the sign-off's count (427 of 58,637 by the ECO's): 272 added (237 buffers, 35 delay cells), 90 resized, 58 moved, and 7 antenna diodes |  |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r54, written by
+Figures from `signoff run` are its own; `runs/signoff.csv` holds those of run r55 (build A), written by
 `--record`. Those of the project's own checks name their `make` target. The flow's figures by
 stage are in `runs/runs.csv`, with a record of each run that decided something.
 
@@ -135,29 +136,23 @@ sign-off. `make model` needs Debian's `rumur`.
 Each row of `signoff/pending` names the items that fail, as `NAME:CHECK:ITEM` or with a `*`
 that matches only those items, or the own check's `make` target, and gives the figure and its
 cause. Any other failure of the same check then fails the sign-off, and a row under which
-nothing fails is removed. The rows hold the misses of the last layout build, run r54:
+nothing fails is removed. The file is empty: nothing failed in run r55.
 
-- `check-clock-latency`: the registers' `clk` skew at the slow corner is 0.652 ns in the base
-  and 0.654 ns in the ECO revision, against the specification's 0.6 ns (1.518 to 2.169 ns and
-  1.511 to 2.165 ns). The second round of the hand-off trim, which brings the late end back to
-  2.10 ns after the first round's changes are routed, stopped at its first clock buffer on a
-  name that the first round had used. Commit 5443a20 mends the name, not built.
-- `check-views-handoff`: the slow corner's `max_clock_tree_path` is 1.985 ns in the base and
-  1.981 ns in the ECO revision, +0.071 and +0.067 ns from release 1.1's 1.914 ns. Every other
-  `clk` arc lies within 0.013 ns. The cause is the late end under `check-clock-latency`.
+Known weaknesses:
 
-Weaknesses known beside the pending rows:
-
-- The detailed router does not repeat at eight threads: from one global route database it gave
-  two routed databases in r51 (69 nets around core 2's ingress queues). A route stage at one
-  thread would take about 14 h. Two builds of one commit match only where it takes the same
-  branch.
+- The detailed router does not always repeat at eight threads: from one global route database it
+  gave two routed databases in r51 (69 nets around core 2's ingress queues). A route stage at one
+  thread would take about 14 h. The two builds of r55, at eight and six threads, gave equal
+  routed databases, so two builds match where the router takes the same branch.
 - The route stage's hand-off limits (latest register 2.100 ns, earliest 1.565 ns) stand for
   release 1.1's slow arcs through a relation measured on r40's layout. The typical and fast arcs
   are held only by the views (`make check-views-handoff`), and the `ring_clk` arcs by nothing.
-- The base's setup margin is thin (+0.018 ns in r54) on the path from the L2 lanes' ready
-  inputs into the result-lane registers, which the route stage holds by clocking those
-  registers later.
+- The base's setup margin is thin (+0.032 ns in r55) on the issue loop into core 3's queue 2
+  clock gate enable, and the path from the L2 lanes' ready inputs into the result-lane registers
+  is held by clocking those registers later (15 capture pads in r55).
+- The ECO revision's skew is 0.594 ns, 6 ps inside the 0.6 ns limit: the ECO's sizing and the
+  trunk nets that it mends move the late end from 2.096 to 2.105 ns, and the ECO does not
+  trim the frozen tree.
 - The sign-off's power takes an SRAM's two enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`)
   as independent signals, although one net drives each pair, so an enable's duty enters
   squared. Release 1.1's 100.26 mW and the goal of 85.2 mW follow the same count
@@ -172,7 +167,7 @@ Weaknesses known beside the pending rows:
   that it mends.
 - The detailed router leaves clock trunk nets (non-default rule) in pieces when it reroutes
   around them, without reporting it. The ECO and the base's route stage find them in an
-  extraction of a saved copy and route them again (seven in the ECO of r53 and of r54).
+  extraction of a saved copy and route them again (seven in the ECO of r53, r54 and r55).
 - DRC density is not checked by the sign-off deck, and the SRAMs are checked as black boxes.
 - The synthesized size is 9% above the planned 31,000 cells at the smallest accepted tracker
   depth (`runs/first_synthesis.rst`).

@@ -19,7 +19,7 @@ the chip without a change to the chip's tree. Where the ECO revision differs,
 both are given.
 
 The Zojila-SF interface describes the RTL from commit 3e5173b on, which is laid
-out (run r56) but neither signed off nor released. Release 1.2 differs from it
+out (run r57) but neither signed off nor released. Release 1.2 differs from it
 in three ways that a chip can see. Its fairness reservation follows the slot's
 order, so two cores that keep allocating into one full set can lock a third
 core out of that set. A reservation stays while its core's share is 0, so a

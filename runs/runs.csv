@@ -94,3 +94,4 @@ r53,3e5173b,clean-clone make signoff of commit 3e5173b (mended RTL); sign-off ag
 r54,3e5173b,clean-clone make signoff of commit 5e3ed49 (outline of RTL freeze); route stage run again at 2e857e2 and 60b8688 (14 threads) after two stops in the hand-off trim,0.018,0.000,0.031,1,0,948737,40.7,"SIGNOFF PASS zojila_sf and zojila_sf_eco (ECO setup 0.042 hold 0.021 ns, 0.708% of cells touched); own clock latency misses on skew (0.652 ns base, 0.654 ns ECO) because the second trim round stopped on a buffer name clash, mended in 5443a20 and not built; registers' mean +0.037 ns from the hand-off (r54_frozen_outline_build.rst)"
 r55,3e5173b,two clean-clone make signoff builds: A at eight threads (commit be12ab0 moved to 2899a60 during global routing) and B at commit 492585e with six threads; byte-equal databases from floorplan to routed layout,0.032,0.000,0.031,1,0,948864,40.7,"SIGNOFF PASS zojila_sf and zojila_sf_eco (ECO setup 0.063 hold 0.020 ns, 0.716% of cells touched); every own check passes: clk skew 0.578 ns base and 0.594 ns ECO, registers' mean +0.036 ns from the hand-off, views' clk arcs within 0.011 ns of release 1.1 (r55_handoff_trim_build.rst)"
 r56,3e5173b,clean-clone make signoff of commit 0871b5b (antenna diodes at SRAM pins); ECO own checks and the views unfinished when recorded,0.032,0.000,0.028,1,0,953986,40.9,"SIGNOFF FAIL zojila_sf on electrical alone: 4 SRAM B_DIN pins over 0.5952 ns (worst 0.689), skipped by the slew split, mended in 224af9a and not built; ECO SIGNOFF FAIL on electrical alone at one such pin (0.6009 ns), setup 0.040 hold 0.040 ns, 0.67% of cells touched; GDS antenna copy: r55's SRAM input under 200, 2 gates at 201.5 and 201.4 (one inside an SRAM) (r56_sram_antenna_diodes.rst)"
+r57,3e5173b,"clean-clone make signoff of commit 5185ad4 (slew split mended in 224af9a); ECO sign-off, ECO own checks and views unfinished when recorded",0.029,0.000,0.027,1,0,954222,40.9,"SIGNOFF FAIL zojila_sf on one item alone: the pending row of r56's SRAM slew miss, under which nothing fails (worst SRAM B_DIN 0.531 ns), row removed; own checks pass, clk skew 0.593 ns; ECO 0.67% of cells touched, its own timing setup 0.039 hold 0.046 ns, no slew over a limit; GDS antenna copy: 2 gates at 201.5 and 201.4 as in r56 (r57_sram_slew_split.rst)"

@@ -8,7 +8,7 @@ four core channels, results leave on one lane per bank to the L2 controller, and
 register ring on its own 25 MHz clock holds the slot table, the tracker shares and the ECC
 counters.
 
-![Routed layout of zojila_sf, base revision of run r56](runs/routed.png)
+![Routed layout of zojila_sf, base revision of run r57](runs/routed.png)
 
 Release 1.2's RTL differs from the current RTL in three ways that a chip can see: the order in
 which the fairness reservation passes between cores, a reservation held while its core's share
@@ -16,24 +16,29 @@ is 0, and an injection arm lost at an earlier arm's flip. The integration notes 
 how a chip avoids it.
 
 Run r55's layout, which the sign-off passed, breaks the kit's antenna rule on one SRAM input
-(232 against 200 on Metal3) when the metal inside the SRAM is counted on the GDS. Run r56 built
-the current RTL with `make signoff` from a clean clone of commit 0871b5b, which gives every SRAM
-input pin and every gate that an SRAM output drives an antenna diode of its own
-(`runs/r56_sram_antenna_diodes.rst`). The current RTL is not signed off:
+(232 against 200 on Metal3) when the metal inside the SRAM is counted on the GDS. Since commit
+0871b5b every SRAM input pin and every gate that an SRAM output drives has an antenna diode of
+its own (`runs/r56_sram_antenna_diodes.rst`), and since commit 224af9a the route stage's slew
+split buffers the SRAM write-data nets that r56 left over their limit. Run r57 built commit
+5185ad4 with `make signoff` from a clean clone (`runs/r57_sram_slew_split.rst`). The current RTL
+is not signed off:
 
-- Base revision: SIGNOFF FAIL for `zojila_sf`, 27 checks passed. Only `electrical` fails, at
-  four SRAM write-data pins over their 0.5952 ns slew limit (0.689 ns at worst), which the route
-  stage's slew split skipped by a name lookup. Commit 224af9a mends the lookup and was not built.
-- ECO revision: `electrical` fails at one SRAM write-data pin (`B_DIN[21]` of bank 0's way 3,
-  0.6009 ns against 0.5952 ns), and 28 other checks passed, DRC and the goals among them. The ECO touched 400 of 59,608 cells by its own count (0.67%), within 4%.
-- Own checks: floorplan, scan shift, four-state reset, clock slew, clock latency, hold-buffer
-  share and TopMetal2 pass in the base, with the registers' `clk` skew at 0.570 ns. In the ECO
-  revision they had not run, and the hand-off views had not been written, when this run was
-  recorded.
+- Base revision: SIGNOFF FAIL for `zojila_sf`, 27 checks passed. `electrical` fails on one
+  item alone, the pending row of r56's SRAM slew miss, under which nothing failed any more
+  (worst SRAM write-data pin 0.531 ns against 0.5952 ns). The row is now removed, and the base
+  has not been signed off again since.
+- Own checks of the base: floorplan, scan shift, four-state reset, clock slew, clock latency,
+  hold-buffer share and TopMetal2 pass, with the registers' `clk` skew at 0.593 ns.
+- ECO revision: the ECO touched 400 of 59,616 cells by its own count (0.67%), within 4%, and
+  its own timing of the routed layout read setup +0.039 ns, hold +0.046 ns (fast) and no slew
+  over a limit, the SRAM pins' Liberty limits included. Its sign-off, its own checks and the hand-off views
+  had not finished when r57 was recorded. Its pending slew row is removed on the ECO stage's
+  own reading.
 - Antennas on the GDS, with a copy of the kit's deck in which a driver or diode counts only from
   the metal that joins it: the SRAM input of r55's fault is under 200. Two gates read 201.5
-  (a snoop-port register) and 201.4 (inside an SRAM, behind a write-data pin) in both revisions, under the 220 that such a measurement lets stand but over the 200 of the
-  technology LEF. The copy is not part of the sign-off.
+  (a snoop-port register) and 201.4 (inside an SRAM, behind a write-data pin) in r57's base, as
+  in r56, under the 220 that such a measurement lets stand but over the 200 of the technology
+  LEF. The ECO revision's GDS was still being measured when r57 was recorded. The copy is not part of the sign-off.
 
 Release 1.2 (commit 840482b, run r48) is the last declared release, and is signed off with
 nothing open; its RTL has the three faults. Release 1.3, a base that rebuilds exactly with
@@ -65,37 +70,37 @@ plan). The ECO revision's frozen RTL is the current RTL.
 
 ## Targets and results
 
-| target | specification | run r56 base | run r56 ECO | release 1.2 base, run r48 |
+| target | specification | run r57 base | run r57 ECO | release 1.2 base, run r48 |
 | --- | --- | --- | --- | --- |
 | lookups per cycle, sustained interleaved workload | at least 1.75 | 1.93 (bench `test=workload`, RTL) | same RTL | 1.93 |
 | latency, request accepted to result, no contention | at most 6 cycles | 6 (bench `test=latency`, RTL) | same RTL | 6 |
 | coverage, lines and branches | at least 90% | 100%, 98.8% | same | 100%, 98.8% |
 | mutants caught by the bench | at least 85% of 30, 70% of 20 control | 93.3%, 95%; 3 survivors listed | same | 93.3%, 95% |
-| synthesized logic cells (buffers and ties out) | about 31,000 | 33,776 at `TRACKER_DEPTH` 8 (sign-off's count); 59,608 placed | the same netlist with the ECO's cells | 33,979; 57,181 placed |
+| synthesized logic cells (buffers and ties out) | about 31,000 | 33,776 at `TRACKER_DEPTH` 8 (sign-off's count); 59,616 placed | the same netlist with the ECO's cells | 33,979; 57,181 placed |
 | outline | about 1.5:1 at 53% starting utilization, fixed at RTL freeze | 2364.5 x 1576.3 um core, 52.9% at first placement, die 3.7949e+06 um2 | same | same |
-| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.032 ns | +0.040 ns | +0.037 ns |
-| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.028 ns (fast) | +0.040 ns | +0.018 ns (fast) |
-| data transition | 1.2 ns (base), 0.8 ns (ECO); SRAM inputs 0.5952 ns (their Liberty tables) | **miss**: 4 SRAM write-data pins over 0.5952 ns, worst 0.689 ns | **miss**: `B_DIN[21]` of bank 0's way 3 at 0.6009 ns; data nets pass | pass |
-| clock transition, every clock-tree pin | at most 0.5 ns | 0.228 ns (`make check-clock-slew`) | not run | 0.208 ns |
-| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.126 ns, 0.570 ns (`make check-clock-latency`) | not run | 2.100 ns, 0.552 ns |
+| setup WNS, slow corner, 225 ps uncertainty | 0 | +0.029 ns | +0.039 ns (ECO stage's own timing; sign-off not finished) | +0.037 ns |
+| hold WNS, 40 ps (base) and 60 ps (ECO) uncertainty | 0 | +0.027 ns (fast) | +0.046 ns (fast, ECO stage's own timing) | +0.018 ns (fast) |
+| data transition | 1.2 ns (base), 0.8 ns (ECO); SRAM inputs 0.5952 ns (their Liberty tables) | pass; SRAM write-data pins up to 0.531 ns | no pin over its limit (ECO stage's own timing) | pass |
+| clock transition, every clock-tree pin | at most 0.5 ns | 0.229 ns (`make check-clock-slew`) | not run | 0.208 ns |
+| clock insertion and skew, registers and SRAMs | 3.0 ns, 0.6 ns | 2.119 ns, 0.593 ns (`make check-clock-latency`) | not run | 2.100 ns, 0.552 ns |
 | SRAMs clocked at the registers' mean | within 0.1 ns | -0.055 ns on average | not run | -0.038 ns |
-| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (94.4 ps, 0.274 ns) | pass (sign-off `clocks`) | pass (107.8 ps, 0.267 ns) |
+| sign-off clock bars (clock-pin slew at typical, port-register skew) | 150 ps, 0.5 ns | pass (94.6 ps, 0.269 ns) | not finished | pass (107.8 ps, 0.267 ns) |
 | hold buffers | under 10% of cell area | 0.90% (`make check-hold-share`) | not run | 0.73% |
-| static IR drop | 3% per rail | 0.164% | pass (sign-off `ir`) | 0.050% |
-| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.044 ns; arcs not read (views not written) | not run | +0.022 ns; arcs within 0.031 ns |
-| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.67 mW | 81.76 mW | 81.28 mW |
+| static IR drop | 3% per rail | 0.164% | not finished | 0.050% |
+| hand-off clock: registers' mean at slow, Liberty `clk` arcs at every corner | within 0.05 ns of release 1.1 | +0.038 ns; arcs not read (views not written when recorded) | not run | +0.022 ns; arcs within 0.031 ns |
+| power, typical corner, workload activity | at most 85.2 mW (release 1.2) | 81.72 mW | not finished | 81.28 mW |
 | equivalence of the netlist to synthesis | pass | pass, with `scan_en` held at 0 and the nine `scan_out` ports not compared | the same, against the frozen RTL's synthesis | pass, the same exceptions |
 | equivalence to the RTL (sign-off `rtl`) | pass | pass, with `scan_en` at 0 and `scan_out` not compared; a full proof except 20 of 5,936 registers' next states (bit 0 of bank 0's pipeline addresses, result entries and the cores' head addresses), which rest on 64 random runs of 20,000 cycles with no difference | the same, against the frozen RTL | pass, the same exceptions |
 | gate-level benches | pass | pass | pass | pass |
-| DRC, LVS, antennas (sign-off) | clean | clean, clean, clean; DRC density not checked | clean, clean, clean; frozen logic, clock tree, ports, pins, outline and top layers pass | clean, clean, clean |
-| antennas on the GDS, metal inside the SRAMs counted | at most 200 (technology LEF) | **miss**: 2 gates at 201.5 and 201.4 on Metal3, one of them inside an SRAM (not a sign-off check) | **miss**: the same two gates, 201.5 and 201.4 | not measured (r55: 232 at an SRAM input) |
+| DRC, LVS, antennas (sign-off) | clean | clean, clean, clean; DRC density not checked | not finished | clean, clean, clean |
+| antennas on the GDS, metal inside the SRAMs counted | at most 200 (technology LEF) | **miss**: 2 gates at 201.5 and 201.4 on Metal3, one of them inside an SRAM (not a sign-off check) | not finished when recorded | not measured (r55: 232 at an SRAM input) |
 | scan shift, four-state reset, no TopMetal2 | pass | pass, pass, pass | not run | pass, pass, pass |
 | nets across a stack | none but clock, reset and scan | 0 (`make check-floorplan-crossing`) | same | 0 |
 | global-route overflow | 0 | 1 (one gcell), cleared by the detailed router |  | 0 |
-| cells touched by the ECO | at most 4% |  | 0.67% by the ECO's count (400 of 59,608): 267 added (243 buffers, 24 delay cells), 78 resized, 52 moved, and 3 antenna diodes |  |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) | SIGNOFF PASS |
+| cells touched by the ECO | at most 4% |  | 0.66% by the ECO's count (396 of 59,616): 265 added (240 buffers, 25 delay cells), 78 resized, 53 moved , and 3 antenna diodes |  |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical: a pending row under which nothing fails) | not finished when recorded | SIGNOFF PASS |
 
-Figures from `signoff run` are its own; `runs/signoff.csv` holds the base's figures of run r56, written by
+Figures from `signoff run` are its own; `runs/signoff.csv` holds the base's figures of run r57 and the ECO revision's of run r56, written by
 `--record`. Those of the project's own checks name their `make` target. The flow's figures by
 stage are in `runs/runs.csv`, with a record of each run that decided something.
 
@@ -147,19 +152,21 @@ sign-off. `make model` needs Debian's `rumur`.
 Each row of `signoff/pending` names the items that fail, as `NAME:CHECK:ITEM` or with a `*`
 that matches only those items, or the own check's `make` target, and gives the figure and its
 cause. Any other failure of the same check then fails the sign-off, and a row under which
-nothing fails is removed. The file holds the misses of run r56.
+nothing fails is removed. The file is empty: r57 removed the two slew rows of r56, and neither
+revision has been signed off without them yet.
 
 Known weaknesses:
 
 - The router's antenna check and the sign-off's read the SRAMs' abstracts, which leave out the
   SRAM's own wire behind each pin. Each SRAM input and each gate that an SRAM drives has a diode
   beside it, but the router chooses the layer on which the diode's wire joins, so a gate can
-  still count a layer's metal. Measured on r56's base GDS with the metal inside the SRAMs, two
-  gates read 201.5 and 201.4 against 200 on Metal3 (`runs/r56_sram_antenna_diodes.rst`).
-- The flow's own timing in the route stage reads bank 1's result-lane register `shared_used[2]`,
-  reached from `l2_res1_ready`, at -0.054 ns in r56, where the sign-off reads every path met.
-  The flow times the test pins free and the sign-off holds them, and which difference gives the
-  86 ps or more was not traced.
+  still count a layer's metal. Measured on the base GDS of r56 and of r57 with the metal inside
+  the SRAMs, two gates read 201.5 and 201.4 against 200 on Metal3
+  (`runs/r57_sram_slew_split.rst`).
+- In r56 the flow's own timing in the route stage read bank 1's result-lane register
+  `shared_used[2]`, reached from `l2_res1_ready`, at -0.054 ns, where the sign-off read every
+  path met. In r57 both read the issue loop as the worst path (+0.028 and +0.029 ns). The cause
+  of r56's difference was not traced.
 - The detailed router does not always repeat at eight threads: from one global route database it
   gave two routed databases in r51 (69 nets around core 2's ingress queues). A route stage at one
   thread would take about 14 h. The two builds of r55, at eight and six threads, gave equal
@@ -167,10 +174,11 @@ Known weaknesses:
 - The route stage's hand-off limits (latest register 2.100 ns, earliest 1.565 ns) stand for
   release 1.1's slow arcs through a relation measured on r40's layout. The typical and fast arcs
   are held only by the views (`make check-views-handoff`), and the `ring_clk` arcs by nothing.
-- The base's setup margin is thin (+0.032 ns in r55 and r56) on the issue loop into core 3's queue 2
+- The base's setup margin is thin (+0.029 ns in r57) on the issue loop into core 3's queue 2
   clock gate enable, and the path from the L2 lanes' ready inputs into the result-lane registers
   is held by clocking those registers later (15 capture pads in r55).
-- The ECO revision's skew is 0.594 ns, 6 ps inside the 0.6 ns limit: the ECO's sizing and the
+- The registers' `clk` skew is 0.593 ns in r57's base, 7 ps inside the 0.6 ns limit, and was
+  0.594 ns in r55's ECO revision: the ECO's sizing and the
   trunk nets that it mends move the late end from 2.096 to 2.105 ns, and the ECO does not
   trim the frozen tree.
 - The sign-off's power takes an SRAM's two enables (`A_MEN` and `A_REN`, `B_MEN` and `B_WEN`)
